@@ -1,0 +1,658 @@
+.. ============================================================================
+.. specification.rst   Specification of the L1.5 instruction cache
+.. ============================================================================
+
+====================================
+L1.5 Instruction Cache Specification
+====================================
+
+1  Design
+=========
+
+The block ``l15_icache`` is the inclusive L1.5 instruction cache of one shader
+cluster. Eight shader cores fetch 64-byte lines from it, and each core keeps a
+private 1 KB L0. The cache holds 32 KB in four address-interleaved banks of
+8 KB. Each bank is 2-way set associative with 64 sets and has one data SRAM,
+one tag SRAM and a miss unit that refills from L2 through the block's one AXI4
+read master. Lines that the cache evicts are removed from the L0s by
+back-invalidation. A register ring sets the code base, starts an
+invalidate-all and reads the tag parity error counts.
+
+The design holds three invariants:
+
+- Every line held by an L0 is also held by the L1.5, or a back-invalidation
+  of it is pending for that core.
+- A fill in flight to a core never lands after that core's back-invalidation
+  of the same line.
+- Fills to one core return in the order of that core's requests.
+
+The block is implemented flat, as one level, in ASAP7 at 1.0 GHz (SS, 0.63 V,
+100 C). At about 52,000 instances and eight SRAM macros a flat run fits the
+machine, and the return crossbar spans the whole block, so a partition
+boundary would cut its widest buses without shortening any path.
+
+The clocks are ``clk`` and ``ring_clk``, and the modes are ``func``,
+``capture`` and ``shift``. The parameter ``RETURN_DEPTH`` sets the return
+buffer depth per core in beats (1 to 3, planned 2). Ports, registers and the
+behaviour seen at them are specified in the L1.5 Instruction Cache Interface.
+
+2  Units and Pipeline
+=====================
+
+2.1  Units
+----------
+
+Each unit is one module per file. SRAMs, clock gates, the clock mux and
+synchronizers sit behind the wrappers ``data_sram``, ``tag_sram``,
+``clock_gate``, ``clock_mux`` and ``sync_cell``, and the RTL reaches kit cells
+only inside ``clock_gate`` and ``clock_mux``. The units are listed below with
+the instance names that the constraints and flow scripts rely on.
+
+=================== ==================== ======================================
+Unit                Instances            Content
+=================== ==================== ======================================
+``request_queue``   u_request_queue_0..7 four-entry queue of line addresses,
+                                         in-order issue, epoch, miss blocking
+``cache_bank``      u_bank_0..3          route registers, arbiter, tag
+                                         pipeline, LRU bits, retry owner,
+                                         parity error count, u_tag_sram,
+                                         u_data_sram
+``bank_arbiter``    u_arbiter (per bank) refill first, then round-robin over
+                                         the cores
+``miss_unit``       one per bank         four miss entries with merging,
+                                         AR-order FIFO, 512-bit line buffer
+``axi_read_master`` u_axi_read_master    AR arbitration over the banks, one ID
+                                         per bank, two-entry R skid buffer
+``return_crossbar`` u_return_crossbar    bank output registers and a one-hot
+                                         4:1 select per core
+``return_buffer``   u_return_buffer_0..7 ``RETURN_DEPTH`` beat registers, the
+                                         last of them the fill port register
+``binv_queue``      u_binv_queue_0..7    one entry per bank, invalidate-all
+                                         flag, port register, fill counts
+``ring_node``       u_ring_node          ring registers and the crossings to
+                                         and from the clk domain
+``clock_control``   u_clock_control      root gates u_root_gate_0..3, shift
+                                         rotation counter, ring clock mux
+=================== ==================== ======================================
+
+Each SRAM wrapper names its macro instance ``u_macro``, and each
+``clock_gate`` names its ICGx1_ASAP7_75t_R instance ``u_icg``.
+
+2.2  Addresses and Arrays
+-------------------------
+
+A line address A[25:0] is bits 31:6 of a byte address in the 32-bit shader
+code space. Its bank is A[1:0], its set A[7:2] and its tag A[25:8] (18 bits).
+A data SRAM row is {set, way, beat}. A tag SRAM row holds one set, with way 0
+in bits 31:0 and way 1 in bits 63:32. The fields of one way are given below.
+
+====== ========== =============================================================
+Bits   Field      Content
+====== ========== =============================================================
+17:0   tag        A[25:8]
+18     valid
+19     parity     even parity over tag and valid, ^{tag, valid}
+27:20  presence   one bit per core, set when the core is sent the line
+31:28  spare      written 0
+====== ========== =============================================================
+
+Each bank keeps one LRU bit per set in flops. A presence bit is set by the
+install of a refill and by a hit, and is cleared only by the invalidation of
+its way. A stale bit therefore costs a useless back-invalidation, not a
+missed one.
+
+2.3  Pipeline
+-------------
+
+A hit passes the stages below. Each edge is the rising edge of ``clk`` at
+which the stage's result is registered, counted from the fetch handshake at
+edge 0, and D stands for ``RETURN_DEPTH``.
+
+====== ======== ===============================================================
+Edge   Stage    Work
+====== ======== ===============================================================
+0      fetch    ``fetch_addr`` written into the core's request queue
+1      route    presented request captured in the route register
+                [bank][core] beside the bank's arbiter
+2      grant    grant registered, set index captured by the tag SRAM
+3      compare  tag compare, way select, presence check, victim choice, tag
+                write, beat 0 address captured by the data SRAM, result
+                registered towards the core
+4      data     beat 0 into the bank output register with its word parity,
+                beat 1 address captured
+5      data     beat 1 into the bank output register, beat 0 through the
+                core's select into return buffer stage 1
+4+D    fill     beat 0 in return buffer stage D, the fill port register
+====== ======== ===============================================================
+
+The first beat therefore reaches the fill port 4 + D cycles after the fetch
+handshake, which is 5, 6 or 7 cycles for a depth of 1, 2 or 3, inside the
+limit of 8. Beat 1 follows in the next cycle. A bank reads its data SRAM on
+two consecutive cycles per line and grants at most once in two cycles, so the
+four banks deliver four beats (128 bytes) per cycle when their requests do not
+conflict.
+
+2.4  Return Path
+----------------
+
+The return path has no flow control. A core's queue learns of a grant through
+a register, and a route register is cleared for one edge after its core is
+granted, so grants to one core are at least two cycles apart. All banks have
+the same latency from grant to beat. Each core therefore receives at most one
+beat per cycle, in commit order, and no two banks target one core in the same
+cycle. Beats of a refill go only to cores that are blocked on that miss and
+have nothing else in flight. The return buffer is therefore a plain pipeline
+of ``RETURN_DEPTH`` beat registers {valid, last, data, parity}, clock gated by
+valid, which carries the crossbar's vertical drop to the fill pins. The
+crossbar carries an assertion that at most one bank drives each core in a
+cycle.
+
+3  Protocol
+===========
+
+3.1  Request Queue and Order
+----------------------------
+
+Each core's queue holds up to four requests and keeps each until it commits.
+Its head is the oldest uncommitted entry and its issue pointer the next entry
+to present. It presents the issue entry, with the core's 2-bit epoch, to the
+route registers of all four banks, and only the bank named by A[1:0] captures
+it. A route register loads the presented request at each edge when the
+request is for its bank and clears otherwise. It also clears at the edge after
+its bank granted its core, because the queue still presents the granted
+request in that cycle.
+
+The queue reacts one cycle after each event, as listed below. Results return
+in grant order, one per grant.
+
+====================== ========================================================
+Event                  Reaction
+====================== ========================================================
+grant by any bank      issue pointer advances
+hit-commit             head retires
+miss-commit            head retires, epoch increments, issue pointer returns to
+                       the new head, and the queue presents nothing until
+                       ``miss_done``
+retry                  epoch increments, issue pointer returns to the head
+drop                   none, because a rewind has already happened
+``miss_done``          queue unblocked
+====================== ========================================================
+
+A request granted before its queue has reacted to an older miss or retry
+carries the old epoch and is dropped at compare. Commits of one core therefore
+happen in request order, and each commit produces exactly one line on the
+core's fill port.
+
+3.2  Arbiter
+------------
+
+Each bank's arbiter serves the eight route registers and the refill of its
+miss unit. The refill goes first, then the cores in round-robin order. The
+arbiter grants at most one line per two cycles, not in the cycle after a
+grant, and grants nothing while the tags are being cleared. The grant and the
+selected request are registered.
+
+3.3  Compare
+------------
+
+A core request (core c, line A, epoch e) is decided at compare in this order:
+
+1. If e differs from the live epoch of core c, the request is dropped.
+2. If the stored parity of either way differs from ^{tag, valid}, that way is
+   invalidated (valid 0, presence 0, good parity), the bank's error count
+   increments by one, the invalidate-all flags of all cores are set, and the
+   request is retried.
+3. On a hit the request commits. A masked tag write sets presence bit c if it
+   is clear, the set's LRU bit points to the other way, and the data SRAM
+   reads beats 0 and 1 at edges 3 and 4.
+4. If A is held by a miss entry of the bank, c joins that entry's requester
+   mask and the request commits (merge).
+5. Otherwise the request misses. The victim is the first of: an invalid way,
+   a valid way with an empty presence mask, the LRU way, the other way. A way
+   reserved by a miss entry of the bank (from allocation to install) is not
+   chosen. The request is retried if both ways are reserved, if no miss entry
+   is free, or if the entry of this bank is busy in the back-invalidation
+   queue of any core in the victim's presence mask. Otherwise it allocates a
+   miss entry {A, way, requester mask {c}}, invalidates the victim at once,
+   queues a back-invalidation of the victim line to each core in its
+   presence mask, queues an AR, and commits.
+
+Each bank has one retry owner {valid, core} against starvation. A request
+retried for a busy back-invalidation entry or for lack of a free miss entry
+takes the owner when it is free. While the owner is another core, requests of
+the bank that would allocate are retried, and hits and merges go on. The
+owner is cleared at the owner's next compare, whatever its outcome, and taken
+again if that compare retries for the same reasons. No queue entry or miss
+entry is reserved for the owner.
+
+3.4  Tag Writes
+---------------
+
+The tag SRAM is written only at a compare edge and during a clear. The next
+grant's read is captured at least one edge later, and the SRAM returns the old
+value only to a read at the same edge as the write. A compare therefore sees
+all earlier tag writes without forwarding.
+
+3.5  Refill
+-----------
+
+An allocated miss entry queues its AR, and the bank's AR-order FIFO records the
+entry. The AXI4 master serves the banks' AR requests in round-robin order with
+``axi_arid`` = {bank, 2'b00}. AXI4 returns the bursts of one ID in order and
+does not interleave them. The R beats of a bank therefore belong to the FIFO's
+head entry, and the bank's one line buffer is filled by one burst at a time. A
+beat for a bank whose line buffer is full waits at the head of the skid buffer.
+
+When both beats are in the line buffer, the refill requests its arbiter. At
+its compare it writes the way {tag, valid 1, parity, presence = requester
+mask}, points the LRU bit to the other way, and writes beats 0 and 1 into the
+data SRAM at edges 3 and 4. The same beats go from the line buffer into the
+bank output register at the edges where a hit's reads would arrive, addressed
+to all requesters. Each requester receives ``miss_done``, and the entry and
+the line buffer are freed. A request compared before the install merges and
+one compared after it hits, so the merge list closes in order with the other
+compares.
+
+3.6  Fill Numbers and Back-invalidation
+---------------------------------------
+
+Each core has a 5-bit commit count, incremented at each of its hit-commits and
+miss-commits, and a 5-bit sent count, incremented when its fill port sends the
+last beat of a line. Dropped and retried requests take no number. Both counts
+sit in the core's ``binv_queue``.
+
+The back-invalidation queue of core k has one entry per bank, and bank b uses
+only entry b. An entry {valid, line, wait_for} records as wait_for the commit
+count of core k including any commit reported in the same cycle. It becomes
+eligible when (sent - wait_for) modulo 32 is below 16. A core has fewer than
+16 commits unsent (one pending miss and the lines in the return path), so the
+comparison cannot wrap. Each fill counted in
+wait_for has committed and depends only on the return path and on AXI4, not
+on a queue entry. A fill committed after the eviction may overtake the
+back-invalidation, which leaves a stale presence bit and never a stale L0
+line.
+
+The invalidate-all flag {pending, wait_for} sits beside the entries. A request
+sets pending and records the current commit count, and a request while pending
+only moves wait_for to the newer count. The port register
+{``binv_valid``, ``binv_all``, ``binv_addr``} loads the eligible flag first,
+else the lowest eligible entry, when it is empty, and holds until
+``binv_ready``. Because the flag is separate from the port register, a request
+that arrives while a ``binv_all`` is on the port sets the flag again and is
+sent after the port empties. Entry b counts as busy for bank b's retry test
+while it is valid.
+
+3.7  Errors
+-----------
+
+An R beat with an error response (L1.5 Instruction Cache Interface, section
+4) marks its line failed. A failed refill writes no tag and no data. Its beats
+are forwarded to the requesters with all parity bits inverted, so the cores
+take a parity fault, and ``miss_done`` and the freeing of the entry follow as
+for a good refill. The victim way stays invalid.
+
+Tag parity is checked at the compare of each core request (section 3.3). Each
+bank keeps an 8-bit saturating error count, reset only by ``rst_n``. While the
+injection request of bank b is set (ring register CONTROL), the next install
+in bank b writes its tag with the parity bit inverted and then clears the
+request. Injection exists to test the parity path.
+
+3.8  Invalidate-all
+-------------------
+
+A write of 1 to CONTROL bit 0 runs these steps:
+
+1. All fetch ports close.
+2. The arbiters serve what is queued until all request queues are empty and
+   all miss entries are free.
+3. All banks clear their tags together in 64 cycles, one set per cycle, to
+   valid 0, presence 0 and good parity.
+4. The invalidate-all flags of all cores are set.
+5. Each core's fetch port reopens when that core accepts the first
+   ``binv_all`` loaded onto its port after step 4.
+
+CONTROL reads busy during steps 1 to 4. A start written while one is in
+progress is held by the ring node and launched when the clk side is idle.
+
+3.9  Model Checking
+-------------------
+
+The message protocol (sections 3.1, 3.3, 3.5 to 3.8) and the bank pipeline
+(sections 3.2 to 3.5, with the tag SRAM's read and write timing) are modelled
+in Murphi at the smallest size at which requests collide, and checked for
+ownership, data, order and deadlock. The message model includes one-entry
+back-invalidation queues with two cores. The models had not been run when this
+section was written. Their results, the decisions taken in writing them and
+what each leaves out are to be entered here after their first runs.
+
+4  Memories
+===========
+
+The eight macros are listed below. Both masters are abstract views with a
+typical-only Liberty (0.7 V, 25 C) and no layout in the kit, so sign-off
+derates them by 10%, and all figures that rest on them are estimates.
+
+=================== ================== ============ ================= ========
+Instance            Master             Size (um)    Use               IR power
+=================== ================== ============ ================= ========
+u_data_sram, 4      fakeram7_256x256   33.25 x 84.0 256 rows of one   4.0 mW
+                    (1RW)                           beat
+u_tag_sram, 4       fakeregfile_64x64  8.36 x 28.0  64 sets of two    1.5 mW
+                    (1R1W, bit mask)                ways
+=================== ================== ============ ================= ========
+
+Both read in 218 ps typical, 240 ps derated, with 50 ps setup and hold at
+their inputs. The data macro uses the kit's model. With ``ce_in`` high it
+writes ``wd_in`` when ``we_in`` is high and always loads ``rd_out`` with the
+old row, and with ``ce_in`` low ``rd_out`` goes unknown. Read data is
+therefore valid only in the cycle after the read, and the data pipeline cannot
+stall after a read. The data macro is disabled (``ce_in`` low) while
+``scan_en`` is high.
+
+The kit's model of the tag macro has other ports, so the project writes its
+own from the LEF and Liberty pins. A read is registered at ``rclk`` when
+``ren_in`` is high, and ``rdata_out`` holds when it is low. A write at
+``wclk`` with ``wen_in`` high changes only the bits whose ``wmask_in`` is 1. A
+read and a write of one row at the same edge return the old value. Both clock
+pins take the bank clock. Pins of both masters are on the left edge on M4, and
+both obstruct M1 to M4.
+
+5  Clocks and Modes
+===================
+
+``clk`` enters on the east edge into ``clock_control``. Four root clock gates
+(``clock_gate`` with test enable tied low) give the group clocks, one per
+shift group. All functional clock gates below them use ``scan_en`` as their
+test enable. ``ring_clk`` also enters on the east edge and reaches the ring
+node on the west through ``clock_mux``, which selects group clock 3 when
+``test_mode`` is high, so the ring domain belongs to group 3 in both test
+modes.
+
+The modes are given below. Case analysis on ``test_mode`` and ``scan_en`` is
+set in the sign-off SDC of each mode and left free in the flow's SDC, where a
+held clock gate enable would leave registers untimed.
+
+======== =========== ========= ================================================
+Mode     test_mode   scan_en   Clocks
+======== =========== ========= ================================================
+func     0           0         ``clk`` 1.0 ns, ``ring_clk`` 10 ns, asynchronous
+capture  1           0         ``clk`` 10 ns, ring domain on ``clk`` through
+                               root gate 3
+shift    1           1         ``clk`` 2.5 ns, ``shift_group0`` to
+                               ``shift_group3`` generated at the outputs of
+                               u_root_gate_0..3 with ``-edges {1 2 9}``,
+                               ``{3 4 11}``, ``{5 6 13}``, ``{7 8 15}``
+======== =========== ========= ================================================
+
+Uncertainty is 30 ps for setup and 10 ps for hold in all modes, with 5% OCV
+at SS and FF. The group clocks carry their true edges, so a path between
+groups is timed with its real window of 2.5, 5 or 7.5 ns instead of showing as
+skew. In shift each port is constrained against the group clock of the
+registers behind it. The scan ports of chain 8g + i use ``shift_group`` g, the
+ports of core k use group k/2 (integer), the AXI4 ports group 0 and the ring
+ports group 3 (section 7).
+
+The crossings between ``clk`` and the ring domain are listed below. Each
+``sync_cell`` has two flops named ``stage1`` and ``stage2``. A four-phase
+transfer completes within 8 ``ring_clk`` cycles.
+
+====================== =========== ============================================
+Signal                 Direction   Method
+====================== =========== ============================================
+code base              ring to clk held 8-bit register, four-phase transfer
+                                   repeated continuously
+invalidate-all start   ring to clk four-phase request, held until acknowledged
+injection requests     ring to clk four-phase request per bank, held until
+                                   acknowledged
+busy and pending       clk to ring levels through ``sync_cell``
+parity counts          clk to ring held 32-bit register, four-phase transfer
+                                   repeated continuously
+====================== =========== ============================================
+
+6  Resets
+=========
+
+Both resets are synchronous and active low, because no ASAP7 scan flop has an
+asynchronous reset. ``rst_n`` reaches each region's units through two register
+stages, so the units are in reset from the second ``clk`` edge after
+``rst_n`` is sampled low until the second edge after it is sampled high. The
+ring node's ring side takes ``ring_rst_n`` directly.
+
+A reset of ``rst_n`` alone does the following:
+
+- All clk-domain registers are reset, including the parity error counts, the
+  queues, the miss entries and the AXI4 master. The fetch ports close.
+- ``rst_n`` also resets the AXI4 slave, since AXI4 has one reset per link, and
+  each core's fetch interface. A core drops its outstanding fetches and any
+  partly received line and keeps its L0 contents.
+- After the reset the tags are cleared in 64 cycles without a drain, because
+  nothing is in flight, and the clk-side code base is reloaded by the first
+  complete transfer from the ring node.
+- When both are done, the invalidate-all flags of all cores are set with
+  wait_for 0,
+  and each fetch port reopens as in step 5 of section 3.8.
+- Ring registers keep their values, and an injection request pending on the
+  clk side is dropped.
+
+A reset of ``ring_rst_n`` alone resets the ring-domain registers (CODE_BASE
+and CONTROL to 0, the ring copy of the parity counts to 0) and drops incoming
+flits while it lasts. The clk side keeps running. The continuous transfers
+then bring CODE_BASE = 0 to the clk side, where ARs formed afterwards use it,
+and refresh the ring copy of the parity counts. After ``ring_rst_n`` the ring
+side starts its first transfer only once the clk side's acknowledge is low.
+
+No port accepts a transfer while the logic behind it is in reset. The exact
+behaviour at each port is given in the L1.5 Instruction Cache Interface.
+
+7  Test
+=======
+
+The block has full scan with 32 chains. The flow swaps the flops for SDFH
+scan flops and stitches the chains, and the RTL leaves ``scan_in`` unread and
+ties ``scan_out`` low. The registers are split into four shift groups, one per
+root clock gate. In shift a 400 MHz ``clk`` enables one root gate per cycle in
+rotation, so each group shifts at 100 MHz with its edges 2.5 ns after those of
+the group before, which holds the package's peak shift current down.
+
+The rotation is driven by a 2-bit counter on the ungated ``clk``. Enable k is
+``!(test_mode && scan_en) || (count == k)``, and the counter increments at
+each edge while ``test_mode`` and ``scan_en`` are high. The counter and its
+two reset flops (``rst_n`` pipelined twice) are not scanned, because chain
+data in any of them would stop the rotation. The counter's reset acts only
+while ``scan_en`` is low, so a capture with ``rst_n`` low cannot restart the
+rotation during the following unload.
+
+The test procedure is:
+
+1. ``test_mode`` is held high for the whole test.
+2. ``rst_n`` is held low for four ``clk`` cycles with ``scan_en`` low, which
+   sets the counter to 0.
+3. Each shift runs with ``scan_en`` high for four ``clk`` cycles per scan bit,
+   so group 0 takes the first edge of each shift and the counter ends at 0.
+4. Each capture runs with ``scan_en`` low at 10 ns, and all groups and the
+   ring domain take each capture edge. ``rst_n`` may be low in a capture.
+
+Each group holds 25% of the scan flops within 2 points (aim 0.5 points) and
+takes registers from all four banks. No chain crosses a group boundary. Each
+group has 8 chains, balanced within one flop, and chain i of group g uses
+``scan_in`` and ``scan_out`` bit 8g + i. Whole gated register sets are assigned
+to groups in the RTL package by the table below, which is retuned after the
+first synthesis.
+
+======================================== ======================================
+Register set                             Group
+======================================== ======================================
+bank b route registers and arbiter       b
+bank b tag pipeline and LRU              (b + 1) mod 4
+bank b miss unit                         (b + 2) mod 4
+bank b output register                   (b + 3) mod 4
+core k queue, return buffer, binv queue  k / 2 (integer)
+AXI4 master                              0
+invalidate-all and reset control         1
+ring node                                3
+======================================== ======================================
+
+8  Floorplan and Power Grid
+===========================
+
+8.1  Outline
+------------
+
+Utilization is counted as OpenROAD and sign-off count it: cells, taps and
+macros over the core area. The outline is derived from the estimate below at
+the starting utilization of 47% and is fixed at RTL freeze from the measured
+area.
+
+============================ ======== =========== =============================
+Item                         Count    Area (um2)  Basis
+============================ ======== =========== =============================
+Flops                        13,100   4,780       SDFHx1, 0.365 um2
+Logic cells                  27,000   3,780       0.14 um2 on average
+Taps and end caps            5,500    160         TAPCELL, 0.029 um2
+Data SRAMs                   4        11,170      33.25 x 84.0 um
+Tag SRAMs                    4        940         8.36 x 28.0 um
+Total                                 20,830
+============================ ======== =========== =============================
+
+At 47% the core takes 44,300 um2, which is 298 x 149 um at 2:1 (5,520 sites
+by 552 rows). The die adds a margin of 2.16 um (eight rows) on each side,
+giving 302.4 x 153.4 um.
+
+8.2  Arrangement
+----------------
+
+The block is built as four columns, one per bank, with core k's segment above
+column k and core k + 4's below it. From west to east it holds:
+
+- A west strip of 15 um for ``axi_read_master``, ``ring_node``, the AXI4 pins,
+  the ring pins and ``ring_rst_n``.
+- Four bank columns of 68.8 um. Each holds its tag SRAM (mirrored, pins
+  east), about 21 um of bank logic, and its data SRAM (pins west), with a
+  2 um keep-out at each macro edge, so both macros face the logic between
+  them. Both macros are centred on the core's height.
+- An east strip of 8 um for ``clock_control`` and the clock, ``rst_n`` and
+  test pins.
+
+A north band and a south band of 32.5 um, above and below the data SRAMs, hold
+each core's request queue, return buffer, back-invalidation queue and port
+registers in that core's segment. Port registers sit within 10 um of their
+pins. Pins are placed on M5 on the north and south edges and on M4 on the west
+and east edges. Each core segment carries 323 pins over 68.8 um (4.4 tracks
+per pin), the west edge 403 pins and the east edge 69. Within a segment the
+pins follow the core's pin order, which is kept with the pin placement script.
+
+8.3  Crossbar Spine
+-------------------
+
+The return crossbar is a horizontal spine at mid-height. Each bank output
+register drives 274 bits (data, parity, last and core mask) along the whole
+spine. In each column the selects for cores k and k + 4 sit beside the spine
+and drop on M5 and M7 to the bands, over the logic and the data SRAMs. The
+worst vertical cut passes through the data SRAM of column 1 or 2 and is
+crossed by about 1,940 wires: the four bank outputs (1,096), the R data for
+the banks beyond it (about 260), and the requests, results and
+back-invalidations between cores and banks (about 580). Its capacity by layer
+is given below, at the global router's derating of 25%.
+
+======================= ======= ======= ============= ======== ================
+Region                  Layer   Tracks  After straps  Derated  Budgeted wires
+======================= ======= ======= ============= ======== ================
+over data SRAM 84 um    M6      1,312   1,106         830      620 (75%)
+bands, 2 x 32.5 um      M4      1,354   1,354         1,016    800 (79%)
+bands, 2 x 32.5 um      M6      1,016   856           642      516 (80%)
+Total                                                 2,488    1,936 (78%)
+======================= ======= ======= ============= ======== ================
+
+M1 to M4 are blocked over the SRAMs, M8 carries power only, and M5 and M7 run
+vertically, so M6 is the only layer that crosses the SRAMs horizontally. The
+cut at 78% of derated capacity is the tightest resource of the floorplan, and
+congestion is the first figure judged at global route.
+
+8.4  Power Grid
+---------------
+
+Signals route on M1 to M7. Every third M7 track is reserved for the cluster's
+load-store buses and is blocked across the whole block, and M8 and M9 carry
+power only. The grid is given below. The M8 and M9 sizes are starting values
+that the early IR estimate confirms or widens.
+
+====== ============ =========== ============ =================================
+Layer  Direction    Width (um)  Pitch (um)   Use
+====== ============ =========== ============ =================================
+M1, M2 horizontal   0.018       0.54         rails on the cell rows
+M5     vertical     0.12        5.4          straps, also over the SRAMs to
+                                             their M4 supply pins
+M6     horizontal   0.288       5.4          straps, also over the SRAMs
+M7     vertical                              via landings only, between the
+                                             reserved tracks
+M8     horizontal   2.0         10.8         straps, each over an M6 strap of
+                                             the same net
+M9     vertical     2.0         8.0          straps under the bumps
+====== ============ =========== ============ =================================
+
+The pitch is that of a VDD and VSS pair. Bumps sit on a 50 um grid from
+(25, 25) um at the die's lower-left corner, VDD where the sum of the row and
+column indices is even and VSS elsewhere. A bump whose 16 um square lies
+wholly inside the die feeds the M9 straps under that square, and these points
+are given to sign-off as the power sources. The die holds six columns and
+three rows of such bumps, 9 per rail, which is one bump per 5,150 um2 of each
+rail, about half the density of the measured ASAP7 case.
+
+The static drop limit is 3% per rail at 1.25 times the power of the workload
+and of a shift run of random patterns. That is 2.4% (15.1 mV at 0.63 V) at
+each run's own power, since static drop is linear in current. The bumps sit
+over the block, and no other level shares this budget. The SRAMs take 22 mW
+of the workload's power (estimates). The rest, and the drop itself, are to be
+measured on the first placed database with the activity of those two runs.
+
+9  Budgets
+==========
+
+The budgets below are derived at the slow corner. The sign-off limits file
+holds the bars.
+
+=================== ============== ============================================
+Budget              Value          Derivation
+=================== ============== ============================================
+logic per cycle     about 800 ps   1,000 ps less 30 ps uncertainty, 50 ps OCV
+                                   and about 120 ps flop setup and
+                                   clock-to-output
+tag read to address about 450 ps   240 ps SRAM read, about 150 ps compare and
+                                   select, 55 ps SRAM setup
+spine               about 350 ps   about 300 um of buffered M6 and a 4:1
+                                   select, bank output register to stage 1
+port paths          570 ps core,   1,000 ps less 400 ps or 550 ps outside and
+                    420 ps AXI4    30 ps uncertainty, ring ports 5 ns outside
+IR drop             2.4% per rail  section 8.4
+hold buffers        under 10% of   1,632 SRAM inputs need 50 ps of hold, about
+                    cell area      8,200 buffers or 6% of cell area, so SRAM
+                                   clock pins join the register tree after CTS
+                                   and delay cells are allowed at SRAM inputs
+SLVT                at most 28%    flops, clock buffers, taps and ties in LVT
+                    of instances
+instances           52,000         estimated 55,300: 40,100 synthesized
+                    planned        (13,100 flops at a depth of 2, 2,128 flops
+                                   per beat), plus about 5,500 taps, 8,200
+                                   hold buffers and 1,500 clock and repair
+                                   buffers
+=================== ============== ============================================
+
+``RETURN_DEPTH`` is set at the first synthesis, within 1 to 3, to bring the
+placed instance count nearest 52,000 with the spine and the drop meeting
+timing. The figures below come from runs not yet made and replace the
+estimates above when they are made.
+
+============================================= =================================
+Figure                                        Run
+============================================= =================================
+flops, cells and area, the chosen depth       first synthesis
+outline at 47%                                RTL freeze
+congestion of the spine's cut                 global route of the first placed
+                                              database
+workload power and static IR drop             IR estimate on the first placed
+                                              database
+fill bytes per cycle, hit latency             workload bench run
+group and chain balance                       scan insertion
+hold buffer share, SLVT share                 routed database
+model results                                 message and pipeline models
+============================================= =================================
