@@ -61,6 +61,7 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=reset",
       "+test=ring_reset",
       "+test=inv_all",
@@ -68,7 +69,8 @@
       "+test=parity",
       "+test=binv_hold",
       "+test=shift"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/l15_icache_model.sv",

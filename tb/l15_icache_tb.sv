@@ -1,0 +1,898 @@
+// ============================================================================
+// l15_icache_tb.sv   Self-checking testbench of the L1.5 cache
+// ============================================================================
+
+module l15_icache_tb;
+  import l15_icache_model::*;
+
+  localparam longint MAX_CYCLES     = 60000;
+  localparam longint PROGRESS_LIMIT = 4000;
+
+  // ==========================================================================
+  // Clocks, resets and test controls
+  // ==========================================================================
+  logic        clk         = 0;
+  logic        ring_clk    = 0;
+  logic        rst_n       = 0;
+  logic        ring_rst_n  = 0;
+  logic        test_mode   = 0;
+  logic        scan_en     = 0;
+  logic [31:0] scan_in     = 0;
+  logic [31:0] scan_out;
+  real         clk_half_ns = 0.5;
+
+  always begin
+    #(clk_half_ns * 1ns);
+    clk = ~clk;
+  end
+
+  // ring_clk runs 0.1% slow of 10 ns from an unrelated phase, so its edges
+  // drift across the clk cycle during a run.
+  initial begin
+    #3.3ns;
+    forever begin
+      ring_clk = ~ring_clk;
+      #5.005ns;
+    end
+  end
+
+  always @(negedge clk)
+    cycle++;
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+  logic [7:0]        fetch_valid;
+  logic [7:0]        fetch_ready;
+  logic [8*26-1:0]   fetch_addr;
+  logic [7:0]        fill_valid;
+  logic [7:0]        fill_last;
+  logic [8*256-1:0]  fill_data;
+  logic [8*8-1:0]    fill_parity;
+  logic [7:0]        binv_valid;
+  logic [7:0]        binv_ready;
+  logic [8*26-1:0]   binv_addr;
+  logic [7:0]        binv_all;
+  logic              axi_arvalid;
+  logic              axi_arready;
+  logic [3:0]        axi_arid;
+  logic [39:0]       axi_araddr;
+  logic [7:0]        axi_arlen;
+  logic [2:0]        axi_arsize;
+  logic [1:0]        axi_arburst;
+  logic              axi_arlock;
+  logic [3:0]        axi_arcache;
+  logic [2:0]        axi_arprot;
+  logic [3:0]        axi_arqos;
+  logic              axi_rvalid;
+  logic              axi_rready;
+  logic [3:0]        axi_rid;
+  logic [255:0]      axi_rdata;
+  logic [1:0]        axi_rresp;
+  logic              axi_rlast;
+  logic              ring_in_valid = 0;
+  logic [31:0]       ring_in_data  = 0;
+  logic              ring_out_valid;
+  logic [31:0]       ring_out_data;
+
+  l15_icache dut (
+    .clk            (clk),
+    .ring_clk       (ring_clk),
+    .rst_n          (rst_n),
+    .ring_rst_n     (ring_rst_n),
+    .fetch_valid    (fetch_valid),
+    .fetch_ready    (fetch_ready),
+    .fetch_addr     (fetch_addr),
+    .fill_valid     (fill_valid),
+    .fill_last      (fill_last),
+    .fill_data      (fill_data),
+    .fill_parity    (fill_parity),
+    .binv_valid     (binv_valid),
+    .binv_ready     (binv_ready),
+    .binv_addr      (binv_addr),
+    .binv_all       (binv_all),
+    .axi_arvalid    (axi_arvalid),
+    .axi_arready    (axi_arready),
+    .axi_arid       (axi_arid),
+    .axi_araddr     (axi_araddr),
+    .axi_arlen      (axi_arlen),
+    .axi_arsize     (axi_arsize),
+    .axi_arburst    (axi_arburst),
+    .axi_arlock     (axi_arlock),
+    .axi_arcache    (axi_arcache),
+    .axi_arprot     (axi_arprot),
+    .axi_arqos      (axi_arqos),
+    .axi_rvalid     (axi_rvalid),
+    .axi_rready     (axi_rready),
+    .axi_rid        (axi_rid),
+    .axi_rdata      (axi_rdata),
+    .axi_rresp      (axi_rresp),
+    .axi_rlast      (axi_rlast),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ==========================================================================
+  // Cores, L2 and ring
+  // ==========================================================================
+  for (genvar k = 0; k < CORES; k++) begin : g_core
+    core_model u_core (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .core        (k),
+      .fetch_valid (fetch_valid[k]),
+      .fetch_ready (fetch_ready[k]),
+      .fetch_addr  (fetch_addr[26*k +: 26]),
+      .fill_valid  (fill_valid[k]),
+      .fill_last   (fill_last[k]),
+      .fill_data   (fill_data[256*k +: 256]),
+      .fill_parity (fill_parity[8*k +: 8]),
+      .binv_valid  (binv_valid[k]),
+      .binv_ready  (binv_ready[k]),
+      .binv_addr   (binv_addr[26*k +: 26]),
+      .binv_all    (binv_all[k])
+    );
+  end
+
+  l2_slave u_l2 (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .arvalid (axi_arvalid),
+    .arready (axi_arready),
+    .arid    (axi_arid),
+    .araddr  (axi_araddr),
+    .arlen   (axi_arlen),
+    .arsize  (axi_arsize),
+    .arburst (axi_arburst),
+    .arlock  (axi_arlock),
+    .arcache (axi_arcache),
+    .arprot  (axi_arprot),
+    .arqos   (axi_arqos),
+    .rvalid  (axi_rvalid),
+    .rready  (axi_rready),
+    .rid     (axi_rid),
+    .rdata   (axi_rdata),
+    .rresp   (axi_rresp),
+    .rlast   (axi_rlast)
+  );
+
+  ring_monitor u_ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  // Ring driver: sequence flits first, pass-through background flits
+  // otherwise. A flit queued during a ring reset goes out in the first cycle
+  // after it.
+  function automatic logic [31:0] background_flit();
+    logic [31:0] flit;
+    flit = random(STREAM_RING);
+    flit[19:16] = 4'b0000;
+    case (below(STREAM_RING, 3))
+      0: flit[31:30] = 2'b00;
+      1: flit[31:30] = 2'b11;
+      default: begin
+        flit[31:30] = chance(STREAM_RING, 50) ? 2'b01 : 2'b10;
+        if (flit[29:24] == 0)
+          flit[29:24] = 6'd1;
+      end
+    endcase
+    return flit;
+  endfunction
+
+  always @(posedge ring_clk) begin
+    if (ring_reset_cycles > 0) begin
+      ring_reset_cycles--;
+      ring_rst_n    <= 0;
+      ring_in_valid <= ring_background && chance(STREAM_RING, 50);
+      ring_in_data  <= background_flit();
+    end else begin
+      ring_rst_n <= 1;
+      if (ring_flit_pending) begin
+        ring_flit_pending = 0;
+        ring_in_valid <= 1;
+        ring_in_data  <= ring_flit;
+      end else if (ring_background && chance(STREAM_RING, 30)) begin
+        ring_in_valid <= 1;
+        ring_in_data  <= background_flit();
+      end else begin
+        ring_in_valid <= 0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Watchdog, progress and failure
+  // ==========================================================================
+  longint last_progress = 0;
+  int     last_fills    = 0;
+  int     beat_count    = 0;
+  bit     count_beats   = 0;
+  line_t  binv_lines [CORES][$];
+
+  always @(posedge clk) begin
+    if (checking) begin
+      if (total_fills() != last_fills || quiet()) begin
+        last_fills    = total_fills();
+        last_progress = cycle;
+      end
+      if (cycle - last_progress > PROGRESS_LIMIT)
+        fail($sformatf("no fill for %0d cycles with fetches outstanding", PROGRESS_LIMIT));
+      if (count_beats)
+        beat_count += $countones(fill_valid);
+      for (int k = 0; k < CORES; k++)
+        if (binv_valid[k] && binv_ready[k] && !binv_all[k])
+          binv_lines[k].push_back(binv_addr[26*k +: 26]);
+    end
+    if (cycle > MAX_CYCLES)
+      fail("watchdog: run did not finish");
+    if (failed) begin
+      print_summary();
+      $display("BENCH FAIL %s", first_failure);
+      $finish;
+    end
+  end
+
+  // ==========================================================================
+  // Sequence helpers
+  // ==========================================================================
+  function automatic line_t line_of(logic [17:0] tag, logic [5:0] set, logic [1:0] bank);
+    return {tag, set, bank};
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic ring_access(input bit write, input logic [3:0] register, input logic [15:0] data,
+                             output logic [15:0] value);
+    int waited;
+    while (ring_flit_pending)
+      @(posedge ring_clk);
+    ring_responses.delete();
+    ring_flit         = {write ? 2'b10 : 2'b01, 6'd0, register, 4'b0000, data};
+    ring_flit_pending = 1;
+    waited = 0;
+    while (ring_responses.size() == 0 && waited < 20) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    if (ring_responses.size() == 0) begin
+      fail($sformatf("no ring response to a request for register %0d", register));
+      value = 0;
+    end else begin
+      value = ring_responses.pop_front()[15:0];
+    end
+  endtask
+
+  task automatic ring_write(input logic [3:0] register, input logic [15:0] data);
+    logic [15:0] value;
+    ring_access(1, register, data, value);
+  endtask
+
+  task automatic ring_read(input logic [3:0] register, output logic [15:0] value);
+    ring_access(0, register, 16'h0000, value);
+  endtask
+
+  // Reads a register until the masked value matches, over at most the given
+  // number of reads.
+  task automatic ring_poll(input logic [3:0] register, input logic [15:0] mask, input logic [15:0] expected,
+                           input int reads, input string what);
+    logic [15:0] value;
+    for (int i = 0; i < reads; i++) begin
+      ring_read(register, value);
+      if ((value & mask) == expected)
+        return;
+      repeat (5) @(posedge ring_clk);
+    end
+    fail($sformatf("%s: register %0d reads %h, expected %h under mask %h", what, register, value, expected, mask));
+  endtask
+
+  // The sequence drives ports at the falling edge, away from the sampling edge.
+  task automatic ring_wait(int count);
+    repeat (count) @(posedge ring_clk);
+  endtask
+
+  task automatic pulse_reset(int cycles);
+    @(negedge clk);
+    rst_n = 0;
+    expect_reset_clearing();
+    repeat (cycles) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1;
+    @(posedge clk);
+    barriers.push_back(cycle);
+  endtask
+
+  task automatic wait_clearing(int limit);
+    int waited;
+    waited = 0;
+    forever begin
+      bit done;
+      done = 1;
+      for (int k = 0; k < CORES; k++)
+        if (expected_clearing[k] > 0)
+          done = 0;
+      if (done)
+        return;
+      if (waited >= limit) begin
+        fail("binv_all did not reach every core");
+        return;
+      end
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
+  task automatic wait_binv_all(logic [7:0] cores, int count, int limit);
+    int waited;
+    waited = 0;
+    forever begin
+      bit done;
+      done = 1;
+      for (int k = 0; k < CORES; k++)
+        if (cores[k] && binv_all_count[k] < count)
+          done = 0;
+      if (done)
+        return;
+      if (waited >= limit) begin
+        fail($sformatf("binv_all number %0d did not reach cores %b", count, cores));
+        return;
+      end
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
+  task automatic wait_quiet(int limit);
+    int calm;
+    int waited;
+    calm   = 0;
+    waited = 0;
+    while (calm < 20) begin
+      @(posedge clk);
+      waited++;
+      if (quiet() && binv_valid == 0)
+        calm++;
+      else
+        calm = 0;
+      if (waited > limit) begin
+        fail($sformatf("traffic did not drain within %0d cycles", limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_cores_done(logic [7:0] cores, int limit);
+    int waited;
+    waited = 0;
+    forever begin
+      bit done;
+      done = 1;
+      for (int k = 0; k < CORES; k++)
+        if (cores[k] && (outstanding[k].size() > 0 || work[k].size() > 0 || second_beat_due[k] || requesting[k]))
+          done = 0;
+      if (done)
+        return;
+      if (waited >= limit) begin
+        fail($sformatf("cores %b did not finish their fetches", cores));
+        return;
+      end
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
+  task automatic set_pool(logic [7:0] cores);
+    for (int k = 0; k < CORES; k++)
+      pool_enable[k] = cores[k];
+  endtask
+
+  function automatic void build_pool(logic [3:0] banks, int sets [$], int tags [$]);
+    pool.delete();
+    foreach (sets[s])
+      foreach (tags[t])
+        for (int b = 0; b < BANKS; b++)
+          if (banks[b])
+            pool.push_back(line_of(18'(tags[t]), 6'(sets[s]), 2'(b)));
+  endfunction
+
+  task automatic start_up(logic [7:0] base);
+    pulse_reset(8);
+    ring_write(4'd1, {8'h00, base});
+    wait_clearing(2000);
+    ring_wait(20);
+  endtask
+
+  task automatic sweep();
+    set_pool(8'h00);
+    snoop_percent = 0;
+    for (int k = 0; k < CORES; k++)
+      binv_policy[k] = BINV_READY;
+    wait_quiet(8000);
+    sweep_active = 1;
+    load_sweep();
+    wait_quiet(8000);
+    sweep_active = 0;
+  endtask
+
+  task automatic finish_run();
+    wait_cycles(10);
+    final_checks();
+    print_summary();
+    $display("FIGURE cycles %0d", cycle);
+    if (failed) begin
+      $display("BENCH FAIL %s", first_failure);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  // Sustained workload
+  task automatic run_workload();
+    line_t   lines [CORES][$];
+    line_t   probe;
+    longint  window_start;
+    real     window_start_ns;
+    real     bytes_per_cycle;
+
+    l2_latency_min = 8;
+    l2_latency_max = 24;
+    start_up(8'h3C);
+
+    for (int k = 0; k < CORES; k++)
+      for (int i = 0; i < 32; i++)
+        lines[k].push_back(line_of(18'h00C35, 6'(k * 8 + i / 4), 2'((k + i) % 4)));
+
+    // warm the cache
+    for (int k = 0; k < CORES; k++)
+      foreach (lines[k][i])
+        push_work(k, lines[k][i], 0);
+    wait_quiet(8000);
+
+    // hits only, every bank busy
+    for (int k = 0; k < CORES; k++)
+      for (int pass = 0; pass < 10; pass++)
+        foreach (lines[k][i])
+          push_work(k, lines[k][i], 0);
+    wait_cycles(100);
+    beat_count   = 0;
+    count_beats  = 1;
+    window_start = cycle;
+    wait_cycles(1000);
+    count_beats = 0;
+    bytes_per_cycle = real'(beat_count) * 32.0 / real'(cycle - window_start);
+    $display("FIGURE fill_bytes_per_cycle %0.1f", bytes_per_cycle);
+    wait_quiet(8000);
+
+    // hits and refills on every bank, for power
+    pool.delete();
+    for (int k = 0; k < CORES; k++)
+      foreach (lines[k][i]) begin
+        pool.push_back(lines[k][i]);
+        if (i % 2 == 0)
+          pool.push_back(line_of(18'h00D00 + 18'(i % 4), lines[k][i][7:2], lines[k][i][1:0]));
+      end
+    issue_percent   = 100;
+    refetch_percent = 100;
+    window_start_ns = $realtime / 1ns;
+    set_pool(8'hFF);
+    wait_cycles(2000);
+    set_pool(8'h00);
+    $display("FIGURE power_window_start_ns %0d", longint'(window_start_ns));
+    $display("FIGURE power_window_end_ns %0d", longint'($realtime / 1ns));
+    wait_quiet(8000);
+
+    // one uncontended hit
+    probe = line_of(18'h00E00, 6'd63, 2'd1);
+    push_work(1, probe, 0);
+    wait_quiet(2000);
+    push_work(0, probe, 0);
+    wait_quiet(2000);
+    $display("FIGURE hit_latency_cycles %0d", last_latency[0]);
+    if (last_latency[0] != HIT_LATENCY)
+      fail($sformatf("hit latency %0d cycles, specified %0d", last_latency[0], HIT_LATENCY));
+
+    sweep();
+    finish_run();
+  endtask
+
+  // Random traffic with collisions on lines and sets
+  task automatic run_random(int seed);
+    if (seed % 2 == 1) begin
+      build_pool(4'hF, '{5, 6, 7, 20}, '{1, 2, 3, 4, 5, 6});
+      l2_latency_min     = 4;
+      l2_latency_max     = 40;
+      l2_arready_percent = 80;
+      l2_reorder         = 1;
+      for (int k = 4; k < CORES; k++)
+        binv_policy[k] = BINV_RANDOM;
+    end else begin
+      build_pool(4'hF, '{9, 41}, '{1, 2, 3, 4, 5});
+      l2_latency_min     = 2;
+      l2_latency_max     = 60;
+      l2_arready_percent = 60;
+      l2_reorder         = 1;
+      l2_interleave      = 1;
+      for (int k = 0; k < CORES; k++)
+        binv_policy[k] = BINV_RANDOM;
+    end
+    start_up(8'hA7);
+    issue_percent   = 50;
+    refetch_percent = 15;
+    snoop_percent   = 40;
+    set_pool(8'hFF);
+    wait_cycles(20000);
+    sweep();
+    finish_run();
+  endtask
+
+  // rst_n alone in mid-traffic
+  task automatic run_reset();
+    int    bank;
+    int    open_before;
+    line_t first;
+
+    build_pool(4'hF, '{5, 6, 7, 20}, '{1, 2, 3, 4, 5});
+    l2_latency_min     = 30;
+    l2_latency_max     = 80;
+    l2_arready_percent = 90;
+    l2_reorder         = 1;
+    start_up(8'hC3);
+    issue_percent   = 50;
+    refetch_percent = 10;
+    set_pool(8'hFF);
+    wait_cycles(1500);
+
+    bank = -1;
+    while (bank < 0) begin
+      @(posedge clk);
+      for (int b = 0; b < BANKS; b++)
+        if (open_refills_in_bank(b) > 0)
+          bank = b;
+    end
+    set_pool(8'h00);
+    for (int k = 0; k < CORES; k++)
+      work[k].delete();
+
+    first       = line_of(18'h3FF00, 6'd33, 2'(bank));
+    open_before = open_refills_in_bank(bank);
+    @(negedge clk);
+    rst_n = 0;
+    expect_reset_clearing();
+    @(posedge clk);
+    push_work(2, first, 0);
+    repeat (5) @(posedge clk);
+    @(negedge clk);
+    rst_n               = 1;
+    strict_base_next_ar = 1;
+    first_ar_seen       = 0;
+    @(posedge clk);
+    barriers.push_back(cycle);
+
+    $display("note: rst_n asserted with %0d refills open in bank %0d", open_before, bank);
+    wait_cores_done(8'h04, 3000);
+    $display("note: first read after rst_n: ARID %h, code base %h", first_ar_id, first_ar_base);
+    if (!first_ar_seen)
+      fail("no AXI read after the reset");
+    else if (first_ar_id != {2'(bank), 2'b00})
+      fail($sformatf("first read after the reset used ARID %h, expected %h, which was open before it",
+                     first_ar_id, {2'(bank), 2'b00}));
+    wait_clearing(3000);
+    ring_poll(4'd1, 16'hFFFF, 16'h00C3, 1, "CODE_BASE kept across rst_n");
+    ring_poll(4'd3, 16'hFFFF, 16'h0000, 1, "parity counts after rst_n");
+
+    set_pool(8'hFF);
+    wait_cycles(1500);
+    sweep();
+    finish_run();
+  endtask
+
+  // ring_rst_n alone in mid-traffic
+  task automatic run_ring_reset();
+    logic [15:0] value;
+
+    build_pool(4'hF, '{5, 6, 7, 20}, '{1, 2, 3, 4, 5});
+    l2_latency_min     = 6;
+    l2_latency_max     = 30;
+    l2_arready_percent = 90;
+    start_up(8'h77);
+    ring_background = 1;
+    issue_percent   = 50;
+    set_pool(8'hFF);
+    wait_cycles(1000);
+
+    while (ring_flit_pending)
+      @(posedge ring_clk);
+    ring_responses.delete();
+    ring_reset_cycles = 3;
+    ring_flit         = {2'b01, 6'd0, 4'd1, 4'b0000, 16'h0000};
+    ring_flit_pending = 1;
+    repeat (8) @(posedge ring_clk);
+    if (ring_responses.size() == 0)
+      fail("no response to the read in the first ring cycle after ring_rst_n");
+    else if (ring_responses[0][15:0] != 16'h0000)
+      fail($sformatf("CODE_BASE reads %h after ring_rst_n", ring_responses[0][15:0]));
+
+    wait_cycles(2500);
+    ring_poll(4'd3, 16'hFFFF, 16'h0000, 1, "parity counts after ring_rst_n");
+    ring_poll(4'd4, 16'hFFFF, 16'h0000, 1, "parity counts after ring_rst_n");
+    ring_write(4'd1, 16'h0021);
+    wait_cycles(1500);
+    ring_background = 0;
+    sweep();
+    finish_run();
+  endtask
+
+  // Invalidate-all and a code base change under traffic
+  task automatic run_inv_all();
+    build_pool(4'hF, '{5, 6, 7, 20, 33}, '{1, 2, 3, 4});
+    l2_latency_min     = 10;
+    l2_latency_max     = 50;
+    l2_arready_percent = 80;
+    l2_reorder         = 1;
+    start_up(8'h11);
+    issue_percent   = 60;
+    refetch_percent = 10;
+    binv_policy[6]  = BINV_RANDOM;
+    set_pool(8'hFF);
+    wait_cycles(800);
+    ring_write(4'd1, 16'h0022);
+    wait_cycles(400);
+
+    expect_clearing_all();
+    ring_write(4'd2, 16'h0001);
+    ring_poll(4'd2, 16'h0001, 16'h0001, 1, "invalidate-all busy after the write");
+    wait_clearing(4000);
+    ring_wait(17);
+    ring_poll(4'd2, 16'h0001, 16'h0000, 1, "invalidate-all busy 16 ring cycles after binv_all");
+    wait_cycles(1500);
+
+    // a start written while busy is held, and a third merges with it
+    for (int k = 0; k < CORES; k++)
+      binv_policy[k] = BINV_RANDOM;
+    expect_clearing_all();
+    expect_clearing_all();
+    ring_write(4'd2, 16'h0001);
+    ring_write(4'd2, 16'h0001);
+    ring_write(4'd2, 16'h0001);
+    wait_clearing(8000);
+    ring_wait(17);
+    ring_poll(4'd2, 16'h0001, 16'h0000, 1, "invalidate-all busy 16 ring cycles after binv_all");
+    wait_cycles(1000);
+    sweep();
+    finish_run();
+  endtask
+
+  // AXI error responses, reordering and interleaving
+  task automatic run_axi_error();
+    build_pool(4'hF, '{3, 4, 40}, '{1, 2, 3, 4, 5});
+    l2_latency_min     = 4;
+    l2_latency_max     = 40;
+    l2_arready_percent = 70;
+    l2_error_percent   = 20;
+    l2_exokay_percent  = 10;
+    l2_gap_percent     = 10;
+    l2_reorder         = 1;
+    l2_interleave      = 1;
+    start_up(8'h5E);
+    issue_percent   = 50;
+    refetch_percent = 10;
+    snoop_percent   = 20;
+    set_pool(8'hFF);
+    wait_cycles(15000);
+    sweep();
+    if (error_fill_count == 0)
+      fail("no fill after an AXI error");
+    finish_run();
+  endtask
+
+  // Tag parity error while one core's back-invalidation queue is full
+  task automatic run_parity();
+    line_t line_d;
+    bit    seen [BANKS];
+
+    l2_latency_min = 6;
+    l2_latency_max = 20;
+    start_up(8'h5A);
+
+    // core 5 holds both ways of set 10 in every bank
+    for (int b = 0; b < BANKS; b++) begin
+      push_work(5, line_of(18'h00100, 6'd10, 2'(b)), 0);
+      push_work(5, line_of(18'h00101, 6'd10, 2'(b)), 0);
+    end
+    wait_quiet(3000);
+
+    // other cores evict one of them in each bank
+    binv_policy[5] = BINV_HOLD;
+    binv_lines[5].delete();
+    push_work(0, line_of(18'h00102, 6'd10, 2'd0), 0);
+    push_work(0, line_of(18'h00102, 6'd10, 2'd1), 0);
+    push_work(1, line_of(18'h00102, 6'd10, 2'd2), 0);
+    push_work(1, line_of(18'h00102, 6'd10, 2'd3), 0);
+    wait_cores_done(8'h03, 3000);
+    wait_cycles(50);
+
+    // Core 7 also holds binv_ready low, with nothing queued, so the first
+    // parity error leaves a binv_all on its port and the second must send
+    // another one after it.
+    binv_policy[7] = BINV_HOLD;
+    for (int k = 0; k < CORES; k++)
+      parity_window[k] = 1;
+
+    // inject into bank 0, install a line there, look it up again
+    ring_write(4'd2, 16'h0010);
+    ring_poll(4'd2, 16'h0010, 16'h0010, 1, "injection pending after the write");
+    line_d = line_of(18'h00200, 6'd20, 2'd0);
+    push_work(2, line_d, 0);
+    wait_cores_done(8'h04, 3000);
+    ring_wait(17);
+    ring_poll(4'd2, 16'h0010, 16'h0000, 1, "injection pending 16 ring cycles after the install");
+    push_work(3, line_d, 0);
+    wait_cores_done(8'h08, 3000);
+    ring_wait(17);
+    ring_poll(4'd3, 16'hFFFF, 16'h0001, 1, "parity count of bank 0 16 ring cycles after the lookup");
+    ring_poll(4'd4, 16'hFFFF, 16'h0000, 1, "parity counts of banks 2 and 3");
+    wait_binv_all(8'h5F, 2, 3000);
+    if (!(binv_valid[7] && binv_all[7]))
+      fail("core 7 shows no binv_all on its port after the parity error");
+
+    // a second injection, into bank 3, counts in the upper register
+    ring_write(4'd2, 16'h0080);
+    ring_poll(4'd2, 16'h0080, 16'h0080, 1, "injection pending after the write");
+    push_work(4, line_of(18'h00200, 6'd20, 2'd3), 0);
+    wait_cores_done(8'h10, 3000);
+    ring_wait(17);
+    ring_poll(4'd2, 16'h0080, 16'h0000, 1, "injection pending 16 ring cycles after the install");
+    push_work(6, line_of(18'h00200, 6'd20, 2'd3), 0);
+    wait_cores_done(8'h40, 3000);
+    ring_wait(17);
+    ring_poll(4'd4, 16'hFFFF, 16'h0100, 1, "parity count of bank 3 16 ring cycles after the lookup");
+    ring_poll(4'd3, 16'hFFFF, 16'h0001, 1, "parity counts of banks 0 and 1");
+    wait_binv_all(8'h5F, 3, 3000);
+
+    // release both: every queued binv and the binv_alls must arrive
+    binv_policy[5] = BINV_READY;
+    binv_policy[7] = BINV_READY;
+    wait_quiet(3000);
+    $display("note: after release core 5 received %0d binv_all, core 7 %0d", binv_all_count[5] - 1, binv_all_count[7] - 1);
+    if (binv_all_count[5] < 2)
+      fail("core 5 did not receive binv_all after the parity errors");
+    if (binv_all_count[7] != 3)
+      fail($sformatf("core 7 received %0d binv_all after two parity errors, expected 2", binv_all_count[7] - 1));
+    foreach (binv_lines[5][i])
+      if (binv_lines[5][i][7:2] == 6'd10)
+        seen[binv_lines[5][i][1:0]] = 1;
+    for (int b = 0; b < BANKS; b++)
+      if (!seen[b])
+        fail($sformatf("core 5 never received the binv of its line in bank %0d set 10", b));
+
+    build_pool(4'hF, '{10, 20}, '{1, 2, 3});
+    issue_percent = 40;
+    set_pool(8'hFF);
+    wait_cycles(1000);
+    sweep();
+    ring_poll(4'd3, 16'hFFFF, 16'h0001, 1, "parity count of bank 0 at the end");
+    ring_poll(4'd4, 16'hFFFF, 16'h0100, 1, "parity count of bank 3 at the end");
+    finish_run();
+  endtask
+
+  // One core holds binv_ready low while others evict its lines
+  task automatic run_binv_hold();
+    int progressing [$];
+    int fills_before [CORES];
+
+    l2_latency_min = 6;
+    l2_latency_max = 30;
+    start_up(8'h4B);
+
+    for (int s = 0; s < 4; s++) begin
+      push_work(3, line_of(18'h00011, 6'(s), 2'd0), 0);
+      push_work(3, line_of(18'h00012, 6'(s), 2'd0), 0);
+    end
+    for (int s = 40; s < 48; s++)
+      push_work(6, line_of(18'h00011, 6'(s), 2'd0), 0);
+    wait_quiet(3000);
+
+    binv_policy[3] = BINV_HOLD;
+    for (int s = 0; s < 4; s++) begin
+      push_work(0, line_of(18'h00013, 6'(s), 2'd0), 0);
+      push_work(1, line_of(18'h00014, 6'(s), 2'd0), 0);
+    end
+    build_pool(4'hE, '{32, 33, 34, 35, 36, 37, 38, 39}, '{1, 2, 3});
+    for (int s = 40; s < 48; s++)
+      pool.push_back(line_of(18'h00011, 6'(s), 2'd0));
+    progressing = '{2, 4, 5, 6, 7};
+    foreach (progressing[i])
+      pool_enable[progressing[i]] = 1;
+    issue_percent   = 60;
+    refetch_percent = 30;
+    for (int k = 0; k < CORES; k++)
+      fills_before[k] = fill_count[k];
+    wait_cycles(1500);
+    foreach (progressing[i])
+      if (fill_count[progressing[i]] - fills_before[progressing[i]] < 30)
+        fail($sformatf("core %0d completed %0d fetches while core 3 held binv_ready low",
+                       progressing[i], fill_count[progressing[i]] - fills_before[progressing[i]]));
+
+    binv_policy[3] = BINV_READY;
+    set_pool(8'h00);
+    wait_quiet(4000);
+    sweep();
+    finish_run();
+  endtask
+
+  // Scan shift with random patterns; scan is not stitched in RTL
+  task automatic run_shift();
+    checking    = 0;
+    clk_half_ns = 1.25;
+    test_mode   = 1;
+    @(negedge clk);
+    rst_n   = 0;
+    scan_en = 0;
+    repeat (4) @(negedge clk);
+    rst_n = 1;
+    @(negedge clk);
+    scan_en = 1;
+    repeat (2000) begin
+      @(negedge clk);
+      scan_in = random(STREAM_SCAN);
+    end
+    scan_en = 0;
+    wait_cycles(4);
+    $display("FIGURE cycles %0d", cycle);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Run selection
+  // ==========================================================================
+  initial begin
+    string test;
+    int    seed;
+    real   period_ns;
+
+    initialize();
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if ($value$plusargs("period_ns=%f", period_ns))
+      clk_half_ns = period_ns / 2.0;
+    seed_streams(seed);
+    $display("run %s seed %0d clk %0.2f ns", test, seed, 2.0 * clk_half_ns);
+
+    case (test)
+      "workload":   run_workload();
+      "random":     run_random(seed);
+      "reset":      run_reset();
+      "ring_reset": run_ring_reset();
+      "inv_all":    run_inv_all();
+      "axi_error":  run_axi_error();
+      "parity":     run_parity();
+      "binv_hold":  run_binv_hold();
+      "shift":      run_shift();
+      default: begin
+        $display("BENCH FAIL unknown test %s", test);
+        $finish;
+      end
+    endcase
+  end
+
+endmodule
