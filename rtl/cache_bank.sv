@@ -369,14 +369,17 @@ module cache_bank
     end else if (hit && !core_present[hit_way]) begin
       tag_write      = 1'b1;
       tag_write_data = '1;
-      tag_write_mask[hit_way*TAG_WORD_WIDTH + PRESENCE_LSB +: CORES] = grant_core;
+      for (int way = 0; way < WAYS; way++) begin
+        if (hit_way == way)
+          tag_write_mask[way*TAG_WORD_WIDTH + PRESENCE_LSB +: CORES] = grant_core;
+      end
     end else if (allocate) begin
       tag_write      = 1'b1;
-      tag_write_mask[victim_way*TAG_WORD_WIDTH +: TAG_WORD_WIDTH] = '1;
+      tag_write_mask = {{TAG_WORD_WIDTH{victim_way}}, {TAG_WORD_WIDTH{!victim_way}}};
     end else if (install_write) begin
       tag_write      = 1'b1;
       tag_write_data = {install_word, install_word};
-      tag_write_mask[refill_way*TAG_WORD_WIDTH +: TAG_WORD_WIDTH] = '1;
+      tag_write_mask = {{TAG_WORD_WIDTH{refill_way}}, {TAG_WORD_WIDTH{!refill_way}}};
     end
   end
 
