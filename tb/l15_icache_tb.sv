@@ -5,8 +5,9 @@
 module l15_icache_tb;
   import l15_icache_model::*;
 
-  localparam longint MAX_CYCLES     = 60000;
   localparam longint PROGRESS_LIMIT = 4000;
+
+  longint max_cycles = 60000;
 
   // ==========================================================================
   // Clocks, resets and test controls
@@ -234,7 +235,7 @@ module l15_icache_tb;
         if (binv_valid[k] && binv_ready[k] && !binv_all[k])
           binv_lines[k].push_back(binv_addr[26*k +: 26]);
     end
-    if (cycle > MAX_CYCLES)
+    if (cycle > max_cycles)
       fail("watchdog: run did not finish");
     if (failed) begin
       print_summary();
@@ -393,6 +394,54 @@ module l15_icache_tb;
     end
   endtask
 
+  task automatic fetch_and_settle(int core, line_t line);
+    push_work(core, line, 0);
+    wait_cores_done(8'(1 << core), 3000);
+    wait_quiet(3000);
+  endtask
+
+  function automatic int reads_of(line_t line);
+    return line_refills.exists(line) ? line_refills[line].size() : 0;
+  endfunction
+
+  task automatic wait_read(line_t line, int limit);
+    int waited;
+    waited = 0;
+    while (reads_of(line) == 0) begin
+      if (waited >= limit) begin
+        fail($sformatf("no read of line %h within %0d cycles", line, limit));
+        return;
+      end
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
+  function automatic void expect_reads(line_t line, int count, string step);
+    if (reads_of(line) != count)
+      fail($sformatf("%s: line %h read %0d times from L2, expected %0d", step, line, reads_of(line), count));
+  endfunction
+
+  // The single-line back-invalidations a core has accepted so far name the
+  // lines evicted from its L0, in order.
+  function automatic void expect_binvs(int core, line_t lines [$], string step);
+    string seen;
+    string wanted;
+    bit    same;
+    seen   = "";
+    wanted = "";
+    same   = binv_lines[core].size() == lines.size();
+    foreach (binv_lines[core][i]) begin
+      seen = {seen, $sformatf(" %h", binv_lines[core][i])};
+      if (same && binv_lines[core][i] != lines[i])
+        same = 0;
+    end
+    foreach (lines[i])
+      wanted = {wanted, $sformatf(" %h", lines[i])};
+    if (!same)
+      fail($sformatf("%s: core %0d accepted binv of {%s }, expected {%s }", step, core, seen, wanted));
+  endfunction
+
   task automatic set_pool(logic [7:0] cores);
     for (int k = 0; k < CORES; k++)
       pool_enable[k] = cores[k];
@@ -437,6 +486,163 @@ module l15_icache_tb;
       $display("BENCH PASS");
     end
     $finish;
+  endtask
+
+  // ==========================================================================
+  // Directed phases
+  // ==========================================================================
+
+  // Victim choice in set 50 of one bank, seen from the back-invalidations
+  // and reads that each eviction causes. Core 4 takes lines a to d, cores 0
+  // to 2 miss on e to g, and every other core stays idle. Odd banks hit b
+  // instead of a, so e and f take the opposite ways there.
+  task automatic check_victims(int bank);
+    line_t line_a;
+    line_t line_b;
+    line_t kept;
+    line_t dropped;
+    line_t line_c;
+    line_t line_d;
+    line_t line_e;
+    line_t line_f;
+    line_t line_g;
+    int    read_e;
+    int    read_f;
+    int    read_g;
+    string step;
+
+    line_a  = line_of(18'h00A01, 6'd50, 2'(bank));
+    line_b  = line_of(18'h00A02, 6'd50, 2'(bank));
+    line_c  = line_of(18'h00A03, 6'd50, 2'(bank));
+    line_d  = line_of(18'h00A04, 6'd50, 2'(bank));
+    line_e  = line_of(18'h00A05, 6'd50, 2'(bank));
+    line_f  = line_of(18'h00A06, 6'd50, 2'(bank));
+    line_g  = line_of(18'h00A07, 6'd50, 2'(bank));
+    kept    = bank % 2 == 1 ? line_b : line_a;
+    dropped = bank % 2 == 1 ? line_a : line_b;
+    step    = $sformatf("victim in bank %0d", bank);
+    l2_latency_min = 6;
+    l2_latency_max = 12;
+    wait_quiet(3000);
+    for (int k = 0; k < CORES; k++)
+      binv_lines[k].delete();
+
+    // an invalid way goes before a valid one
+    fetch_and_settle(4, line_a);
+    fetch_and_settle(4, line_b);
+    expect_binvs(4, '{}, {step, ", second line of an empty set"});
+
+    // a hit turns the LRU bit away from its way
+    fetch_and_settle(4, kept);
+    expect_reads(kept, 1, {step, ", hit on a full set"});
+    fetch_and_settle(4, line_c);
+    expect_binvs(4, '{dropped}, {step, ", miss after a hit on the other way"});
+
+    // so does an install
+    fetch_and_settle(4, line_d);
+    expect_binvs(4, '{dropped, kept}, {step, ", miss after an install"});
+    fetch_and_settle(4, line_c);
+    expect_reads(line_c, 1, {step, ", hit after two installs"});
+
+    // A way reserved by an open refill is passed over, and a miss that finds
+    // both ways reserved is retried until the first install. The slow L2
+    // keeps the refills of e and f open while f and g compare, and their
+    // installs 60 cycles apart.
+    l2_latency_min = 150;
+    l2_latency_max = 150;
+    push_work(0, line_e, 0);
+    wait_read(line_e, 200);
+    wait_cycles(60);
+    push_work(1, line_f, 0);
+    wait_read(line_f, 200);
+    wait_cycles(10);
+    push_work(2, line_g, 0);
+    wait_cores_done(8'h07, 3000);
+    wait_quiet(3000);
+    expect_binvs(4, '{dropped, kept, line_d, line_c}, {step, ", misses beside an open refill"});
+    expect_binvs(0, '{line_e}, {step, ", miss with both ways reserved"});
+    expect_binvs(1, '{}, {step, ", miss with both ways reserved"});
+    expect_binvs(2, '{}, {step, ", miss with both ways reserved"});
+    expect_reads(line_g, 1, {step, ", miss with both ways reserved"});
+    if (reads_of(line_e) == 1 && reads_of(line_f) == 1 && reads_of(line_g) == 1) begin
+      read_e = line_refills[line_e][0];
+      read_f = line_refills[line_f][0];
+      read_g = line_refills[line_g][0];
+      if (refills[read_f].ar_time > refills[read_e].r_time)
+        fail($sformatf("%s: bench timing, the read of f came after the refill of e", step));
+      if (refills[read_g].ar_time < refills[read_e].r_time || refills[read_g].ar_time > refills[read_f].r_time)
+        fail($sformatf("%s: read of g at cycle %0d, expected between the refills of e (cycle %0d) and f (cycle %0d)",
+                       step, refills[read_g].ar_time, refills[read_e].r_time, refills[read_f].r_time));
+    end
+
+    // f and g stay
+    l2_latency_min = 6;
+    l2_latency_max = 12;
+    fetch_and_settle(5, line_f);
+    fetch_and_settle(5, line_g);
+    expect_reads(line_f, 1, {step, ", hit after the open refills"});
+    expect_reads(line_g, 1, {step, ", hit after the open refills"});
+  endtask
+
+  // One-cycle rst_n pulses while one bank streams hits to seven cores. The
+  // pulse is sampled low at the given edge after the fetch handshakes, so
+  // the units are in reset at one edge only, with grants and beats of the
+  // hits in flight. The L2 is idle at the pulse.
+  task automatic check_short_resets();
+    l2_latency_min = 6;
+    l2_latency_max = 12;
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int offset = 2; offset <= 5; offset++) begin
+        line_t line;
+        int    accepted;
+
+        line = line_of(18'h2B000 + 18'(offset), 6'd44, 2'(bank));
+        fetch_and_settle(0, line);
+        accepted = fetch_count[1];
+        for (int k = 1; k < CORES; k++)
+          push_work(k, line, cycle + 2);
+        while (fetch_count[1] == accepted)
+          @(negedge clk);
+
+        repeat (offset - 1)
+          @(negedge clk);
+        rst_n = 0;
+        expect_reset_clearing();
+        @(negedge clk);
+        rst_n = 1;
+        @(posedge clk);
+        barriers.push_back(cycle);
+        wait_clearing(2000);
+        wait_quiet(2000);
+      end
+  endtask
+
+  // Injections into all four banks in every round, each found by a lookup,
+  // until every count has saturated. The counts start at the given values.
+  task automatic count_parity_errors(int rounds, logic [7:0] start [BANKS]);
+    for (int round = 1; round <= rounds; round++) begin
+      line_t lines [BANKS];
+
+      ring_write(4'd2, 16'h00F0);
+      for (int b = 0; b < BANKS; b++) begin
+        lines[b] = line_of(18'h00300 + 18'(round), 6'd30, 2'(b));
+        push_work(b, lines[b], 0);
+      end
+      wait_cores_done(8'h0F, 3000);
+      for (int b = 0; b < BANKS; b++)
+        push_work(4 + b, lines[b], 0);
+      wait_cores_done(8'hF0, 3000);
+      ring_poll(4'd2, 16'h00F0, 16'h0000, 8, $sformatf("injection pending after round %0d", round));
+
+      if (round inside {3, 4, 5, 8, 100, 255, rounds}) begin
+        logic [7:0] count [BANKS];
+        for (int b = 0; b < BANKS; b++)
+          count[b] = 8'(start[b] + round > 255 ? 255 : start[b] + round);
+        ring_wait(17);
+        ring_poll(4'd3, 16'hFFFF, {count[1], count[0]}, 1, $sformatf("parity counts of banks 0 and 1 after round %0d", round));
+        ring_poll(4'd4, 16'hFFFF, {count[3], count[2]}, 1, $sformatf("parity counts of banks 2 and 3 after round %0d", round));
+      end
+    end
   endtask
 
   // ==========================================================================
@@ -599,6 +805,9 @@ module l15_icache_tb;
 
     set_pool(8'hFF);
     wait_cycles(1500);
+    set_pool(8'h00);
+    wait_quiet(8000);
+    check_short_resets();
     sweep();
     finish_run();
   endtask
@@ -707,6 +916,7 @@ module l15_icache_tb;
     line_t line_d;
     bit    seen [BANKS];
 
+    max_cycles     = 200000;
     l2_latency_min = 6;
     l2_latency_max = 20;
     start_up(8'h5A);
@@ -782,13 +992,16 @@ module l15_icache_tb;
       if (!seen[b])
         fail($sformatf("core 5 never received the binv of its line in bank %0d set 10", b));
 
+    // every count up to saturation
+    count_parity_errors(256, '{8'd1, 8'd0, 8'd0, 8'd1});
+
     build_pool(4'hF, '{10, 20}, '{1, 2, 3});
     issue_percent = 40;
     set_pool(8'hFF);
     wait_cycles(1000);
     sweep();
-    ring_poll(4'd3, 16'hFFFF, 16'h0001, 1, "parity count of bank 0 at the end");
-    ring_poll(4'd4, 16'hFFFF, 16'h0100, 1, "parity count of bank 3 at the end");
+    ring_poll(4'd3, 16'hFFFF, 16'hFFFF, 1, "parity counts of banks 0 and 1 at the end");
+    ring_poll(4'd4, 16'hFFFF, 16'hFFFF, 1, "parity counts of banks 2 and 3 at the end");
     finish_run();
   endtask
 
@@ -797,10 +1010,12 @@ module l15_icache_tb;
     int progressing [$];
     int fills_before [CORES];
 
+    start_up(8'h4B);
+    for (int bank = 0; bank < BANKS; bank++)
+      check_victims(bank);
+
     l2_latency_min = 6;
     l2_latency_max = 30;
-    start_up(8'h4B);
-
     for (int s = 0; s < 4; s++) begin
       push_work(3, line_of(18'h00011, 6'(s), 2'd0), 0);
       push_work(3, line_of(18'h00012, 6'(s), 2'd0), 0);
