@@ -68,6 +68,7 @@
       "+test=axi_error",
       "+test=parity",
       "+test=binv_hold",
+      "+test=grant_epoch",
       "+test=shift"
     ],
     "timescale": "1ns/1ps"

@@ -400,6 +400,35 @@ module l15_icache_tb;
     wait_quiet(3000);
   endtask
 
+  // Fetches of one core accepted at consecutive edges, then one more fetch
+  // 40 cycles after the first.
+  task automatic fetch_back_to_back(int core, line_t lines [$], line_t later, string step);
+    int     accepted;
+    int     seen;
+    int     waited;
+    longint edges [$];
+
+    accepted = fetch_count[core];
+    seen     = accepted;
+    foreach (lines[i])
+      push_work(core, lines[i], 0);
+    push_work(core, later, cycle + 40);
+
+    waited = 0;
+    while (fetch_count[core] < accepted + lines.size() && waited < 200) begin
+      @(negedge clk);
+      waited++;
+      if (fetch_count[core] != seen) begin
+        edges.push_back(cycle);
+        seen = fetch_count[core];
+      end
+    end
+    if (edges.size() != lines.size() || edges[$] - edges[0] != lines.size() - 1)
+      fail($sformatf("%s: bench timing, %0d fetches of core %0d were not accepted at consecutive edges",
+                     step, lines.size(), core));
+    wait_cores_done(8'(1 << core), 1500);
+  endtask
+
   function automatic int reads_of(line_t line);
     return line_refills.exists(line) ? line_refills[line].size() : 0;
   endfunction
@@ -1052,6 +1081,95 @@ module l15_icache_tb;
     finish_run();
   endtask
 
+  // Back-to-back fetches of core 0 while its queue reacts to a miss or a
+  // retry of the first. The later fetches are granted with the old epoch and
+  // dropped at compare, and must still be issued again, each in its turn.
+  task automatic run_grant_epoch();
+    start_up(8'h6D);
+
+    // cold misses followed at once by misses and hits
+    for (int pass = 0; pass < 2; pass++) begin
+      l2_latency_min = pass == 0 ? 2 : 80;
+      l2_latency_max = pass == 0 ? 4 : 120;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        logic [17:0] tags  [10];
+        line_t       first [10];
+        line_t       later [10];
+        line_t       lines [10][$];
+        string       step;
+
+        for (int g = 0; g < 10; g++) begin
+          tags[g]  = 18'h0E000 + 18'(pass * 256 + bank * 16 + g);
+          first[g] = line_of(tags[g], 6'(8 + g), 2'(bank));
+          later[g] = line_of(tags[g], 6'd40, 2'(bank + 1));
+        end
+        lines[0] = '{first[0], first[0]};
+        lines[1] = '{first[1], line_of(tags[1], 6'd30, 2'(bank))};
+        lines[2] = '{first[2], line_of(tags[2], 6'd10, 2'(bank + 1))};
+        lines[3] = '{first[3], line_of(tags[3], 6'd11, 2'(bank + 2))};
+        lines[4] = '{first[4], line_of(tags[4], 6'd12, 2'(bank + 3))};
+        lines[5] = '{first[5], first[5], first[5]};
+        lines[6] = '{first[6], line_of(tags[6], 6'd31, 2'(bank)), line_of(tags[6], 6'd14, 2'(bank + 1))};
+        lines[7] = '{first[7], line_of(tags[7], 6'd15, 2'(bank + 2)), line_of(tags[7], 6'd15, 2'(bank + 3))};
+        lines[8] = '{first[8], first[0]};
+        lines[9] = '{first[9], lines[2][1]};
+        for (int g = 0; g < 10; g++) begin
+          step = $sformatf("group %0d in bank %0d, L2 latency %0d to %0d", g, bank, l2_latency_min, l2_latency_max);
+          fetch_back_to_back(0, lines[g], later[g], step);
+        end
+      end
+    end
+    wait_quiet(3000);
+
+    // Retries of the first fetch while both ways of its set are reserved by
+    // the open refills of cores 1 and 2. The second fetch is the same line,
+    // a line of the same bank or a line of the next bank.
+    for (int variant = 0; variant < 3; variant++) begin
+      logic [17:0] tag;
+      int          bank;
+      line_t       line_e;
+      line_t       line_f;
+      line_t       line_g;
+      line_t       second;
+      line_t       later;
+      string       step;
+
+      bank   = variant + 1;
+      tag    = 18'h0E800 + 18'(variant * 8);
+      line_e = line_of(tag, 6'd52, 2'(bank));
+      line_f = line_of(tag + 18'd1, 6'd52, 2'(bank));
+      line_g = line_of(tag + 18'd2, 6'd52, 2'(bank));
+      case (variant)
+        0:       second = line_g;
+        1:       second = line_of(tag + 18'd3, 6'd53, 2'(bank));
+        default: second = line_of(tag + 18'd3, 6'd52, 2'(bank + 1));
+      endcase
+      later = line_of(tag + 18'd4, 6'd54, 2'(bank + 2));
+      step  = $sformatf("retry variant %0d in bank %0d", variant, bank);
+
+      l2_latency_min = 150;
+      l2_latency_max = 150;
+      push_work(1, line_e, 0);
+      wait_read(line_e, 200);
+      push_work(2, line_f, 0);
+      wait_read(line_f, 200);
+      l2_latency_min = 6;
+      l2_latency_max = 12;
+      wait_cycles(10);
+      fetch_back_to_back(0, '{line_g, second}, later, step);
+      wait_cores_done(8'h07, 1500);
+      wait_quiet(3000);
+
+      expect_reads(line_g, 1, step);
+      if (reads_of(line_e) == 1 && reads_of(line_g) == 1)
+        if (refills[line_refills[line_g][0]].ar_time < refills[line_refills[line_e][0]].r_time)
+          fail($sformatf("%s: bench timing, the read of g came before the refill of e", step));
+    end
+
+    sweep();
+    finish_run();
+  endtask
+
   // Scan shift with random patterns; scan is not stitched in RTL
   task automatic run_shift();
     checking    = 0;
@@ -1094,15 +1212,16 @@ module l15_icache_tb;
     $display("run %s seed %0d clk %0.2f ns", test, seed, 2.0 * clk_half_ns);
 
     case (test)
-      "workload":   run_workload();
-      "random":     run_random(seed);
-      "reset":      run_reset();
-      "ring_reset": run_ring_reset();
-      "inv_all":    run_inv_all();
-      "axi_error":  run_axi_error();
-      "parity":     run_parity();
-      "binv_hold":  run_binv_hold();
-      "shift":      run_shift();
+      "workload":    run_workload();
+      "random":      run_random(seed);
+      "reset":       run_reset();
+      "ring_reset":  run_ring_reset();
+      "inv_all":     run_inv_all();
+      "axi_error":   run_axi_error();
+      "parity":      run_parity();
+      "binv_hold":   run_binv_hold();
+      "grant_epoch": run_grant_epoch();
+      "shift":       run_shift();
       default: begin
         $display("BENCH FAIL unknown test %s", test);
         $finish;
