@@ -78,10 +78,16 @@ set_input_delay {*}$ring_outside -min 0    [get_ports ring_rst_n]
 # constant passes no rising edge in the timer, which would leave every
 # register behind the root gates untimed. The scan ports stay unconnected
 # until the flow stitches the chains.
-set test_inputs [get_ports {test_mode scan_en scan_in*}]
+set test_inputs [get_ports {test_mode scan_in*}]
 
 set_input_delay  {*}$clk_outside -max 400 $test_inputs
 set_input_delay  {*}$clk_outside -min 0   $test_inputs
+
+# scan_en changes only in the test modes, where the shift clock is 2.5 ns and
+# the port budget leaves 1.5 ns to reach the scan enables. A zero input delay
+# against the 1 ns clk asks for 1 ns, which is stricter and needs no exception.
+set_input_delay  {*}$clk_outside -max 0   [get_ports scan_en]
+set_input_delay  {*}$clk_outside -min 0   [get_ports scan_en]
 set_output_delay {*}$clk_outside -max 400 [get_ports scan_out*]
 set_output_delay {*}$clk_outside -min 0   [get_ports scan_out*]
 

@@ -212,7 +212,7 @@ module l15_icache
   // ==========================================================================
 
   request_queue u_request_queue_0 (
-    .clk          (group_clk[CORE_GROUP[2*0 +: 2]]),
+    .clk          (group_clk[QUEUE_GROUP[2*0 +: 2]]),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .fetch_valid  (fetch_valid[0]),
@@ -232,7 +232,7 @@ module l15_icache
   );
 
   request_queue u_request_queue_1 (
-    .clk          (group_clk[CORE_GROUP[2*1 +: 2]]),
+    .clk          (group_clk[QUEUE_GROUP[2*1 +: 2]]),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .fetch_valid  (fetch_valid[1]),
@@ -252,7 +252,7 @@ module l15_icache
   );
 
   request_queue u_request_queue_2 (
-    .clk          (group_clk[CORE_GROUP[2*2 +: 2]]),
+    .clk          (group_clk[QUEUE_GROUP[2*2 +: 2]]),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .fetch_valid  (fetch_valid[2]),
@@ -272,7 +272,7 @@ module l15_icache
   );
 
   request_queue u_request_queue_3 (
-    .clk          (group_clk[CORE_GROUP[2*3 +: 2]]),
+    .clk          (group_clk[QUEUE_GROUP[2*3 +: 2]]),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .fetch_valid  (fetch_valid[3]),
@@ -292,7 +292,7 @@ module l15_icache
   );
 
   request_queue u_request_queue_4 (
-    .clk          (group_clk[CORE_GROUP[2*4 +: 2]]),
+    .clk          (group_clk[QUEUE_GROUP[2*4 +: 2]]),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .fetch_valid  (fetch_valid[4]),
@@ -312,7 +312,7 @@ module l15_icache
   );
 
   request_queue u_request_queue_5 (
-    .clk          (group_clk[CORE_GROUP[2*5 +: 2]]),
+    .clk          (group_clk[QUEUE_GROUP[2*5 +: 2]]),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .fetch_valid  (fetch_valid[5]),
@@ -332,7 +332,7 @@ module l15_icache
   );
 
   request_queue u_request_queue_6 (
-    .clk          (group_clk[CORE_GROUP[2*6 +: 2]]),
+    .clk          (group_clk[QUEUE_GROUP[2*6 +: 2]]),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .fetch_valid  (fetch_valid[6]),
@@ -352,7 +352,7 @@ module l15_icache
   );
 
   request_queue u_request_queue_7 (
-    .clk          (group_clk[CORE_GROUP[2*7 +: 2]]),
+    .clk          (group_clk[QUEUE_GROUP[2*7 +: 2]]),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .fetch_valid  (fetch_valid[7]),
@@ -610,7 +610,7 @@ module l15_icache
   return_buffer #(
     .RETURN_DEPTH (RETURN_DEPTH)
   ) u_return_buffer_0 (
-    .clk         (group_clk[CORE_GROUP[2*0 +: 2]]),
+    .clk         (group_clk[RETURN_GROUP[2*0 +: 2]]),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
     .beat_valid  (return_valid[0]),
@@ -626,7 +626,7 @@ module l15_icache
   return_buffer #(
     .RETURN_DEPTH (RETURN_DEPTH)
   ) u_return_buffer_1 (
-    .clk         (group_clk[CORE_GROUP[2*1 +: 2]]),
+    .clk         (group_clk[RETURN_GROUP[2*1 +: 2]]),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
     .beat_valid  (return_valid[1]),
@@ -642,7 +642,7 @@ module l15_icache
   return_buffer #(
     .RETURN_DEPTH (RETURN_DEPTH)
   ) u_return_buffer_2 (
-    .clk         (group_clk[CORE_GROUP[2*2 +: 2]]),
+    .clk         (group_clk[RETURN_GROUP[2*2 +: 2]]),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
     .beat_valid  (return_valid[2]),
@@ -658,7 +658,7 @@ module l15_icache
   return_buffer #(
     .RETURN_DEPTH (RETURN_DEPTH)
   ) u_return_buffer_3 (
-    .clk         (group_clk[CORE_GROUP[2*3 +: 2]]),
+    .clk         (group_clk[RETURN_GROUP[2*3 +: 2]]),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
     .beat_valid  (return_valid[3]),
@@ -674,7 +674,7 @@ module l15_icache
   return_buffer #(
     .RETURN_DEPTH (RETURN_DEPTH)
   ) u_return_buffer_4 (
-    .clk         (group_clk[CORE_GROUP[2*4 +: 2]]),
+    .clk         (group_clk[RETURN_GROUP[2*4 +: 2]]),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
     .beat_valid  (return_valid[4]),
@@ -690,7 +690,7 @@ module l15_icache
   return_buffer #(
     .RETURN_DEPTH (RETURN_DEPTH)
   ) u_return_buffer_5 (
-    .clk         (group_clk[CORE_GROUP[2*5 +: 2]]),
+    .clk         (group_clk[RETURN_GROUP[2*5 +: 2]]),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
     .beat_valid  (return_valid[5]),
@@ -706,7 +706,7 @@ module l15_icache
   return_buffer #(
     .RETURN_DEPTH (RETURN_DEPTH)
   ) u_return_buffer_6 (
-    .clk         (group_clk[CORE_GROUP[2*6 +: 2]]),
+    .clk         (group_clk[RETURN_GROUP[2*6 +: 2]]),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
     .beat_valid  (return_valid[6]),
@@ -722,7 +722,7 @@ module l15_icache
   return_buffer #(
     .RETURN_DEPTH (RETURN_DEPTH)
   ) u_return_buffer_7 (
-    .clk         (group_clk[CORE_GROUP[2*7 +: 2]]),
+    .clk         (group_clk[RETURN_GROUP[2*7 +: 2]]),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
     .beat_valid  (return_valid[7]),
@@ -740,7 +740,7 @@ module l15_icache
   // ==========================================================================
 
   binv_queue u_binv_queue_0 (
-    .clk              (group_clk[CORE_GROUP[2*0 +: 2]]),
+    .clk              (group_clk[BINV_GROUP[2*0 +: 2]]),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
     .binv_request     (core_binv_request[0]),
@@ -758,7 +758,7 @@ module l15_icache
   );
 
   binv_queue u_binv_queue_1 (
-    .clk              (group_clk[CORE_GROUP[2*1 +: 2]]),
+    .clk              (group_clk[BINV_GROUP[2*1 +: 2]]),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
     .binv_request     (core_binv_request[1]),
@@ -776,7 +776,7 @@ module l15_icache
   );
 
   binv_queue u_binv_queue_2 (
-    .clk              (group_clk[CORE_GROUP[2*2 +: 2]]),
+    .clk              (group_clk[BINV_GROUP[2*2 +: 2]]),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
     .binv_request     (core_binv_request[2]),
@@ -794,7 +794,7 @@ module l15_icache
   );
 
   binv_queue u_binv_queue_3 (
-    .clk              (group_clk[CORE_GROUP[2*3 +: 2]]),
+    .clk              (group_clk[BINV_GROUP[2*3 +: 2]]),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
     .binv_request     (core_binv_request[3]),
@@ -812,7 +812,7 @@ module l15_icache
   );
 
   binv_queue u_binv_queue_4 (
-    .clk              (group_clk[CORE_GROUP[2*4 +: 2]]),
+    .clk              (group_clk[BINV_GROUP[2*4 +: 2]]),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
     .binv_request     (core_binv_request[4]),
@@ -830,7 +830,7 @@ module l15_icache
   );
 
   binv_queue u_binv_queue_5 (
-    .clk              (group_clk[CORE_GROUP[2*5 +: 2]]),
+    .clk              (group_clk[BINV_GROUP[2*5 +: 2]]),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
     .binv_request     (core_binv_request[5]),
@@ -848,7 +848,7 @@ module l15_icache
   );
 
   binv_queue u_binv_queue_6 (
-    .clk              (group_clk[CORE_GROUP[2*6 +: 2]]),
+    .clk              (group_clk[BINV_GROUP[2*6 +: 2]]),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
     .binv_request     (core_binv_request[6]),
@@ -866,7 +866,7 @@ module l15_icache
   );
 
   binv_queue u_binv_queue_7 (
-    .clk              (group_clk[CORE_GROUP[2*7 +: 2]]),
+    .clk              (group_clk[BINV_GROUP[2*7 +: 2]]),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
     .binv_request     (core_binv_request[7]),

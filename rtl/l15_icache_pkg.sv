@@ -41,7 +41,11 @@ package l15_icache_pkg;
   localparam logic [2*BANKS-1:0] BANK_TAG_GROUP    = {2'd0, 2'd3, 2'd2, 2'd1};
   localparam logic [2*BANKS-1:0] BANK_MISS_GROUP   = {2'd1, 2'd0, 2'd3, 2'd2};
   localparam logic [2*BANKS-1:0] BANK_OUTPUT_GROUP = {2'd2, 2'd1, 2'd0, 2'd3};
-  localparam logic [2*CORES-1:0] CORE_GROUP        = {2'd3, 2'd3, 2'd2, 2'd2,
+  localparam logic [2*CORES-1:0] QUEUE_GROUP       = {2'd3, 2'd3, 2'd2, 2'd1,
+                                                      2'd1, 2'd1, 2'd0, 2'd0};
+  localparam logic [2*CORES-1:0] RETURN_GROUP      = {2'd3, 2'd3, 2'd2, 2'd2,
+                                                      2'd1, 2'd1, 2'd2, 2'd0};
+  localparam logic [2*CORES-1:0] BINV_GROUP        = {2'd3, 2'd3, 2'd2, 2'd1,
                                                       2'd1, 2'd1, 2'd0, 2'd0};
   localparam logic [1:0]         AXI_GROUP         = 2'd0;
   localparam logic [1:0]         CONTROL_GROUP     = 2'd1;

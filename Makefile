@@ -1,0 +1,138 @@
+# ============================================================================
+# Makefile   Build targets of the L1.5 instruction cache
+# ============================================================================
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -c
+.DEFAULT_GOAL := ci-flow
+
+FLOW_HOME    ?= /opt/orfs/flow
+VARIANT      ?= base
+NUM_CORES    ?= 8
+RETURN_DEPTH ?= 2
+
+RTL_PACKAGE  := rtl/l15_icache_pkg.sv
+RTL_FILES    ?= $(wildcard $(RTL_PACKAGE)) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
+FLOW_SDC     ?= constraints/l15_icache_flow.sdc
+
+WORK         := build/flow
+RESULTS      := $(WORK)/results/asap7/l15_icache/$(VARIANT)
+REPORTS      := $(WORK)/reports/asap7/l15_icache/$(VARIANT)
+LOGS         := $(WORK)/logs/asap7/l15_icache/$(VARIANT)
+STAMPS       := $(WORK)/stamps/$(VARIANT)
+
+# The platform sets its own list of unused cells, so the full list goes on
+# the command line. DFFHQx4 has no scan twin.
+DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS_ARGS    := DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+                PROJECT_ROOT=$(CURDIR) \
+                WORK_HOME=$(CURDIR)/$(WORK) \
+                FLOW_VARIANT=$(VARIANT) \
+                NUM_CORES=$(NUM_CORES) \
+                RETURN_DEPTH=$(RETURN_DEPTH) \
+                RTL_FILES="$(abspath $(RTL_FILES))" \
+                FLOW_SDC=$(abspath $(FLOW_SDC)) \
+                DONT_USE_CELLS="$(DONT_USE)"
+ORFS         := $(MAKE) --no-print-directory -C $(FLOW_HOME) $(ORFS_ARGS)
+
+# $(1) script in flow/, run with the flow's views and settings
+orfs_run      = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(1)
+
+# ============================================================================
+# Stage inputs
+# ============================================================================
+
+# A stage runs again only when the content of its inputs, the settings on
+# the command line or the stamp of the stage before it have changed.
+SYNTH_INPUTS  = $(RTL_FILES) $(FLOW_SDC) flow/config.mk flow/synth.mk flow/synth.tcl
+FLOOR_INPUTS  = $(STAMPS)/synth flow/config.mk flow/floorplan.mk flow/floorplan_lib.tcl \
+                flow/pins.tcl doc/pin_order.txt flow/scan_replace.tcl \
+                flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/post_pdn.tcl
+PLACE_INPUTS  = $(STAMPS)/floorplan flow/config.mk flow/place.mk flow/post_place.tcl
+GRT_INPUTS    = $(STAMPS)/place flow/global_route.tcl
+
+# $(1) stage, $(2) inputs, $(3) result that must exist, $(4) command
+define stage
+	@mkdir -p $(STAMPS)
+	@hash=$$( (echo '$(ORFS_ARGS)'; cat $(2)) | sha256sum | cut -c1-64 ) || exit 1; \
+	if [ -f $(3) ] && [ -f $(STAMPS)/$(1) ] && [ "$$(cat $(STAMPS)/$(1))" = "$$hash" ]; then \
+	  echo "$(1): up to date"; \
+	else \
+	  rm -f $(STAMPS)/$(1); \
+	  start=$$(date +%s); \
+	  $(4) || exit 1; \
+	  echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(WORK)/stage_times.txt; \
+	  echo $$hash > $(STAMPS)/$(1); \
+	fi
+endef
+
+# ============================================================================
+# Implementation
+# ============================================================================
+
+.PHONY: synth floorplan place grt report-synth report-place pictures checks \
+        check_floorplan ci-flow clean-flow
+
+synth:
+	$(call stage,synth,$(SYNTH_INPUTS),$(RESULTS)/1_synth.odb,\
+	  $(ORFS) do-yosys-canonicalize do-yosys do-1_synth && \
+	  $(call orfs_run,report_synth))
+
+floorplan: synth
+	$(call stage,floorplan,$(FLOOR_INPUTS),$(RESULTS)/2_floorplan.odb,\
+	  $(ORFS) do-floorplan)
+
+place: floorplan
+	$(call stage,place,$(PLACE_INPUTS),$(RESULTS)/3_place.odb,\
+	  $(ORFS) do-place && $(call orfs_run,report_place))
+
+# Reports alone, after a change of their scripts
+report-synth: synth
+	$(call orfs_run,report_synth)
+
+report-place: place
+	$(call orfs_run,report_place)
+
+# Global route on the placed block for its congestion, with a picture
+grt: place
+	$(call stage,grt,$(GRT_INPUTS),$(RESULTS)/3_7_place_grt.odb,\
+	  $(call orfs_run,global_route) OR_ARGS=-gui)
+
+pictures: place
+	$(call orfs_run,pictures) OR_ARGS=-gui PICTURE_DB=3_place.odb
+
+# Unconstrained endpoints, unmatched constraints, macro legality, supplies.
+# CHECK_SDC and CHECK_DB may name another constraint file or database.
+CHECK_SDC    ?= $(FLOW_SDC)
+CHECK_DB     ?= $(RESULTS)/3_place.odb
+
+checks: place
+	$(call orfs_run,ci_checks) CHECK_SDC=$(abspath $(CHECK_SDC)) CHECK_DB=$(abspath $(CHECK_DB))
+
+# Floorplan and scan targets; FLOORPLAN_DB and PLACED_DB may name others.
+FLOORPLAN_DB ?= $(CURDIR)/$(RESULTS)/2_floorplan.odb
+PLACED_DB    ?= $(CURDIR)/$(RESULTS)/3_place.odb
+
+check_floorplan: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan RUN_LOG_NAME_STEM=check_floorplan \
+	  FLOORPLAN_DB=$(abspath $(FLOORPLAN_DB)) PLACED_DB=$(abspath $(PLACED_DB))
+
+# Both checks run, and either one fails the target.
+ci-flow: place
+	@status=0; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory check_floorplan || status=1; \
+	exit $$status
+
+clean-flow:
+	rm -rf $(WORK)/results/asap7/l15_icache/$(VARIANT) $(REPORTS) $(LOGS) \
+	  $(WORK)/objects/asap7/l15_icache/$(VARIANT) $(STAMPS)
+
+# ============================================================================
+# Models, tests and sign-off
+# ============================================================================
+
+# Each keeps its rules in a file of its own under mk/ (model.mk, test.mk,
+# signoff.mk), included here when present.
+-include $(wildcard mk/*.mk)

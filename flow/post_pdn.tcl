@@ -1,0 +1,75 @@
+# ============================================================================
+# post_pdn.tcl   Reserved M7 tracks and bump feed points
+# ============================================================================
+
+source $::env(FLOOR_LIB)
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [fp_dbu]
+lassign [fp_box die] die_lx die_ly die_ux die_uy
+
+# ----------------------------------------------------------------------------
+# Reserved M7 tracks
+# ----------------------------------------------------------------------------
+
+# The cluster routes its load-store buses on every third M7 track across
+# the block, so each of those tracks is an obstruction over the full die
+# height, one wire wide.
+set m7 [$tech findLayer M7]
+set track_grid [$block findTrackGrid $m7]
+set half_width [expr {[$m7 getWidth] / 2}]
+set die [$block getDieArea]
+set index 0
+foreach x [$track_grid getGridX] {
+  if {$index % 3 == 0} {
+    odb::dbObstruction_create $block $m7 [expr {$x - $half_width}] [$die yMin] \
+      [expr {$x + $half_width}] [$die yMax]
+  }
+  incr index
+}
+utl::info FLW 910 "Reserved [expr {($index + 2) / 3}] of $index M7 tracks."
+
+# ----------------------------------------------------------------------------
+# Bump feed points
+# ----------------------------------------------------------------------------
+
+# Bumps stand on a 50 um grid from (25, 25) um, VDD where the row and column
+# indices sum to an even number. A bump whose 16 um pad lies inside the die
+# feeds each M9 strap of its net under the pad, at the pad's centre row.
+set pitch 50.0
+set first 25.0
+set pad 16.0
+set m9 [$tech findLayer M9]
+set points [dict create VDD {} VSS {}]
+for {set column 0} {$first + $column * $pitch + $pad / 2 <= $die_ux} {incr column} {
+  for {set row 0} {$first + $row * $pitch + $pad / 2 <= $die_uy} {incr row} {
+    set x [expr {$first + $column * $pitch}]
+    set y [expr {$first + $row * $pitch}]
+    set net_name [expr {($row + $column) % 2 == 0 ? "VDD" : "VSS"}]
+    set net [$block findNet $net_name]
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] != $m9} {
+          continue
+        }
+        set center [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        if {[$box xMax] / $dbu > $x - $pad / 2 && [$box xMin] / $dbu < $x + $pad / 2
+            && [$box yMin] / $dbu <= $y && [$box yMax] / $dbu >= $y} {
+          dict lappend points $net_name [format {["M9", %.3f, %.3f]} $center $y]
+        }
+      }
+    }
+  }
+}
+
+set file [open $::env(BUMP_SOURCES_FILE) w]
+puts $file "# Bump feed points of l15_icache: layer, x and y in um on the M9 straps"
+puts $file "\[power\]"
+foreach net_name {VDD VSS} {
+  puts $file "sources.$net_name = \["
+  puts $file "  [join [dict get $points $net_name] ",\n  "]"
+  puts $file "\]"
+  utl::info FLW 911 "$net_name: [llength [dict get $points $net_name]] feed points."
+}
+close $file
