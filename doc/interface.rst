@@ -95,9 +95,10 @@ and the lines return in the order in which the fetches were accepted. A hit
 that meets no other request in its queue or bank returns its first beat 4 +
 ``RETURN_DEPTH`` cycles after the handshake, so ``fill_valid`` is high in the
 cycle that follows edge 4 + ``RETURN_DEPTH`` when the handshake is edge 0. A
-bank returns at most one line per two cycles and a core receives at most one
-beat per cycle. With requests spread over the four banks the block delivers
-four beats (128 bytes) per cycle.
+bank returns at most one line per two cycles, and a core receives at most one
+line per three cycles, so at most two beats per three cycles. With the
+requests of at least two cores per bank spread over the four banks, the block
+delivers four beats (128 bytes) per cycle.
 
 3.2  Fill
 ---------
@@ -119,7 +120,8 @@ inverted and the data are those received on R.
 A back-invalidation names one line (``binv_all`` low) or the whole L0
 (``binv_all`` high, ``binv_addr`` 0). The cache sends one when it evicts a
 line whose presence bit for the core is set, and a ``binv_all`` after a reset,
-an invalidate-all or a tag parity error.
+an invalidate-all or a tag parity error. At least one idle cycle separates two
+back-invalidations on one port.
 
 A back-invalidation is presented only after the fill port has sent the last
 beat of all lines committed for the core before the eviction or the request
@@ -138,8 +140,9 @@ accept each back-invalidation in bounded time.
 ===================
 
 Each AR requests one 64-byte line as an INCR burst of two 32-byte beats, with
-the constant fields given in section 1. ``axi_araddr`` bits 39:32 are the
-clk-side copy of CODE_BASE at the time the AR is formed. Each bank uses one
+the constant fields given in section 1. At most one AR is presented per two
+cycles. ``axi_araddr`` bits 39:32 are the clk-side copy of CODE_BASE at the
+time the AR is formed. Each bank uses one
 ID, {bank, 2'b00}, and has up to four ARs outstanding, so the link carries up
 to sixteen.
 
@@ -150,7 +153,8 @@ burst has exactly two beats with ``axi_rlast`` on the second, and
 for any time, because a bank accepts a beat only while its line buffer has
 room. ``axi_rresp`` of SLVERR or DECERR on either beat marks the line failed
 (section 7.7), and EXOKAY counts as OKAY. ``rst_n`` resets the slave as well
-as the master.
+as the master, and ``axi_arvalid`` may stay high for up to two cycles after
+``rst_n`` falls (section 6).
 
 5  Register Ring
 ================
@@ -267,9 +271,11 @@ transfer at those edges may be lost with the reset. ``rst_n`` also resets each
 core's fetch interface. The core drops its outstanding fetches and any partly
 received line and keeps its L0 contents, which the ``binv_all`` after the reset
 invalidates. After ``rst_n`` the cache clears its tags in 64 cycles and reloads
-the clk-side code base from the ring. It then sends ``binv_all`` to all cores,
-and each fetch port opens when its core accepts it. A fetch presented from edge
-h on is accepted then and misses. An invalidate-all in progress at the reset,
+the clk-side code base from the ring, so the ring side must be out of reset
+with ``ring_clk`` running. It then sends ``binv_all`` to all cores, and each
+fetch port opens when its core accepts it, about 74 cycles after ``rst_n``
+rises when the core accepts at once. A fetch presented from edge h on is
+accepted then and misses. An invalidate-all in progress at the reset,
 or reaching the clk side during it, is replaced by the clear of the reset and
 ``binv_all``. Parity error counts read 0, pending injection requests are
 dropped, and ring register values are kept.

@@ -27,13 +27,13 @@ The design holds three invariants:
 - Fills to one core return in the order of that core's requests.
 
 The block is implemented flat, as one level, in ASAP7 at 1.0 GHz (SS, 0.63 V,
-100 C). At about 52,000 instances and eight SRAM macros a flat run fits the
-machine, and the return crossbar spans the whole block, so a partition
+100 C). At 52,584 synthesized instances and eight SRAM macros a flat run fits
+the machine, and the return crossbar spans the whole block, so a partition
 boundary would cut its widest buses without shortening any path.
 
 The clocks are ``clk`` and ``ring_clk``, and the modes are ``func``,
 ``capture`` and ``shift``. The parameter ``RETURN_DEPTH`` sets the return
-buffer depth per core in beats (1 to 3, planned 2). Ports, registers and the
+buffer depth per core in beats (1 to 3, set to 2). Ports, registers and the
 behaviour seen at them are specified in the L1.5 Instruction Cache Interface.
 
 2  Units and Pipeline
@@ -96,10 +96,12 @@ Bits   Field      Content
 31:28  spare      written 0
 ====== ========== =============================================================
 
-Each bank keeps one LRU bit per set in flops. A presence bit is set by the
-install of a refill and by a hit, and is cleared only by the invalidation of
-its way. A stale bit therefore costs a useless back-invalidation, not a
-missed one.
+Each bank keeps one LRU bit per set in flops. It is reset to 0 by ``rst_n``,
+left unchanged by the tag clear, and updated by hits and by installs without
+an AXI4 error. A presence bit is set by the install of a refill and by a hit,
+and is cleared only by the invalidation of its way. A stale bit therefore
+costs a useless back-invalidation, not a missed one. Since every install sets
+at least one presence bit, a valid way always has one set.
 
 2.3  Pipeline
 -------------
@@ -111,10 +113,12 @@ edge 0, and D stands for ``RETURN_DEPTH``.
 ====== ======== ===============================================================
 Edge   Stage    Work
 ====== ======== ===============================================================
-0      fetch    ``fetch_addr`` written into the core's request queue
+0      fetch    ``fetch_addr`` written into the tail entry of the core's
+                request queue, with no input stage
 1      route    presented request captured in the route register
                 [bank][core] beside the bank's arbiter
-2      grant    grant registered, set index captured by the tag SRAM
+2      grant    grant registered with the request's epoch, set index
+                captured by the tag SRAM
 3      compare  tag compare, way select, presence check, victim choice, tag
                 write, beat 0 address captured by the data SRAM, result
                 registered towards the core
@@ -128,16 +132,20 @@ Edge   Stage    Work
 The first beat therefore reaches the fill port 4 + D cycles after the fetch
 handshake, which is 5, 6 or 7 cycles for a depth of 1, 2 or 3, inside the
 limit of 8. Beat 1 follows in the next cycle. A bank reads its data SRAM on
-two consecutive cycles per line and grants at most once in two cycles, so the
-four banks deliver four beats (128 bytes) per cycle when their requests do not
-conflict.
+two consecutive cycles per line and grants at most once in two cycles. One
+core is granted at most once in three cycles (section 2.4) and so receives at
+most two beats per three cycles. Each bank serves several cores, so the four
+banks still deliver four beats (128 bytes) per cycle when requests from at
+least two cores per bank do not conflict.
 
 2.4  Return Path
 ----------------
 
 The return path has no flow control. A core's queue learns of a grant through
 a register, and a route register is cleared for one edge after its core is
-granted, so grants to one core are at least two cycles apart. All banks have
+granted. A grant at edge g is followed by the route clear at g + 1 and the
+reload of the next request at g + 2, so grants to one core are at least three
+cycles apart. All banks have
 the same latency from grant to beat. Each core therefore receives at most one
 beat per cycle, in commit order, and no two banks target one core in the same
 cycle. Beats of a refill go only to cores that are blocked on that miss and
@@ -168,7 +176,8 @@ in grant order, one per grant.
 ====================== ========================================================
 Event                  Reaction
 ====================== ========================================================
-grant by any bank      issue pointer advances
+grant of the current   issue pointer advances
+epoch by any bank
 hit-commit             head retires
 miss-commit            head retires, epoch increments, issue pointer returns to
                        the new head, and the queue presents nothing until
@@ -179,18 +188,22 @@ drop                   none, because a rewind has already happened
 ====================== ========================================================
 
 A request granted before its queue has reacted to an older miss or retry
-carries the old epoch and is dropped at compare. Commits of one core therefore
-happen in request order, and each commit produces exactly one line on the
-core's fill port.
+carries the old epoch and is dropped at compare. Its grant returns with the
+old epoch and does not move the issue pointer, which has already been
+rewound, so the reissued entry is not skipped (Run Record: Model Checking,
+section 2). Commits of one core therefore happen in request order, and each
+commit produces exactly one line on the core's fill port.
 
 3.2  Arbiter
 ------------
 
 Each bank's arbiter serves the eight route registers and the refill of its
-miss unit. The refill goes first, then the cores in round-robin order. The
-arbiter grants at most one line per two cycles, not in the cycle after a
-grant, and grants nothing while the tags are being cleared. The grant and the
-selected request are registered.
+miss unit. The refill goes first, then the cores in round-robin order, and the
+round-robin pointer moves only on core grants. The arbiter grants at most one
+line per two cycles, not in the cycle after a grant, and grants nothing while
+the tags are being cleared. The grant, the selected request and its epoch are
+registered. A refill grant does not read the tag SRAM, and its compare checks
+no parity.
 
 3.3  Compare
 ------------
@@ -198,30 +211,37 @@ selected request are registered.
 A core request (core c, line A, epoch e) is decided at compare in this order:
 
 1. If e differs from the live epoch of core c, the request is dropped.
-2. If the stored parity of either way differs from ^{tag, valid}, that way is
-   invalidated (valid 0, presence 0, good parity), the bank's error count
-   increments by one, the invalidate-all flags of all cores are set, and the
-   request is retried.
+2. If the stored parity of either way differs from ^{tag, valid}, the request
+   is retried, even if the other way hits. All ways in error are invalidated
+   (valid 0, presence 0, good parity) by one masked write, the bank's error
+   count increments by one per such compare, and the invalidate-all flags of
+   all cores are set.
 3. On a hit the request commits. A masked tag write sets presence bit c if it
    is clear, the set's LRU bit points to the other way, and the data SRAM
-   reads beats 0 and 1 at edges 3 and 4.
+   reads beats 0 and 1 at edges 3 and 4. The data SRAM reads beat 0 at every
+   core compare, whatever its outcome, so that its enable does not wait for
+   the tag match.
 4. If A is held by a miss entry of the bank, c joins that entry's requester
    mask and the request commits (merge).
 5. Otherwise the request misses. The victim is the first of: an invalid way,
-   a valid way with an empty presence mask, the LRU way, the other way. A way
-   reserved by a miss entry of the bank (from allocation to install) is not
-   chosen. The request is retried if both ways are reserved, if no miss entry
-   is free, or if the entry of this bank is busy in the back-invalidation
+   a valid way with an empty presence mask, the LRU way, the other way. A tie
+   between two ways of equal rank goes to the LRU way. A way reserved by a
+   miss entry of the bank (from allocation to install) is not chosen. The
+   second rank never applies, because a valid way always has a presence bit
+   set (section 2.2). The request is retried, in this order of test, if the
+   retry owner is another core, if no miss entry is free, if both ways are
+   reserved, or if the entry of this bank is busy in the back-invalidation
    queue of any core in the victim's presence mask. Otherwise it allocates a
    miss entry {A, way, requester mask {c}}, invalidates the victim at once,
    queues a back-invalidation of the victim line to each core in its
    presence mask, queues an AR, and commits.
 
 Each bank has one retry owner {valid, core} against starvation. A request
-retried for a busy back-invalidation entry or for lack of a free miss entry
-takes the owner when it is free. While the owner is another core, requests of
-the bank that would allocate are retried, and hits and merges go on. The
-owner is cleared at the owner's next compare, whatever its outcome, and taken
+retried for lack of a free miss entry or for a busy back-invalidation entry
+takes the owner when it is free, and a request retried because both ways are
+reserved does not. While the owner is another core, requests of the bank that
+would allocate are retried, and hits and merges go on. The owner is cleared
+at its next compare that is not dropped, whatever the outcome, and taken
 again if that compare retries for the same reasons. No queue entry or miss
 entry is reserved for the owner.
 
@@ -238,10 +258,18 @@ all earlier tag writes without forwarding.
 
 An allocated miss entry queues its AR, and the bank's AR-order FIFO records the
 entry. The AXI4 master serves the banks' AR requests in round-robin order with
-``axi_arid`` = {bank, 2'b00}. AXI4 returns the bursts of one ID in order and
-does not interleave them. The R beats of a bank therefore belong to the FIFO's
-head entry, and the bank's one line buffer is filled by one burst at a time. A
-beat for a bank whose line buffer is full waits at the head of the skid buffer.
+``axi_arid`` = {bank, 2'b00}. Its AR register loads only when empty, so at most
+one AR leaves per two cycles, which matches the two R beats of each line. AXI4
+returns the bursts of one ID in order and does not interleave them. The R
+beats of a bank therefore belong to the FIFO's head entry, and the bank's one
+line buffer is filled by one burst at a time.
+
+An R beat passes the two-entry skid buffer, a delivery register and then the
+line buffer half named by ``axi_rlast`` (beat 0 low, beat 1 high). The master
+keeps a credit of two beats per bank, returned when the bank's install frees
+its line buffer, so a beat for a bank without credit waits at the head of the
+skid buffer and holds the beats behind it. An SLVERR or DECERR response on
+either beat fails the line, and EXOKAY counts as OKAY.
 
 When both beats are in the line buffer, the refill requests its arbiter. At
 its compare it writes the way {tag, valid 1, parity, presence = requester
@@ -277,10 +305,13 @@ sets pending and records the current commit count, and a request while pending
 only moves wait_for to the newer count. The port register
 {``binv_valid``, ``binv_all``, ``binv_addr``} loads the eligible flag first,
 else the lowest eligible entry, when it is empty, and holds until
-``binv_ready``. Because the flag is separate from the port register, a request
-that arrives while a ``binv_all`` is on the port sets the flag again and is
-sent after the port empties. Entry b counts as busy for bank b's retry test
-while it is valid.
+``binv_ready``. The port loads only when it is empty, so one idle cycle
+separates two back-invalidations, and ``binv_addr`` is 0 with ``binv_all``.
+Because the flag is separate from the port register, a request that arrives
+while a ``binv_all`` is on the port sets the flag again and is sent after the
+port empties. Only a ``binv_all`` raised by the invalidate-all or reset
+sequence reopens the core's fetch port, and one raised by a parity error does
+not. Entry b counts as busy for bank b's retry test while it is valid.
 
 3.7  Errors
 -----------
@@ -294,36 +325,31 @@ for a good refill. The victim way stays invalid.
 Tag parity is checked at the compare of each core request (section 3.3). Each
 bank keeps an 8-bit saturating error count, reset only by ``rst_n``. While the
 injection request of bank b is set (ring register CONTROL), the next install
-in bank b writes its tag with the parity bit inverted and then clears the
-request. Injection exists to test the parity path.
+in bank b without an AXI4 error writes its tag with the parity bit inverted
+and then clears the request. Injection exists to test the parity path.
 
 3.8  Invalidate-all
 -------------------
 
 A write of 1 to CONTROL bit 0 runs these steps:
 
-1. All fetch ports close.
+1. All fetch ports close, and the control waits 3 cycles, after which a fetch
+   accepted in the last open cycle shows in its queue.
 2. The arbiters serve what is queued until all request queues are empty and
    all miss entries are free.
-3. All banks clear their tags together in 64 cycles, one set per cycle, to
+3. The arbiters are held for 2 cycles, so that the last compare has written
+   its tag.
+4. All banks clear their tags together in 64 cycles, one set per cycle, to
    valid 0, presence 0 and good parity.
-4. The invalidate-all flags of all cores are set.
-5. Each core's fetch port reopens when that core accepts the first
-   ``binv_all`` loaded onto its port after step 4.
+5. The control waits until the clk side holds a code base from the ring node.
+6. The invalidate-all flags of all cores are set.
+7. Each core's fetch port reopens when that core accepts the first
+   ``binv_all`` loaded onto its port after step 6.
 
-CONTROL reads busy during steps 1 to 4. A start written while one is in
-progress is held by the ring node and launched when the clk side is idle.
-
-3.9  Model Checking
--------------------
-
-The message protocol (sections 3.1, 3.3, 3.5 to 3.8) and the bank pipeline
-(sections 3.2 to 3.5, with the tag SRAM's read and write timing) are modelled
-in Murphi at the smallest size at which requests collide, and checked for
-ownership, data, order and deadlock. The message model includes one-entry
-back-invalidation queues with two cores. The models had not been run when this
-section was written. Their results, the decisions taken in writing them and
-what each leaves out are to be entered here after their first runs.
+CONTROL reads busy during steps 1 to 6. The clk side drops a start that
+arrives while it is busy. The ring node holds one pending start and launches
+it once the clk side is idle, so a start written during an invalidate-all is
+run after it.
 
 4  Memories
 ===========
@@ -346,8 +372,8 @@ their inputs. The data macro uses the kit's model. With ``ce_in`` high it
 writes ``wd_in`` when ``we_in`` is high and always loads ``rd_out`` with the
 old row, and with ``ce_in`` low ``rd_out`` goes unknown. Read data is
 therefore valid only in the cycle after the read, and the data pipeline cannot
-stall after a read. The data macro is disabled (``ce_in`` low) while
-``scan_en`` is high.
+stall after a read. The read and write enables of both macros are held low
+while ``scan_en`` is high, so that shifting chains cannot write the arrays.
 
 The kit's model of the tag macro has other ports, so the project writes its
 own from the LEF and Liberty pins. A read is registered at ``rclk`` when
@@ -387,10 +413,14 @@ shift    1           1         ``clk`` 2.5 ns, ``shift_group0`` to
 Uncertainty is 30 ps for setup and 10 ps for hold in all modes, with 5% OCV
 at SS and FF. The group clocks carry their true edges, so a path between
 groups is timed with its real window of 2.5, 5 or 7.5 ns instead of showing as
-skew. In shift each port is constrained against the group clock of the
-registers behind it. The scan ports of chain 8g + i use ``shift_group`` g, the
-ports of core k use group k/2 (integer), the AXI4 ports group 0 and the ring
-ports group 3 (section 7).
+skew. In shift every port is constrained against ``clk`` at the pin, and each
+interface keeps its functional share of the 2.5 ns period (40% for the core
+ports, 55% for AXI4, 50% for the ring). The budgets of each mode are given in
+the L1.5 Instruction Cache Integration, section 3.
+
+The flow's SDC gives ``scan_en`` a zero input delay against the 1 ns ``clk``.
+``scan_en`` changes only in the test modes, where the shift budget leaves it
+1.5 ns, so the 1 ns asked by the flow is the stricter and needs no exception.
 
 The crossings between ``clk`` and the ring domain are listed below. Each
 ``sync_cell`` has two flops named ``stage1`` and ``stage2``. A four-phase
@@ -414,9 +444,14 @@ parity counts          clk to ring held 32-bit register, four-phase transfer
 
 Both resets are synchronous and active low, because no ASAP7 scan flop has an
 asynchronous reset. ``rst_n`` reaches each region's units through two register
-stages, so the units are in reset from the second ``clk`` edge after
-``rst_n`` is sampled low until the second edge after it is sampled high. The
-ring node's ring side takes ``ring_rst_n`` directly.
+stages. If edge e is the first at which ``rst_n`` is sampled low and edge h
+the first at which it is sampled high again, the units are in reset at edges
+e + 2 to h + 1. Until e + 2 the ports act as in normal operation, so a fetch
+accepted at edge e or e + 1 is lost, and ``axi_arvalid`` can stay high for up
+to two cycles after ``rst_n`` falls. The L2 slave, reset by the same
+``rst_n``, ignores the channel meanwhile. This departs from the AXI4 rule that
+a master drives its valid signals low during reset (L1.5 Instruction Cache
+Design Review, D1). The ring node's ring side takes ``ring_rst_n`` directly.
 
 A reset of ``rst_n`` alone does the following:
 
@@ -429,8 +464,9 @@ A reset of ``rst_n`` alone does the following:
   nothing is in flight, and the clk-side code base is reloaded by the first
   complete transfer from the ring node.
 - When both are done, the invalidate-all flags of all cores are set with
-  wait_for 0,
-  and each fetch port reopens as in step 5 of section 3.8.
+  wait_for 0, and each fetch port reopens as in step 7 of section 3.8. The
+  sequence runs steps 3 to 7 of section 3.8, and in the bench ``reset`` run
+  the ports reopened about 74 cycles after ``rst_n`` rose.
 - Ring registers keep their values, and an injection request pending on the
   clk side is dropped.
 
@@ -442,7 +478,9 @@ and refresh the ring copy of the parity counts. After ``ring_rst_n`` the ring
 side starts its first transfer only once the clk side's acknowledge is low.
 
 No port accepts a transfer while the logic behind it is in reset. The exact
-behaviour at each port is given in the L1.5 Instruction Cache Interface.
+behaviour at each port is given in the L1.5 Instruction Cache Interface, and
+the order that the cores and L2 must follow in the L1.5 Instruction Cache
+Integration, section 4.
 
 7  Test
 =======
@@ -476,8 +514,12 @@ Each group holds 25% of the scan flops within 2 points (aim 0.5 points) and
 takes registers from all four banks. No chain crosses a group boundary. Each
 group has 8 chains, balanced within one flop, and chain i of group g uses
 ``scan_in`` and ``scan_out`` bit 8g + i. Whole gated register sets are assigned
-to groups in the RTL package by the table below, which is retuned after the
-first synthesis.
+to groups in the RTL package by the table below. At the first placement the
+groups held 29.29, 23.18, 22.95 and 24.58% of the 13,244 scan flops, each
+spanning all four banks (Run Record: Placement Density, section 4). The table
+was then retuned per unit by moving the request queue and back-invalidation
+queue of core 4 to group 1 and the return buffer of core 1 to group 2. The
+balance of the retuned table has not been measured yet.
 
 ======================================== ======================================
 Register set                             Group
@@ -486,7 +528,8 @@ bank b route registers and arbiter       b
 bank b tag pipeline and LRU              (b + 1) mod 4
 bank b miss unit                         (b + 2) mod 4
 bank b output register                   (b + 3) mod 4
-core k queue, return buffer, binv queue  k / 2 (integer)
+core k request queue and binv queue      k / 2 (integer), core 4 in 1
+core k return buffer                     k / 2 (integer), core 1 in 2
 AXI4 master                              0
 invalidate-all and reset control         1
 ring node                                3
@@ -499,24 +542,24 @@ ring node                                3
 ------------
 
 Utilization is counted as OpenROAD and sign-off count it: cells, taps and
-macros over the core area. The outline is derived from the estimate below at
-the starting utilization of 47% and is fixed at RTL freeze from the measured
-area.
+macros over the core area. The outline is sized from the scan netlist at the
+floorplan, which holds the area below, for a starting utilization of 47%.
 
 ============================ ======== =========== =============================
 Item                         Count    Area (um2)  Basis
 ============================ ======== =========== =============================
-Flops                        13,100   4,780       SDFHx1, 0.365 um2
-Logic cells                  27,000   3,780       0.14 um2 on average
-Taps and end caps            5,500    160         TAPCELL, 0.029 um2
-Data SRAMs                   4        11,170      33.25 x 84.0 um
-Tag SRAMs                    4        940         8.36 x 28.0 um
-Total                                 20,830
+Cells, taps and end caps     57,295   8,512       52,576 synthesized cells
+                                                  with scan flops, 1,655 taps,
+                                                  3,064 end caps
+Data and tag SRAMs           8        12,108      33.25 x 84.0 um and
+                                                  8.36 x 28.0 um
+Total                                 20,620
 ============================ ======== =========== =============================
 
-At 47% the core takes 44,300 um2, which is 298 x 149 um at 2:1 (5,520 sites
-by 552 rows). The die adds a margin of 2.16 um (eight rows) on each side,
-giving 302.4 x 153.4 um.
+At 47% the core takes 43,860 um2, which is 296.406 x 147.960 um at 2:1 (5,489
+sites by 548 rows). The die adds a margin of 2.16 um (eight rows) on each
+side, giving 300.726 x 152.280 um. The utilization measured 47.11% at the
+floorplan and 47.95% after placement, which adds buffers and resizes cells.
 
 8.2  Arrangement
 ----------------
@@ -524,22 +567,25 @@ giving 302.4 x 153.4 um.
 The block is built as four columns, one per bank, with core k's segment above
 column k and core k + 4's below it. From west to east it holds:
 
-- A west strip of 15 um for ``axi_read_master``, ``ring_node``, the AXI4 pins,
-  the ring pins and ``ring_rst_n``.
-- Four bank columns of 68.8 um. Each holds its tag SRAM (mirrored, pins
-  east), about 21 um of bank logic, and its data SRAM (pins west), with a
-  2 um keep-out at each macro edge, so both macros face the logic between
+- A west strip of 16.2 um, from the core edge to the first macro, for
+  ``axi_read_master``, ``ring_node``, the AXI4 pins, the ring pins and
+  ``ring_rst_n``.
+- Four bank columns of 66.0 um. Each holds its tag SRAM (mirrored, pins
+  east), about 20 um of bank logic, and its data SRAM (pins west), with a
+  2.16 um keep-out around each macro, so both macros face the logic between
   them. Both macros are centred on the core's height.
-- An east strip of 8 um for ``clock_control`` and the clock, ``rst_n`` and
+- An east strip of 16.2 um for ``clock_control`` and the clock, ``rst_n`` and
   test pins.
 
-A north band and a south band of 32.5 um, above and below the data SRAMs, hold
-each core's request queue, return buffer, back-invalidation queue and port
-registers in that core's segment. Port registers sit within 10 um of their
-pins. Pins are placed on M5 on the north and south edges and on M4 on the west
-and east edges. Each core segment carries 323 pins over 68.8 um (4.4 tracks
-per pin), the west edge 403 pins and the east edge 69. Within a segment the
-pins follow the core's pin order, which is kept with the pin placement script.
+The strips are sized so that their rows keep 14 um once the keep-out is cut
+from them. A north band and a south band of 32.0 um, above and below the data
+SRAMs, hold each core's request queue, return buffer, back-invalidation queue
+and port registers in that core's segment. Port registers sit within 10 um of
+their pins. Pins are placed on M5 on the north and south edges and on M4 on
+the west and east edges. Each core segment carries 323 pins over 64.0 um (4.1
+tracks per pin), the west edge 403 pins and the east edge 69. Within a
+segment the pins follow the core's pin order (L1.5 Instruction Cache
+Integration, section 2.2).
 
 8.3  Crossbar Spine
 -------------------
@@ -552,7 +598,8 @@ worst vertical cut passes through the data SRAM of column 1 or 2 and is
 crossed by about 1,940 wires: the four bank outputs (1,096), the R data for
 the banks beyond it (about 260), and the requests, results and
 back-invalidations between cores and banks (about 580). Its capacity by layer
-is given below, at the global router's derating of 25%.
+was derived for the planned outline, with bands of 32.5 um, and is given
+below at the global router's derating of 25%.
 
 ======================= ======= ======= ============= ======== ================
 Region                  Layer   Tracks  After straps  Derated  Budgeted wires
@@ -565,16 +612,28 @@ Total                                                 2,488    1,936 (78%)
 
 M1 to M4 are blocked over the SRAMs, M8 carries power only, and M5 and M7 run
 vertically, so M6 is the only layer that crosses the SRAMs horizontally. The
-cut at 78% of derated capacity is the tightest resource of the floorplan, and
-congestion is the first figure judged at global route.
+cut at 78% of derated capacity is the tightest resource of the floorplan.
+
+At a placement density of 0.50 the placer packed the crossbar into the two
+middle columns and global route left 93 overflows. At 0.42 the block routes
+with none, with the usage below (Run Record: Placement Density).
+
+====== ====== ====== ====== ====== ====== ====== ======
+Layer  M2     M3     M4     M5     M6     M7     Total
+====== ====== ====== ====== ====== ====== ====== ======
+Usage  33.6%  36.3%  32.2%  25.0%  31.4%  7.0%   29.3%
+====== ====== ====== ====== ====== ====== ====== ======
+
+The global-route wirelength is 0.994 m. Exclusive fences holding each core's
+units in its band stopped global placement and are not used.
 
 8.4  Power Grid
 ---------------
 
-Signals route on M1 to M7. Every third M7 track is reserved for the cluster's
-load-store buses and is blocked across the whole block, and M8 and M9 carry
-power only. The grid is given below. The M8 and M9 sizes are starting values
-that the early IR estimate confirms or widens.
+Signals route on M1 to M7. Every third M7 track (1,567 of 4,699) is reserved
+for the cluster's load-store buses and is blocked across the whole block, and
+M8 and M9 carry power only. The grid is given below. The M8 and M9 sizes are
+starting values that the early IR estimate confirms or widens.
 
 ====== ============ =========== ============ =================================
 Layer  Direction    Width (um)  Pitch (um)   Use
@@ -594,16 +653,18 @@ The pitch is that of a VDD and VSS pair. Bumps sit on a 50 um grid from
 (25, 25) um at the die's lower-left corner, VDD where the sum of the row and
 column indices is even and VSS elsewhere. A bump whose 16 um square lies
 wholly inside the die feeds the M9 straps under that square, and these points
-are given to sign-off as the power sources. The die holds six columns and
-three rows of such bumps, 9 per rail, which is one bump per 5,150 um2 of each
-rail, about half the density of the measured ASAP7 case.
+are written by the flow as the power sources for sign-off. The die holds six
+columns and three rows of such bumps, 9 per rail, each feeding two M9 straps.
+That is one bump per 5,090 um2 of each rail, about half the density of the
+measured ASAP7 case.
 
 The static drop limit is 3% per rail at 1.25 times the power of the workload
 and of a shift run of random patterns. That is 2.4% (15.1 mV at 0.63 V) at
 each run's own power, since static drop is linear in current. The bumps sit
 over the block, and no other level shares this budget. The SRAMs take 22 mW
 of the workload's power (estimates). The rest, and the drop itself, are to be
-measured on the first placed database with the activity of those two runs.
+measured on the placed database with the activity of those two runs, and
+that IR estimate has not been run yet.
 
 9  Budgets
 ==========
@@ -630,29 +691,132 @@ hold buffers        under 10% of   1,632 SRAM inputs need 50 ps of hold, about
                                    and delay cells are allowed at SRAM inputs
 SLVT                at most 28%    flops, clock buffers, taps and ties in LVT
                     of instances
-instances           52,000         estimated 55,300: 40,100 synthesized
-                    planned        (13,100 flops at a depth of 2, 2,128 flops
-                                   per beat), plus about 5,500 taps, 8,200
-                                   hold buffers and 1,500 clock and repair
-                                   buffers
+instances           52,000         52,584 synthesized at a depth of 2, 2,128
+                    planned        flops and 2,200 cells per beat of depth
 =================== ============== ============================================
 
-``RETURN_DEPTH`` is set at the first synthesis, within 1 to 3, to bring the
-placed instance count nearest 52,000 with the spine and the drop meeting
-timing. The figures below come from runs not yet made and replace the
-estimates above when they are made.
+``RETURN_DEPTH`` was set at the first synthesis. A depth of 2 brings the
+synthesized instance count nearest 52,000 and stays (Run Record: Sizing). The
+plan's estimate of 18,600 flops and 45,600 instances is replaced by the
+measured 13,248 flops and 52,584 instances, so the logic is larger and the
+flops fewer than planned. The figures measured so far are given below, each
+with the run that made it.
 
-============================================= =================================
-Figure                                        Run
-============================================= =================================
-flops, cells and area, the chosen depth       first synthesis
-outline at 47%                                RTL freeze
-congestion of the spine's cut                 global route of the first placed
-                                              database
-workload power and static IR drop             IR estimate on the first placed
-                                              database
-fill bytes per cycle, hit latency             workload bench run
-group and chain balance                       scan insertion
-hold buffer share, SLVT share                 routed database
-model results                                 message and pipeline models
-============================================= =================================
+================================ ======================= ======================
+Figure                           Value                   Run
+================================ ======================= ======================
+flops                            13,248                  first synthesis
+cell area                        7,446 um2               first synthesis
+SLVT, LVT, RVT share of cells    22.5, 28.8, 48.6%       first synthesis
+placed instances                 61,813                  placement at 0.42
+utilization                      47.95%                  placement at 0.42
+SLVT share of instances          15.1%, no SLVT flops    placement at 0.42
+                                 or clock gates
+WNS and TNS, placement           0 ps and 0 ps, worst    placement at 0.42
+parasitics                       register path +4.0 ps
+global-route overflow            0                       global route at 0.42
+WNS and TNS, global-route        -136 ps and -333 ns,    global route at 0.42
+parasitics                       all on ``scan_en``
+fill bytes per cycle             128.0, two cores per    bench ``workload``
+                                 bank, 1,000 cycles
+hit latency                      6 cycles                bench ``workload``
+shift group balance              29.29, 23.18, 22.95,    placement at 0.42,
+                                 24.58%                  table since retuned
+================================ ======================= ======================
+
+The runs are listed in the L1.5 Instruction Cache Runs. Chain balance, hold
+buffer share, workload power, static IR drop, and timing after the clock tree
+and routing have not been run.
+
+10  Verification
+================
+
+10.1  Testbench
+---------------
+
+The self-checking testbench drives all eight cores, the AXI4 slave and the
+ring from models and checks the port rules of the L1.5 Instruction Cache
+Interface, section 8. Its runs are listed below. All eleven pass under
+``signoff run ... --only bench`` (15 of 15 items).
+
+============== ===============================================================
+Run            Content
+============== ===============================================================
+workload       hits of all eight cores on all banks for 1,000 cycles, hits
+               and refills for the power window, one uncontended hit
+random         random traffic, seeds 1 and 2
+reset          ``rst_n`` with refills open, first AR after the reset, one-cycle
+               pulses under hits
+ring_reset     ``ring_rst_n`` alone in mid-traffic
+inv_all        invalidate-all and a code base change under traffic
+axi_error      AXI4 error responses, reordered and interleaved bursts
+parity         injected tag parity errors
+binv_hold      ``binv_ready`` held low against evictions, victim choice in
+               each bank
+shift          scan shift with random patterns, for activity only
+grant_epoch    cold misses followed at once by other lines, the sequence of
+               the model's counterexample
+============== ===============================================================
+
+The ``workload`` run measures 128.0 bytes per cycle and a hit latency of 6
+cycles. Coverage passes the 90% bars of ``signoff coverage``, and ``signoff
+mutants`` catches 30 of 30 mutants and 20 of 20 in control logic at its
+default draw. At ``--seed 2`` it catches 26 of 30 and 18 of 20. The six
+survivors are known weaknesses of the bench:
+
+- the ``owner_blocks`` term of the retry owner,
+- one bit of the epoch increment,
+- bit 15 of a back-invalidation entry's line, which the address pools never
+  reach because they use small tags,
+- the reset value of ``inv_all_request``,
+- the reset of the ring node's code base enable,
+- one ``grant_valid`` term of the install, probably equivalent.
+
+The bench does not check the shift and capture behaviour (the chains are not
+stitched), the exact cycle at which ``fetch_ready`` rises, retry owner
+fairness beyond progress, invariant 2 across a ``binv_all`` raised by a
+parity error, a parity error during the drain of an invalidate-all, or a
+reset during an invalidate-all. A request in the install cycle of its line
+is covered statistically and by the pipeline model, not at an exact cycle.
+
+10.2  Model Checking
+--------------------
+
+Two Murphi models are checked with ``make model``, outside CI. The message
+model holds the protocol of sections 3.1, 3.3 and 3.5 to 3.8 with one bank,
+one-entry back-invalidation queues and two cores. The pipeline model holds
+the arbiter, compare stage, data SRAM slots and return path of sections 2.3
+to 3.5 at each clock edge. Nine configurations pass, and seven seeded faults
+are each caught by their property (Run Record: Model Checking).
+
+The properties checked are listed below. Unexpected messages count as errors
+in both models.
+
+======== ======================================================================
+Model    Properties
+======== ======================================================================
+message  inclusion and ownership, installed data matching their tag, fill
+         order, miss table consistency, no deadlock, idle state reachable
+pipeline the victim never misses a presence bit set by an older hit, a request
+         in the install cycle neither misses nor refetches, never two beats
+         per core per cycle, beat order, no data SRAM slot used twice, idle
+         state reachable
+======== ======================================================================
+
+The pipeline model found one fault, a grant issued before a rewind that
+advanced the issue pointer. Grants now carry their request's epoch, and the
+queue counts only grants of its current epoch (section 3.1).
+
+The models leave out the following:
+
+- The message model makes each compare atomic and has no epochs. It has one
+  bank, and each configuration holds one or two features.
+- Tag upsets are modelled only with 2 lines, so a parity error meeting a full
+  entry is left to the bench ``parity`` run.
+- Ring injection, ``ring_rst_n`` and the code base are not modelled.
+- Starvation is not checked, only that progress stays possible, and in two
+  configurations not even that.
+- The pipeline model keeps the queues as busy bits, has no parity,
+  invalidate-all, resets or AXI4 errors, uses a ``RETURN_DEPTH`` of 1, puts
+  R beats straight into the line buffer, and has at most 2 banks, one set and
+  2 cores.

@@ -1,0 +1,78 @@
+.. ============================================================================
+.. runs.rst   Implementation runs of the cache
+.. ============================================================================
+
+===========================
+L1.5 Instruction Cache Runs
+===========================
+
+1  Runs
+=======
+
+The implementation runs made so far are listed below. All run ``make
+ci-flow`` through placement, with the ORFS engine and the project's Tcl on 8
+threads, at ``RETURN_DEPTH`` 2 and with the RTL of commit 4df8ed1. Global
+route is run by ``make grt``, outside CI. Timing is at the slow corner with
+the flow constraints. Hold and DRC are not run, because no clock tree or
+detailed route exists yet.
+
+==================== ================= ============ =========== =========== ======= ========= ======= =====================
+Run                  Commit or state   Stage        WNS         TNS         Hold    Overflow  DRC     Area
+==================== ================= ============ =========== =========== ======= ========= ======= =====================
+first synthesis      4df8ed1           synthesis    not timed   not timed   not run not run   not run 7,446 um2 of cells,
+                                                                                                      12,108 um2 of macros
+placement at 0.50    4df8ed1,          global route not         not         not run 93        not run not recorded
+                     PLACE_DENSITY                  recorded    recorded
+                     0.50
+placement at 0.42    4df8ed1,          global route 0 ps placed 0 placed    not run 0         not run 21,030 um2 in a
+                     PLACE_DENSITY                  -136 ps     -333 ns                               43,856 um2 core
+                     0.42, ``scan_en``              routed      routed                                (47.95%)
+                     at 400 ps
+groups retuned       working tree      global route 0 ps placed 0 placed    not run 0         not run 21,024 um2 in a
+                     after 0afd157,                 -84 ps      -201 ps                               43,856 um2 core
+                     ``scan_en`` at                 routed      routed                                (47.94%)
+                     0 ps
+==================== ================= ============ =========== =========== ======= ========= ======= =====================
+
+WNS and TNS marked placed use placement parasitics, and those marked routed
+use global-route parasitics. The routed figures come from ``scan_en`` paths
+only (Run Record: Placement Density, section 3).
+
+Clock tree, detailed routing, scan stitching, IR drop, the sign-off layout
+and the timing and deck checks have not been run. ``signoff --early`` on the
+placed database passes lock, placement (taps), exceptions, constrained and
+sdc, with the verdict SIGNOFF PARTIAL and 13,244 scan-in pins not yet driven.
+
+The last run gives ``scan_en`` a zero input delay against ``clk`` in the
+flow constraints and places the netlist with the shift group table retuned
+per unit. Synthesis then gives 52,751 instances, the groups hold 25.27,
+25.39, 24.75 and 24.58% of the 13,244 scan flops, each with all four banks,
+and global route has no overflow. With global-route parasitics the worst
+path runs from bank 3's arbiter to its tag SRAM read address:
+
+.. code-block:: text
+
+   u_bank_3/u_arbiter.next_core[1]$_SDFFE_PN0P_/QN (SDFHx1_ASAP7_75t_L)   118.7
+   ...  eleven gates and four repeaters of the round-robin and set select
+   u_bank_3/u_tag_sram/u_macro/raddr_in[1] (fakeregfile_64x64)           1004.4
+   data required time                                                    920.0
+   slack (VIOLATED)                                                      -84.4
+
+The ``scan_en`` paths now keep 144 ps. The three worst endpoints of the clk
+group (-84.4, -55.2 and -26.3 ps) all lie in bank 3's grant stage, and the
+TNS is -201 ps.
+
+2  Records
+==========
+
+The records below hold the runs that decided something.
+
+============================== ==============================================
+Record                         Decision
+============================== ==============================================
+Run Record: Sizing             ``RETURN_DEPTH`` stays 2
+Run Record: Placement Density  ``PLACE_DENSITY`` 0.42
+Run Record: Mutation Netlist   tag write masks written with fixed
+Reading                        part-select starts
+Run Record: Model Checking     grants carry their request's epoch
+============================== ==============================================
