@@ -48,9 +48,9 @@ R6   1,060 spine wires over a     serious Cut budgeted by layer at       global 
 R7   Utilization left out the     serious Counted as the tools count it, floorplan check: 47.11% at
      macros and the outline read          outline from the area at 47%   the floorplan
      67%.                                 (8.1).
-R8   Static IR drop about 3.3% at serious Wider, denser M8 and M9, M8    IR estimate: not run
-     1.25 times the load, pads            over M6 of the same net, pads
-     past the outline.                    only inside the die (8.4).
+R8   Static IR drop about 3.3% at serious Wider, denser M8 and M9, M8    IR estimate: 2.86% / 3.67%,
+     1.25 times the load, pads            over M6 of the same net, pads  over at the root gates, 1.89%
+     past the outline.                    only inside the die (8.4).     / 2.05% spread; not signed off
 R9   600 flops per beat of        minor   2,128 per beat (9).            first synthesis: 2,128 per
      ``RETURN_DEPTH``.                                                   beat
 R10  A depth of one beat gave     minor   No credits, the return path    bench ``workload`` at depth

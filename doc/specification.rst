@@ -662,9 +662,12 @@ The static drop limit is 3% per rail at 1.25 times the power of the workload
 and of a shift run of random patterns. That is 2.4% (15.1 mV at 0.63 V) at
 each run's own power, since static drop is linear in current. The bumps sit
 over the block, and no other level shares this budget. The SRAMs take 22 mW
-of the workload's power (estimates). The rest, and the drop itself, are to be
-measured on the placed database with the activity of those two runs, and
-that IR estimate has not been run yet.
+of the workload's power (estimates). An estimate on the placed database, with
+uniform activity and no clock tree, gives 57 mW for the workload and a worst
+drop of 2.86% on VDD and 3.67% on VSS, at one spot where the four root clock
+gates still carry the switching power of their whole nets. With that power
+spread over the loads, as a clock tree will, the drop is 1.89% and 2.05%.
+The shift run draws 7.4 mW and drops 0.39% (Run Record: IR Estimate).
 
 9  Budgets
 ==========

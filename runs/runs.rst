@@ -38,8 +38,9 @@ WNS and TNS marked placed use placement parasitics, and those marked routed
 use global-route parasitics. The routed figures come from ``scan_en`` paths
 only (Run Record: Placement Density, section 3).
 
-Clock tree, detailed routing, scan stitching, IR drop, the sign-off layout
-and the timing and deck checks have not been run. ``signoff --early`` on the
+Clock tree, detailed routing, scan stitching, the sign-off layout and the
+timing and deck checks have not been run. The static IR drop was estimated on
+the placed database of the density 0.42 run (Run Record: IR Estimate). ``signoff --early`` on the
 placed database passes lock, placement (taps), exceptions, constrained and
 sdc, with the verdict SIGNOFF PARTIAL and 13,244 scan-in pins not yet driven.
 

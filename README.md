@@ -17,7 +17,7 @@ are in `doc/` (reStructuredText). `runs/` records the implementation runs.
 ## Status
 
 The figures below come from the runs named in each row, made on commit
-`71e4a87` (the flow's working tree at that commit; no RTL change since). The design is not signed off: only the trial netlist stage is
+`71e4a87`. The design is not signed off: only the trial netlist stage is
 done (RTL, testbench, models, constraints, placement). Clock tree, routing,
 scan stitching and the full sign-off run are open.
 
@@ -35,7 +35,7 @@ scan stitching and the full sign-off run are open.
 | Coverage | 90% of lines and branches | passes | `make test` |
 | Setup and hold, all modes, SS and FF, 5% OCV | closed | not run: no routed database | |
 | Hold buffers | under 10% of cell area | not run: no routed database | |
-| Static IR drop | at most 2.4% at the workload's power | not run by sign-off; estimate below | |
+| Static IR drop | at most 2.4% at the workload's power | estimate on the placed database: 2.86% VDD, 3.67% VSS at the root clock gates; 1.89% and 2.05% with their power spread as a tree will | `make ir-estimate` |
 | Scan chains, 8 per group, balanced | within one flop | not stitched yet | |
 
 The worst path with global-route parasitics runs from bank 3's round-robin
@@ -51,6 +51,8 @@ The open items are listed in `signoff/pending` with their figures. In short:
   sign-off command.
 - Scan chain stitching, the chain and group map, and the staggered shift
   simulation on the final netlist.
+- Static IR drop at the root clock gates, which stand together between bank
+  3's SRAMs and miss the estimate until a clock tree spreads their power.
 - The grant-stage path from each arbiter to its tag SRAM read address, 84 ps
   short with global-route parasitics.
 - The six mutants that survive at the second draw (`--seed 2`), listed in the
@@ -71,5 +73,6 @@ ASAP7 platform, Verilator, and the Debian package `rumur` for `make model`.
 | `make synth`, `make floorplan`, `make place` | Flow stages; each is redone only when its inputs' content changes |
 | `make grt` | Global route of the placed block, with a congestion picture |
 | `make model` | The Murphi models (outside CI, about 13 minutes) |
+| `make ir-estimate` | Static IR drop estimate on the placed database |
 
 `build/` holds every run and is not committed.
