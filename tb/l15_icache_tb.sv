@@ -5,7 +5,8 @@
 module l15_icache_tb;
   import l15_icache_model::*;
 
-  localparam longint PROGRESS_LIMIT = 4000;
+  localparam longint PROGRESS_LIMIT  = 4000;
+  localparam int     STREAM_SEQUENCE = 10;
 
   longint max_cycles = 60000;
 
@@ -685,6 +686,7 @@ module l15_icache_tb;
     longint  window_start;
     real     window_start_ns;
     real     bytes_per_cycle;
+    int      refills_before;
 
     l2_latency_min = 8;
     l2_latency_max = 24;
@@ -732,6 +734,34 @@ module l15_icache_tb;
     $display("FIGURE power_window_start_ns %0d", longint'(window_start_ns));
     $display("FIGURE power_window_end_ns %0d", longint'($realtime / 1ns));
     wait_quiet(8000);
+
+    // hits only, each next line in a random bank
+    refills_before = refill_count;
+    for (int k = 0; k < CORES; k++)
+      for (int i = 0; i < 400; i++) begin
+        int set;
+        int bank;
+        set  = k * 8 + below(STREAM_SEQUENCE, 8);
+        bank = below(STREAM_SEQUENCE, BANKS);
+        push_work(k, line_of(18'h00C35, 6'(set), 2'(bank)), 0);
+      end
+    wait_cycles(100);
+    beat_count   = 0;
+    count_beats  = 1;
+    window_start = cycle;
+    wait_cycles(1000);
+    count_beats = 0;
+    for (int k = 0; k < CORES; k++)
+      if (work[k].size() == 0)
+        fail($sformatf("bench timing, core %0d ran out of fetches in the contention window", k));
+    bytes_per_cycle = real'(beat_count) * 32.0 / real'(cycle - window_start);
+    $display("FIGURE fill_bytes_per_cycle_contention %0.1f", bytes_per_cycle);
+    if (bytes_per_cycle <= 0.0 || bytes_per_cycle > 128.0)
+      fail($sformatf("%0.1f bytes per cycle under bank conflicts, expected above 0 and at most 128",
+                     bytes_per_cycle));
+    wait_quiet(8000);
+    if (refill_count != refills_before)
+      fail($sformatf("%0d reads from L2 while every fetched line was resident", refill_count - refills_before));
 
     // one uncontended hit
     probe = line_of(18'h00E00, 6'd63, 2'd1);
