@@ -718,13 +718,15 @@ SLVT share of instances          15.1%, no SLVT flops    placement at 0.42
 WNS and TNS, placement           0 ps and 0 ps, worst    placement at 0.42
 parasitics                       register path +4.0 ps
 global-route overflow            0                       global route at 0.42
-WNS and TNS, global-route        -136 ps and -333 ns,    global route at 0.42
-parasitics                       all on ``scan_en``
+WNS and TNS, global-route        -84 ps and -201 ps,     global route, groups
+parasitics                       bank 3 grant stage      retuned
 fill bytes per cycle             128.0, two cores per    bench ``workload``
                                  bank, 1,000 cycles
+fill bytes per cycle, random     98.7, eight cores       bench ``workload``
+banks                            hitting, 1,000 cycles
 hit latency                      6 cycles                bench ``workload``
-shift group balance              29.29, 23.18, 22.95,    placement at 0.42,
-                                 24.58%                  table since retuned
+shift group balance              25.27, 25.39, 24.75,    placement, groups
+                                 24.58%                  retuned
 ================================ ======================= ======================
 
 The runs are listed in the L1.5 Instruction Cache Runs. Chain balance, hold
@@ -761,7 +763,8 @@ grant_epoch    cold misses followed at once by other lines, the sequence of
                the model's counterexample
 ============== ===============================================================
 
-The ``workload`` run measures 128.0 bytes per cycle and a hit latency of 6
+The ``workload`` run measures 128.0 bytes per cycle without bank conflicts,
+98.7 with all eight cores hitting in random banks, and a hit latency of 6
 cycles. Coverage passes the 90% bars of ``signoff coverage``, and ``signoff
 mutants`` catches 30 of 30 mutants and 20 of 20 in control logic at its
 default draw. At ``--seed 2`` it catches 26 of 30 and 18 of 20. The six

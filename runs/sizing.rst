@@ -46,8 +46,11 @@ Depth     Instances      Flops       Hit latency
 ========= ============== =========== =========================================
 
 Depth 2 is nearest the planned 52,000 synthesized instances and stays. The
-bench ``workload`` run at depth 2 measured 128.0 bytes per cycle and a hit
-latency of 6 cycles. Depths 1 and 3 were neither synthesized nor simulated.
+bench ``workload`` run at depth 2 measured 128.0 bytes per cycle without bank
+conflicts, 98.7 bytes per cycle with all eight cores hitting in uniformly
+random banks, and a hit latency of 6 cycles. The return path never stalls, so
+the depth sets the latency and not the rate. Depths 1 and 3 were neither
+synthesized nor simulated.
 
 3  Estimate
 ===========

@@ -25,6 +25,7 @@ scan stitching and the full sign-off run are open.
 |---|---|---|---|
 | Fill rate, no bank conflict | at least 128 B/cycle | 128 B/cycle | bench `workload` |
 | Hit latency | at most 8 cycles | 6 cycles | bench `workload` |
+| Fill rate, all cores in random banks | (follows from the depth) | 98.7 B/cycle | bench `workload` |
 | Instances (synthesis, `RETURN_DEPTH` 2) | about 52,000 | 52,751 | `make synth` |
 | Utilization (cells, taps, macros over core) | 47% at the start | 47.94% placed | `make place` |
 | Setup after placement (slow corner, flow SDC) | WNS no worse than -50 ps | 0 ps with placement parasitics, -84 ps with global-route parasitics | `make place`, `make grt` |
