@@ -16,8 +16,8 @@ are in `doc/` (reStructuredText). `runs/` records the implementation runs.
 
 ## Status
 
-The figures below come from the runs named in each row, made on commit
-`71e4a87`. The design is not signed off: only the trial netlist stage is
+The figures below come from the runs named in each row: the flow's on commit
+`71e4a87`, the bench's on commit `8fde7a9`, with the same RTL. The design is not signed off: only the trial netlist stage is
 done (RTL, testbench, models, constraints, placement). Clock tree, routing,
 scan stitching and the full sign-off run are open.
 
