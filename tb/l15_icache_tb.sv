@@ -788,7 +788,8 @@ module l15_icache_tb;
       for (int k = 4; k < CORES; k++)
         binv_policy[k] = BINV_RANDOM;
     end else begin
-      build_pool(4'hF, '{9, 41}, '{1, 2, 3, 4, 5});
+      // Sets and tags that drive every line address bit both ways
+      build_pool(4'hF, '{22, 41}, '{'h00001, 'h3FFFE, 'h2AAAA, 'h15555, 'h0F0F0});
       l2_latency_min     = 2;
       l2_latency_max     = 60;
       l2_arready_percent = 60;
@@ -1051,8 +1052,29 @@ module l15_icache_tb;
       if (!seen[b])
         fail($sformatf("core 5 never received the binv of its line in bank %0d set 10", b));
 
+    // single errors in banks 1 and 2, each followed by binv_all to all cores
+    for (int b = 1; b <= 2; b++) begin
+      int    alls [CORES];
+      line_t line;
+
+      for (int k = 0; k < CORES; k++)
+        alls[k] = binv_all_count[k];
+      ring_write(4'd2, 16'(1 << (4 + b)));
+      line = line_of(18'h00200, 6'd20, 2'(b));
+      push_work(2, line, 0);
+      wait_cores_done(8'h04, 3000);
+      ring_wait(17);
+      ring_poll(4'd2, 16'h00F0, 16'h0000, 1, $sformatf("injection of bank %0d pending after the install", b));
+      push_work(3, line, 0);
+      wait_cores_done(8'h08, 3000);
+      for (int k = 0; k < CORES; k++)
+        wait_binv_all(8'(1 << k), alls[k] + 1, 3000);
+      ring_wait(17);
+      ring_poll(4'(b < 2 ? 3 : 4), 16'hFFFF, 16'h0101, 1, $sformatf("parity count of bank %0d after the lookup", b));
+    end
+
     // every count up to saturation
-    count_parity_errors(256, '{8'd1, 8'd0, 8'd0, 8'd1});
+    count_parity_errors(256, '{8'd1, 8'd1, 8'd1, 8'd1});
 
     build_pool(4'hF, '{10, 20}, '{1, 2, 3});
     issue_percent = 40;
@@ -1066,8 +1088,9 @@ module l15_icache_tb;
 
   // One core holds binv_ready low while others evict its lines
   task automatic run_binv_hold();
-    int progressing [$];
-    int fills_before [CORES];
+    int    progressing [$];
+    int    fills_before [CORES];
+    line_t probe;
 
     start_up(8'h4B);
     for (int bank = 0; bank < BANKS; bank++)
@@ -1104,9 +1127,23 @@ module l15_icache_tb;
         fail($sformatf("core %0d completed %0d fetches while core 3 held binv_ready low",
                        progressing[i], fill_count[progressing[i]] - fills_before[progressing[i]]));
 
-    binv_policy[3] = BINV_READY;
+    // Core 0 or 1 owns bank 0's retry slot while its miss waits on core 3,
+    // so a miss of core 2 into an empty set of that bank must be retried
+    // too, while a hit of core 4 there goes on.
     set_pool(8'h00);
+    wait_cores_done(8'hF4, 3000);
+    probe = line_of(18'h00015, 6'd20, 2'd0);
+    push_work(2, probe, 0);
+    wait_cycles(300);
+    expect_reads(probe, 0, "miss of another core while bank 0 has a retry owner");
+    if (outstanding[2].size() == 0)
+      fail("core 2 was served a miss while core 0 or 1 owned the retry slot of bank 0");
+    push_work(4, line_of(18'h00011, 6'd41, 2'd0), 0);
+    wait_cores_done(8'h10, 300);
+
+    binv_policy[3] = BINV_READY;
     wait_quiet(4000);
+    expect_reads(probe, 1, "miss after the retry owner was served");
     sweep();
     finish_run();
   endtask
