@@ -767,16 +767,21 @@ The ``workload`` run measures 128.0 bytes per cycle without bank conflicts,
 98.7 with all eight cores hitting in random banks, and a hit latency of 6
 cycles. Coverage passes the 90% bars of ``signoff coverage``, and ``signoff
 mutants`` catches 30 of 30 mutants and 20 of 20 in control logic at its
-default draw. At ``--seed 2`` it catches 26 of 30 and 18 of 20. The six
-survivors are known weaknesses of the bench:
+default draw. At ``--seed 2`` it catches 29 of 30 and 18 of 20. Three
+mutants of that draw survive, and no check at the ports can catch them:
 
-- the ``owner_blocks`` term of the retry owner,
-- one bit of the epoch increment,
-- bit 15 of a back-invalidation entry's line, which the address pools never
-  reach because they use small tags,
-- the reset value of ``inv_all_request``,
-- the reset of the ring node's code base enable,
-- one ``grant_valid`` term of the install, probably equivalent.
+- one bit of the epoch increment stuck at 1, which still changes the epoch at
+  every miss or retry, and epochs are compared only for equality,
+- the ``grant_valid`` term of a bank's install, which ``grant_refill``
+  already implies at every cycle after reset,
+- the reset of the ring node's code base enable, which lets a written base
+  reach the clk side a few ring cycles early, within the 16 ring cycles in
+  which the interface allows the old or the new base.
+
+The reset four-state simulation (``make reset-four-state``, Icarus) starts
+every register at X and checks that no control output is unknown after the
+two resets together, after ``rst_n`` released first, and after the shift
+test reset.
 
 The bench does not check the shift and capture behaviour (the chains are not
 stitched), the exact cycle at which ``fetch_ready`` rises, retry owner

@@ -56,8 +56,8 @@ The open items are listed in `signoff/pending` with their figures. In short:
   3's SRAMs and miss the estimate until a clock tree spreads their power.
 - The grant-stage path from each arbiter to its tag SRAM read address, 84 ps
   short with global-route parasitics.
-- The six mutants that survive at the second draw (`--seed 2`), listed in the
-  specification.
+- Three mutants that survive at the second draw (`--seed 2`, 29 of 30 and 18
+  of 20 caught); the specification gives why no port check can catch them.
 
 ## Tools
 
@@ -75,5 +75,6 @@ ASAP7 platform, Verilator, and the Debian package `rumur` for `make model`.
 | `make grt` | Global route of the placed block, with a congestion picture |
 | `make model` | The Murphi models (outside CI, about 13 minutes) |
 | `make ir-estimate` | Static IR drop estimate on the placed database |
+| `make reset-four-state` | Icarus four-state simulation: no control output unknown after reset |
 
 `build/` holds every run and is not committed.
