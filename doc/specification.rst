@@ -718,8 +718,8 @@ SLVT share of instances          15.1%, no SLVT flops    placement at 0.42
 WNS and TNS, placement           0 ps and 0 ps, worst    placement at 0.42
 parasitics                       register path +4.0 ps
 global-route overflow            0                       global route at 0.42
-WNS and TNS, global-route        -84 ps and -201 ps,     global route, groups
-parasitics                       bank 3 grant stage      retuned
+WNS and TNS, global-route        -279 ps and -9,475 ps,  global route, grant
+parasitics                       detoured nets in bank 3 stage restructured
 fill bytes per cycle             128.0, two cores per    bench ``workload``
                                  bank, 1,000 cycles
 fill bytes per cycle, random     98.7, eight cores       bench ``workload``

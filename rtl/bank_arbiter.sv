@@ -51,7 +51,14 @@ module bank_arbiter
   logic [CORE_INDEX_WIDTH-1:0]         next_core;
   logic                                allowed;
   logic                                core_found;
+  logic [CORES-1:0]                    upper_mask;
+  logic [CORES-1:0]                    upper_valid;
+  logic [CORES-1:0]                    candidates;
+  logic [CORES-1:0]                    winner_onehot;
   logic [CORE_INDEX_WIDTH-1:0]         winner;
+  logic [SET_WIDTH-1:0]                winner_set;
+  logic [TAG_WIDTH-1:0]                winner_tag;
+  logic [EPOCH_WIDTH-1:0]              winner_epoch;
   logic                                grant_core_now;
   logic                                grant_refill_now;
   logic                                grant_now;
@@ -115,13 +122,29 @@ module bank_arbiter
   assign allowed = !grant_valid && !hold;
 
   // Round robin over the cores
+  // Requests at or above the pointer win first, the others only when none of
+  // those is valid. The winner is one-hot, so the set select is an AND-OR.
   always_comb begin
-    core_found = 1'b0;
-    winner     = next_core;
-    for (int offset = 0; offset < CORES; offset++) begin
-      if (!core_found && route_valid[CORE_INDEX_WIDTH'(next_core + CORE_INDEX_WIDTH'(offset))]) begin
-        core_found = 1'b1;
-        winner     = CORE_INDEX_WIDTH'(next_core + CORE_INDEX_WIDTH'(offset));
+    for (int core = 0; core < CORES; core++)
+      upper_mask[core] = CORE_INDEX_WIDTH'(core) >= next_core;
+  end
+
+  assign upper_valid   = route_valid & upper_mask;
+  assign candidates    = (|upper_valid) ? upper_valid : route_valid;
+  assign winner_onehot = candidates & (~candidates + 1'b1);
+  assign core_found    = |route_valid;
+
+  always_comb begin
+    winner       = '0;
+    winner_set   = '0;
+    winner_tag   = '0;
+    winner_epoch = '0;
+    for (int core = 0; core < CORES; core++) begin
+      if (winner_onehot[core]) begin
+        winner       = winner | CORE_INDEX_WIDTH'(core);
+        winner_set   = winner_set | route_set[core];
+        winner_tag   = winner_tag | route_tag[core];
+        winner_epoch = winner_epoch | route_epoch[core];
       end
     end
   end
@@ -137,9 +160,9 @@ module bank_arbiter
       select_tag   = refill_tag;
       select_epoch = '0;
     end else begin
-      select_set   = route_set[winner];
-      select_tag   = route_tag[winner];
-      select_epoch = route_epoch[winner];
+      select_set   = winner_set;
+      select_tag   = winner_tag;
+      select_epoch = winner_epoch;
     end
   end
 

@@ -39,7 +39,9 @@ module cache_bank
   output logic                                 beat_last,
   output logic                                 beat_error,
   output logic [CORES-1:0]                     beat_cores,
-  output logic [BEAT_WIDTH-1:0]                beat_data,
+  output logic                                 beat_from_line,
+  output logic [BEAT_WIDTH-1:0]                beat_sram_data,
+  output logic [BEAT_WIDTH-1:0]                beat_line_data,
 
   // AXI read master
   output logic                                 ar_request,
@@ -370,7 +372,7 @@ module cache_bank
       tag_write      = 1'b1;
       tag_write_data = '1;
       for (int way = 0; way < WAYS; way++) begin
-        if (hit_way == way)
+        if (hit_way == 1'(way))
           tag_write_mask[way*TAG_WORD_WIDTH + PRESENCE_LSB +: CORES] = grant_core;
       end
     end else if (allocate) begin
@@ -527,14 +529,11 @@ module cache_bank
   assign beat_error   = data_valid ? data_error : last_error;
   assign install_beat = data_valid ? data_install : last_install;
 
-  always_comb begin
-    if (!install_beat)
-      beat_data = sram_read_data;
-    else if (data_valid)
-      beat_data = line_beat0;
-    else
-      beat_data = line_beat1;
-  end
+  // The crossbar takes the parity of both sources and selects after it, so
+  // the select does not sit in front of the parity trees.
+  assign beat_from_line = install_beat;
+  assign beat_sram_data = sram_read_data;
+  assign beat_line_data = data_valid ? line_beat0 : line_beat1;
 
   // Checks
   always_ff @(posedge tag_clk) begin

@@ -119,7 +119,9 @@ module l15_icache
   logic [BANKS-1:0]                     beat_last;
   logic [BANKS-1:0]                     beat_error;
   logic [BANKS-1:0][CORES-1:0]          beat_cores;
-  logic [BANKS-1:0][BEAT_WIDTH-1:0]     beat_data;
+  logic [BANKS-1:0]                     beat_from_line;
+  logic [BANKS-1:0][BEAT_WIDTH-1:0]     beat_sram_data;
+  logic [BANKS-1:0][BEAT_WIDTH-1:0]     beat_line_data;
   logic [CORES-1:0]                     return_valid;
   logic [CORES-1:0]                     return_last;
   logic [CORES-1:0][BEAT_WIDTH-1:0]     return_data;
@@ -401,7 +403,9 @@ module l15_icache
     .beat_last       (beat_last[0]),
     .beat_error      (beat_error[0]),
     .beat_cores      (beat_cores[0]),
-    .beat_data       (beat_data[0]),
+    .beat_from_line  (beat_from_line[0]),
+    .beat_sram_data  (beat_sram_data[0]),
+    .beat_line_data  (beat_line_data[0]),
     .ar_request      (ar_request[0]),
     .ar_line         (ar_line[0]),
     .ar_taken        (ar_taken[0]),
@@ -445,7 +449,9 @@ module l15_icache
     .beat_last       (beat_last[1]),
     .beat_error      (beat_error[1]),
     .beat_cores      (beat_cores[1]),
-    .beat_data       (beat_data[1]),
+    .beat_from_line  (beat_from_line[1]),
+    .beat_sram_data  (beat_sram_data[1]),
+    .beat_line_data  (beat_line_data[1]),
     .ar_request      (ar_request[1]),
     .ar_line         (ar_line[1]),
     .ar_taken        (ar_taken[1]),
@@ -489,7 +495,9 @@ module l15_icache
     .beat_last       (beat_last[2]),
     .beat_error      (beat_error[2]),
     .beat_cores      (beat_cores[2]),
-    .beat_data       (beat_data[2]),
+    .beat_from_line  (beat_from_line[2]),
+    .beat_sram_data  (beat_sram_data[2]),
+    .beat_line_data  (beat_line_data[2]),
     .ar_request      (ar_request[2]),
     .ar_line         (ar_line[2]),
     .ar_taken        (ar_taken[2]),
@@ -533,7 +541,9 @@ module l15_icache
     .beat_last       (beat_last[3]),
     .beat_error      (beat_error[3]),
     .beat_cores      (beat_cores[3]),
-    .beat_data       (beat_data[3]),
+    .beat_from_line  (beat_from_line[3]),
+    .beat_sram_data  (beat_sram_data[3]),
+    .beat_line_data  (beat_line_data[3]),
     .ar_request      (ar_request[3]),
     .ar_line         (ar_line[3]),
     .ar_taken        (ar_taken[3]),
@@ -600,7 +610,9 @@ module l15_icache
     .beat_last   (beat_last),
     .beat_error  (beat_error),
     .beat_cores  (beat_cores),
-    .beat_data   (beat_data),
+    .beat_from_line (beat_from_line),
+    .beat_sram_data (beat_sram_data),
+    .beat_line_data (beat_line_data),
     .core_valid  (return_valid),
     .core_last   (return_last),
     .core_data   (return_data),

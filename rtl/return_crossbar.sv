@@ -14,7 +14,9 @@ module return_crossbar
   input  logic [BANKS-1:0]                     beat_last,
   input  logic [BANKS-1:0]                     beat_error,
   input  logic [BANKS-1:0][CORES-1:0]          beat_cores,
-  input  logic [BANKS-1:0][BEAT_WIDTH-1:0]     beat_data,
+  input  logic [BANKS-1:0]                     beat_from_line,
+  input  logic [BANKS-1:0][BEAT_WIDTH-1:0]     beat_sram_data,
+  input  logic [BANKS-1:0][BEAT_WIDTH-1:0]     beat_line_data,
 
   // Beats to the return buffers
   output logic [CORES-1:0]                     core_valid,
@@ -38,7 +40,10 @@ module return_crossbar
   // ==========================================================================
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : bank_output
+    logic [WORDS-1:0]      sram_parity;
+    logic [WORDS-1:0]      line_parity;
     logic [WORDS-1:0]      parity;
+    logic [BEAT_WIDTH-1:0] beat;
     logic                  payload_clk;
     logic                  last;
     logic [CORES-1:0]      cores;
@@ -53,8 +58,12 @@ module return_crossbar
 
     // Word parity, inverted on every word of a failed refill
     for (genvar word = 0; word < WORDS; word++) begin : word_parity
-      assign parity[word] = (^beat_data[bank][word*WORD_WIDTH +: WORD_WIDTH]) ^ beat_error[bank];
+      assign sram_parity[word] = ^beat_sram_data[bank][word*WORD_WIDTH +: WORD_WIDTH];
+      assign line_parity[word] = ^beat_line_data[bank][word*WORD_WIDTH +: WORD_WIDTH];
     end
+
+    assign parity = (beat_from_line[bank] ? line_parity : sram_parity) ^ {WORDS{beat_error[bank]}};
+    assign beat   = beat_from_line[bank] ? beat_line_data[bank] : beat_sram_data[bank];
 
     always_ff @(posedge bank_clk[bank]) begin
       if (!reset_n[bank])
@@ -73,7 +82,7 @@ module return_crossbar
     always_ff @(posedge payload_clk) begin
       last        <= beat_last[bank];
       cores       <= beat_cores[bank];
-      data        <= beat_data[bank];
+      data        <= beat;
       data_parity <= parity;
     end
 

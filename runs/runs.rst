@@ -32,11 +32,16 @@ groups retuned       working tree      global route 0 ps placed 0 placed    not 
                      after 0afd157,                 -84 ps      -201 ps                               43,856 um2 core
                      ``scan_en`` at                 routed      routed                                (47.94%)
                      0 ps
+grant stage and      arbiter and       global route 0 ps placed 0 placed    not run 0         not run 21,119 um2 in a
+beat parity          parity select                  -279 ps     -9,475 ps                             43,856 um2 core
+restructured         restructured                   routed      routed                                (48.16%)
 ==================== ================= ============ =========== =========== ======= ========= ======= =====================
 
 WNS and TNS marked placed use placement parasitics, and those marked routed
-use global-route parasitics. The routed figures come from ``scan_en`` paths
-only (Run Record: Placement Density, section 3).
+use global-route parasitics. In the run at 0.42 the routed figures come from
+``scan_en`` paths only (Run Record: Placement Density, section 3), and in the
+last run from nets in bank 3 that global routing detoured (Run Record: Grant
+Stage and Beat Parity).
 
 Clock tree, detailed routing, scan stitching, the sign-off layout and the
 timing and deck checks have not been run. The static IR drop was estimated on

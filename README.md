@@ -16,8 +16,8 @@ are in `doc/` (reStructuredText). `runs/` records the implementation runs.
 
 ## Status
 
-The figures below come from the runs named in each row: the flow's on commit
-`71e4a87`, the bench's on commit `8fde7a9`, with the same RTL. The design is not signed off: only the trial netlist stage is
+The figures below come from the runs named in each row, on the RTL of commit
+`GRANT_COMMIT`. The design is not signed off: only the trial netlist stage is
 done (RTL, testbench, models, constraints, placement). Clock tree, routing,
 scan stitching and the full sign-off run are open.
 
@@ -26,11 +26,11 @@ scan stitching and the full sign-off run are open.
 | Fill rate, no bank conflict | at least 128 B/cycle | 128 B/cycle | bench `workload` |
 | Hit latency | at most 8 cycles | 6 cycles | bench `workload` |
 | Fill rate, all cores in random banks | (follows from the depth) | 98.7 B/cycle | bench `workload` |
-| Instances (synthesis, `RETURN_DEPTH` 2) | about 52,000 | 52,751 | `make synth` |
-| Utilization (cells, taps, macros over core) | 47% at the start | 47.94% placed | `make place` |
-| Setup after placement (slow corner, flow SDC) | WNS no worse than -50 ps | 0 ps with placement parasitics, -84 ps with global-route parasitics | `make place`, `make grt` |
+| Instances (synthesis, `RETURN_DEPTH` 2) | about 52,000 | 52,315 | `make synth` |
+| Utilization (cells, taps, macros over core) | 47% at the start | 47.26% at the floorplan, 48.16% placed | `make place` |
+| Setup after placement (slow corner, flow SDC) | WNS no worse than -50 ps | 0 ps (worst slack +52 ps) with placement parasitics; -279 ps with global-route parasitics, on nets that global routing detoured | `make place`, `make grt` |
 | Global-route overflow | none | 0 | `make grt` |
-| SLVT share of instances | at most 28% | 14.8% placed | `make place` |
+| SLVT share of instances | at most 28% | 18.7% placed | `make place` |
 | Shift groups (share of 13,244 scan flops) | 25% +/- 2 points, all four banks | 25.27 / 25.39 / 24.75 / 24.58%, all four banks | `make check_floorplan` |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | `make test` |
 | Coverage | 90% of lines and branches | passes | `make test` |
@@ -39,10 +39,11 @@ scan stitching and the full sign-off run are open.
 | Static IR drop | at most 2.4% at the workload's power | estimate on the placed database: 2.86% VDD, 3.67% VSS at the root clock gates; 1.89% and 2.05% with their power spread as a tree will | `make ir-estimate` |
 | Scan chains, 8 per group, balanced | within one flop | not stitched yet | |
 
-The worst path with global-route parasitics runs from bank 3's round-robin
-arbiter to its tag SRAM read address (-84 ps, of which about 340 ps is wire
-and repeaters). It is the grant stage of the pipeline and is the first RTL
-and placement item of the next stage.
+With global-route parasitics the worst paths end on two nets in bank 3 that
+global routing detoured after placement had repaired them: the bank's reset
+net (-279 ps) and an error-count enable. The grant stage and the beat parity,
+which were the worst paths before, were restructured and now keep positive
+slack (runs/grant_stage.rst).
 
 ## Open items
 
@@ -54,8 +55,8 @@ The open items are listed in `signoff/pending` with their figures. In short:
   simulation on the final netlist.
 - Static IR drop at the root clock gates, which stand together between bank
   3's SRAMs and miss the estimate until a clock tree spreads their power.
-- The grant-stage path from each arbiter to its tag SRAM read address, 84 ps
-  short with global-route parasitics.
+- Setup with global-route parasitics, 279 ps short on detoured nets in bank
+  3: repair after global route and a smaller reset fanout per register set.
 - Three mutants that survive at the second draw (`--seed 2`, 29 of 30 and 18
   of 20 caught); the specification gives why no port check can catch them.
 
