@@ -17,7 +17,7 @@ are in `doc/` (reStructuredText). `runs/` records the implementation runs.
 ## Status
 
 The figures below come from the runs named in each row, on the RTL of commit
-`GRANT_COMMIT`. The design is not signed off: only the trial netlist stage is
+`8ce8862`. The design is not signed off: only the trial netlist stage is
 done (RTL, testbench, models, constraints, placement). Clock tree, routing,
 scan stitching and the full sign-off run are open.
 
