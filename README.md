@@ -36,7 +36,7 @@ scan stitching and the full sign-off run are open.
 | Coverage | 90% of lines and branches | passes | `make test` |
 | Setup and hold, all modes, SS and FF, 5% OCV | closed | not run: no routed database | |
 | Hold buffers | under 10% of cell area | not run: no routed database | |
-| Static IR drop | at most 2.4% at the workload's power | estimate on the placed database: 2.86% VDD, 3.67% VSS at the root clock gates; 1.89% and 2.05% with their power spread as a tree will | `make ir-estimate` |
+| Static IR drop | at most 2.4% at the workload's power | estimate on the placed database of the density 0.42 run: 2.86% VDD, 3.67% VSS at the root clock gates; 1.89% and 2.05% with their power spread as a tree will | `make ir-estimate` |
 | Scan chains, 8 per group, balanced | within one flop | not stitched yet | |
 
 With global-route parasitics the worst paths end on two nets in bank 3 that
