@@ -11,6 +11,10 @@ throughout and scan in four shift groups on staggered shift clocks.
 
 ![Placed block](doc/images/placed.png)
 
+The picture is the placed block of the last run, written by `make pictures`
+and scaled down; `doc/images/congestion.png` is its global-route congestion
+map from `make grt`.
+
 The specification, the port and register description and the review table
 are in `doc/` (reStructuredText). `runs/` records the implementation runs.
 
