@@ -68,7 +68,8 @@ The open items are listed in `signoff/pending` with their figures. In short:
 
 The project needs the machine's `signoff` command (the sign-off), Yosys with
 `read_slang`, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the
-ASAP7 platform, Verilator, and the Debian package `rumur` for `make model`.
+ASAP7 platform, Verilator, Icarus Verilog 13 for `make reset-four-state`, and
+the Debian package `rumur` for `make model`.
 
 ## Use
 
