@@ -83,8 +83,13 @@ Order Pins                                                             Count
       ``axi_arprot[0:2]``, ``axi_arqos[0:3]``
 ===== ================================================================ ======
 
-The east edge runs from south to north: ``scan_in[0:31]``, ``test_mode``,
-``scan_en``, ``rst_n``, ``clk``, ``ring_clk``, ``scan_out[0:31]``.
+The east edge runs from south to north in eight scan bands with the clock
+and control pins between the fourth and the fifth. Band i holds the input and
+output of chain i of each shift group (``scan_in[i]``, ``scan_out[i]``,
+``scan_in[8+i]``, ``scan_out[8+i]`` and so on to chain 24 + i), because the
+flow stitches chain i of every group through the flops of the i-th horizontal
+slice of the block. The middle holds ``test_mode``, ``scan_en``, ``rst_n``,
+``clk`` and ``ring_clk``.
 
 3  Clocks and Constraints
 =========================

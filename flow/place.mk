@@ -9,4 +9,7 @@ export PLACE_DENSITY          = 0.42
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Chains are stitched by location on the global placement, so that the
+# repair that follows buffers the scan nets to the ports.
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/post_place.tcl

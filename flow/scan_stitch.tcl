@@ -1,0 +1,220 @@
+# ============================================================================
+# scan_stitch.tcl   Scan chains stitched by location inside each group
+# ============================================================================
+
+# Chain i of shift group g is scan bit 8g + i. It runs through the flops of
+# group g in the i-th horizontal slice of the block, west along the upper
+# half of the slice and back east along the lower half, so both of its ports
+# sit in band i of the east edge. Slices are cut by flop count, which keeps
+# the chains of a group within one flop of each other.
+set block [ord::get_db_block]
+set chains_per_group 8
+set group_count 4
+
+# ----------------------------------------------------------------------------
+# Shift group of each scan flop
+# ----------------------------------------------------------------------------
+
+# A clock net belongs to the group of the root gate that drives it, through
+# functional clock gates and buffers. The ring domain's clock mux passes
+# group 3's clock in both test modes.
+set ::net_group [dict create]
+
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc clock_group {net} {
+  global net_group
+  set name [$net getName]
+  if {[dict exists $net_group $name]} {
+    return [dict get $net_group $name]
+  }
+  set driver [driver_iterm $net]
+  if {$driver == "NULL"} {
+    utl::error FLW 930 "Clock net $name has no driver inside the block."
+  }
+  set inst [$driver getInst]
+  set inst_name [$inst getName]
+  set master_name [[$inst getMaster] getName]
+  if {[regexp {u_root_gate_(\d)} $inst_name -> group]} {
+  } elseif {[string match *u_ring_clock_mux* $inst_name]} {
+    set group 3
+  } elseif {[string match ICG* $master_name]} {
+    set group [clock_group [[$inst findITerm CLK] getNet]]
+  } elseif {[regexp {^(BUF|INV|HB)} $master_name]} {
+    set group [clock_group [[$inst findITerm A] getNet]]
+  } else {
+    utl::error FLW 931 "Clock net $name is driven by $inst_name ($master_name)."
+  }
+  dict set net_group $name $group
+  return $group
+}
+
+set group_flops [dict create]
+for {set group 0} {$group < $group_count} {incr group} {
+  dict set group_flops $group {}
+}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set group [clock_group [[$inst findITerm CLK] getNet]]
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  dict lappend group_flops $group [list $inst $x $y]
+}
+
+# ----------------------------------------------------------------------------
+# Chain order
+# ----------------------------------------------------------------------------
+
+# A chain must not end on the first stage of a synchronizer, whose output
+# may be metastable when it is unloaded.
+proc synchronizer_first_stage {inst} {
+  return [string match *u_sync*stage1* [$inst getName]]
+}
+
+set chain_order [dict create]
+dict for {group flops} $group_flops {
+  set count [llength $flops]
+  set flops [lsort -integer -index 2 $flops]
+  for {set slice 0} {$slice < $chains_per_group} {incr slice} {
+    set first [expr {$count * $slice / $chains_per_group}]
+    set last  [expr {$count * ($slice + 1) / $chains_per_group - 1}]
+    set members [lrange $flops $first $last]
+    set half [expr {[llength $members] / 2}]
+    set lower [lrange $members 0 [expr {$half - 1}]]
+    set upper [lrange $members $half end]
+
+    set order {}
+    foreach flop [lsort -integer -decreasing -index 1 $upper] {
+      lappend order [lindex $flop 0]
+    }
+    foreach flop [lsort -integer -increasing -index 1 $lower] {
+      lappend order [lindex $flop 0]
+    }
+
+    if {[synchronizer_first_stage [lindex $order end]]} {
+      set order [linsert [lrange $order 0 end-2] end [lindex $order end] [lindex $order end-1]]
+    }
+    if {[synchronizer_first_stage [lindex $order end]]} {
+      utl::error FLW 932 "Chain of group $group slice $slice still ends on a synchronizer."
+    }
+    dict set chain_order [expr {$group * $chains_per_group + $slice}] $order
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Stitching
+# ----------------------------------------------------------------------------
+
+# Each flop's SI takes the QN net of the flop before it. ASAP7's scan flop
+# has QN alone, so the pattern inverts at every stage.
+proc output_net {inst chain position} {
+  set block [ord::get_db_block]
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net == "NULL"} {
+    set net [odb::dbNet_create $block "scan_chain${chain}_${position}"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Placement has buffered the ports by now. A chain starts on the output of
+# the scan_in port buffer, where there is one, and ends on the input of the
+# scan_out port buffer, which the RTL's tie cell drove until now.
+proc port_buffer_output {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] == "A"} {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
+proc remove_tie_net {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      return
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set tie [$iterm getInst]
+    if {![string match TIE* [[$tie getMaster] getName]]} {
+      utl::error FLW 934 "[$net getName] is driven by [$tie getName]."
+    }
+    odb::dbInst_destroy $tie
+  }
+  odb::dbNet_destroy $net
+}
+
+dict for {chain order} $chain_order {
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  if {$scan_in == "NULL" || $scan_out == "NULL" || [$scan_in getNet] == "NULL"
+      || [$scan_out getNet] == "NULL"} {
+    utl::error FLW 933 "No scan ports for chain $chain."
+  }
+
+  set net [port_buffer_output [$scan_in getNet]]
+  set position 0
+  foreach inst $order {
+    [$inst findITerm SI] connect $net
+    set net [output_net $inst $chain $position]
+    incr position
+  }
+
+  set port_net [$scan_out getNet]
+  set driver [driver_iterm $port_net]
+  if {$driver != "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set input [[$driver getInst] findITerm A]
+    set old_net [$input getNet]
+    $input connect $net
+  } else {
+    set old_net $port_net
+    $scan_out disconnect
+    $scan_out connect $net
+  }
+  if {$old_net != "NULL"} {
+    remove_tie_net $old_net
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Chain map
+# ----------------------------------------------------------------------------
+
+# One line per scan flop, from scan_in (position 0) to scan_out
+set map_file "$::env(RESULTS_DIR)/l15_icache.scan_chains.tsv"
+set stream [open $map_file w]
+puts $stream "# Scan chains of l15_icache, written by flow/scan_stitch.tcl"
+puts $stream "# chain\tgroup\tposition\tinstance"
+dict for {chain order} $chain_order {
+  set group [expr {$chain / $chains_per_group}]
+  set position 0
+  foreach inst $order {
+    puts $stream "$chain\t$group\t$position\t[$inst getName]"
+    incr position
+  }
+}
+close $stream
+
+dict for {group flops} $group_flops {
+  set lengths {}
+  for {set slice 0} {$slice < $chains_per_group} {incr slice} {
+    lappend lengths [llength [dict get $chain_order [expr {$group * $chains_per_group + $slice}]]]
+  }
+  utl::info FLW 935 "Group $group: [llength $flops] scan flops, chains of $lengths."
+}
