@@ -1,0 +1,113 @@
+# ============================================================================
+# final_checks.mk   Final block checks and their bad-input runs
+# ============================================================================
+
+FINAL_DB       ?= $(CURDIR)/$(RESULTS)/6_final.odb
+SCAN_CHAIN_MAP ?= $(CURDIR)/$(RESULTS)/l15_icache.scan_chains.tsv
+CHECKS_DIR     := build/checks
+CHECKS_PATH    := $(abspath $(CHECKS_DIR))
+
+.PHONY: check_final check_floorplan_final check_chains_bad check_final_bad
+
+# Utilization, SLVT share and hold cell share; FINAL_DB may name another.
+check_final: final
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_final RUN_LOG_NAME_STEM=check_final \
+	  FLOORPLAN_DB=$(abspath $(FLOORPLAN_DB)) FINAL_DB=$(abspath $(FINAL_DB))
+
+# Floorplan, shift group and chain targets on the final block
+check_floorplan_final: final
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan RUN_LOG_NAME_STEM=check_floorplan_final \
+	  FLOORPLAN_DB=$(abspath $(FLOORPLAN_DB)) PLACED_DB=$(abspath $(FINAL_DB)) \
+	  SCAN_CHAIN_MAP=$(abspath $(SCAN_CHAIN_MAP))
+
+# ============================================================================
+# Bad inputs
+# ============================================================================
+
+# Each target builds its bad input under build/checks from the database
+# named by PLACED_DB or FINAL_DB and passes only if the check fails there
+# with the expected message. Nothing in the flow's results is changed.
+
+# $(1) script, $(2) log name, $(3) settings
+bad_run = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/$(1) RUN_LOG_NAME_STEM=$(2) \
+  LOG_DIR=$(CHECKS_PATH) FLOORPLAN_DB=$(abspath $(FLOORPLAN_DB)) $(3)
+
+# SI of the flop at position 20 of chain 9 moved to the net that feeds
+# position 20 of chain 1
+define CHAINS_BAD_TCL
+read_db $$::env(SOURCE_DB)
+set block [ord::get_db_block]
+set names [dict create]
+set file [open $$::env(SCAN_CHAIN_MAP)]
+foreach line [split [read $$file] "\n"] {
+  set fields [split $$line "\t"]
+  if {[string index $$line 0] != "#" && [llength $$fields] == 4 && [lindex $$fields 2] == 20} {
+    dict set names [lindex $$fields 0] [lindex $$fields 3]
+  }
+}
+close $$file
+set moved [$$block findInst [dict get $$names 9]]
+set target [$$block findInst [dict get $$names 1]]
+[$$moved findITerm SI] connect [[$$target findITerm SI] getNet]
+write_db $$::env(BAD_DB)
+endef
+export CHAINS_BAD_TCL
+
+# Chain check on that database, then on the true database with the
+# instances at positions 5 and 6 of chain 17 exchanged in the chain map
+check_chains_bad:
+	@mkdir -p $(CHECKS_DIR)
+	test -f $(PLACED_DB) && test -f $(SCAN_CHAIN_MAP)
+	printf '%s\n' "$$CHAINS_BAD_TCL" > $(CHECKS_DIR)/chains_bad.tcl
+	SOURCE_DB=$(abspath $(PLACED_DB)) SCAN_CHAIN_MAP=$(abspath $(SCAN_CHAIN_MAP)) \
+	  BAD_DB=$(CHECKS_PATH)/chains_bad.odb openroad -no_init -exit $(CHECKS_DIR)/chains_bad.tcl
+	awk -F'\t' -v OFS='\t' \
+	  'NR == FNR { if ($$1 == 17 && $$3 == 5) fifth = $$4; if ($$1 == 17 && $$3 == 6) sixth = $$4; next } \
+	   $$1 == 17 && $$3 == 5 { $$4 = sixth } $$1 == 17 && $$3 == 6 { $$4 = fifth } 1' \
+	  $(SCAN_CHAIN_MAP) $(SCAN_CHAIN_MAP) > $(CHECKS_DIR)/chains_bad.tsv
+	@test "$$(diff $(SCAN_CHAIN_MAP) $(CHECKS_DIR)/chains_bad.tsv | grep -c '^<')" = 2
+	@if $(call bad_run,check_floorplan,chains_bad_si,PLACED_DB=$(CHECKS_PATH)/chains_bad.odb SCAN_CHAIN_MAP=$(abspath $(SCAN_CHAIN_MAP))); then \
+	  echo "check_chains_bad: the check passed with a moved SI"; exit 1; \
+	fi
+	@grep -q "^FAIL chain 9 stops after" $(CHECKS_DIR)/chains_bad_si.log
+	@grep -q "^FAIL chain 1 branches after" $(CHECKS_DIR)/chains_bad_si.log
+	@if $(call bad_run,check_floorplan,chains_bad_map,PLACED_DB=$(abspath $(PLACED_DB)) SCAN_CHAIN_MAP=$(CHECKS_PATH)/chains_bad.tsv); then \
+	  echo "check_chains_bad: the check passed with a wrong chain map"; exit 1; \
+	fi
+	@grep -q "^FAIL chain map differs from chain 17 at position 5" $(CHECKS_DIR)/chains_bad_map.log
+	@echo "check_chains_bad: the chain check failed on both bad inputs, as it must"
+
+# Delay cells in SLVT named as hold repair names them, a tenth of the core
+# area in all, which breaks all three limits at once
+define FINAL_BAD_TCL
+read_db $$::env(SOURCE_DB)
+set block [ord::get_db_block]
+set master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_SL]
+set core [$$block getCoreArea]
+set target [expr {0.1 * [$$core dx] * [$$core dy]}]
+set added 0.0
+set index 0
+while {$$added < $$target} {
+  incr index
+  if {[$$block findInst hold$$index] == "NULL"} {
+    odb::dbInst_create $$block $$master hold$$index
+    set added [expr {$$added + [$$master getWidth] * [$$master getHeight]}]
+  }
+}
+write_db $$::env(BAD_DB)
+endef
+export FINAL_BAD_TCL
+
+check_final_bad:
+	@mkdir -p $(CHECKS_DIR)
+	test -f $(FINAL_DB)
+	printf '%s\n' "$$FINAL_BAD_TCL" > $(CHECKS_DIR)/final_bad.tcl
+	SOURCE_DB=$(abspath $(FINAL_DB)) BAD_DB=$(CHECKS_PATH)/final_bad.odb \
+	  openroad -no_init -exit $(CHECKS_DIR)/final_bad.tcl
+	@if $(call bad_run,check_final,final_bad,FINAL_DB=$(CHECKS_PATH)/final_bad.odb); then \
+	  echo "check_final_bad: the check passed on the bad input"; exit 1; \
+	fi
+	@grep -q "^FAIL utilization" $(CHECKS_DIR)/final_bad.log
+	@grep -q "^FAIL SLVT share of instances" $(CHECKS_DIR)/final_bad.log
+	@grep -q "^FAIL hold cell share of area" $(CHECKS_DIR)/final_bad.log
+	@echo "check_final_bad: the final check failed on the bad input, as it must"
