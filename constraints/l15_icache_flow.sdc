@@ -76,18 +76,26 @@ set_input_delay {*}$ring_outside -min 0    [get_ports ring_rst_n]
 # Test controls and scan ports
 # test_mode and scan_en are left free here, because an ICG held open by a
 # constant passes no rising edge in the timer, which would leave every
-# register behind the root gates untimed. The scan ports stay unconnected
-# until the flow stitches the chains.
-set test_inputs [get_ports {test_mode scan_in*}]
+# register behind the root gates untimed.
+set_input_delay  {*}$clk_outside -max 400 [get_ports scan_in*]
+set_input_delay  {*}$clk_outside -min 0   [get_ports scan_in*]
 
-set_input_delay  {*}$clk_outside -max 400 $test_inputs
-set_input_delay  {*}$clk_outside -min 0   $test_inputs
+# Both controls also reach the root gates' enables, which are clocked at the
+# root of the tree, ahead of the mean arrival. Sign-off holds both by case
+# analysis in every mode, so they are timed here from the pin: test_mode
+# with the 400 ps of the other test ports, and scan_en with none, since in
+# the test modes it has 1.5 ns of the 2.5 ns shift clock and the 1 ns clk
+# asks for more.
+set_input_delay  -clock clk -max 400 [get_ports test_mode]
+set_input_delay  -clock clk -min 0   [get_ports test_mode]
+set_input_delay  -clock clk -max 0   [get_ports scan_en]
+set_input_delay  -clock clk -min 0   [get_ports scan_en]
 
-# scan_en changes only in the test modes, where the shift clock is 2.5 ns and
-# the port budget leaves 1.5 ns to reach the scan enables. A zero input delay
-# against the 1 ns clk asks for 1 ns, which is stricter and needs no exception.
-set_input_delay  {*}$clk_outside -max 0   [get_ports scan_en]
-set_input_delay  {*}$clk_outside -min 0   [get_ports scan_en]
+# The test procedure changes test_mode and scan_en only between patterns,
+# with at least one idle clk cycle on either side, so they have no hold
+# relation to any edge. Counted from the pin, their hold would put buffers
+# on every scan enable pin.
+set_false_path -hold -from [get_ports {test_mode scan_en}]
 set_output_delay {*}$clk_outside -max 400 [get_ports scan_out*]
 set_output_delay {*}$clk_outside -min 0   [get_ports scan_out*]
 

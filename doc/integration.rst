@@ -173,9 +173,10 @@ Software must follow two rules:
 =======
 
 The block has 32 scan chains in four shift groups of 8 chains. Chain i of
-group g uses ``scan_in`` and ``scan_out`` bit 8g + i. The chains are stitched
-in a later stage of the flow, and the ports are unconnected until then. The
-test procedure, the group clocks and the rotation are given in the L1.5
+group g uses ``scan_in`` and ``scan_out`` bit 8g + i and runs through the
+group's flops in the i-th horizontal slice of the block, so its length
+follows the group's size (407 to 421 flops). The chain map names every
+flop's position (section 8). The test procedure, the group clocks and the rotation are given in the L1.5
 Instruction Cache Specification, section 7.
 
 7  Power and Routing
@@ -196,17 +197,31 @@ only.
 8  Views
 ========
 
-The views below will be handed to the chip. None of them is built yet,
-because the block has been taken only through placement and global route.
+``make views`` writes the views below to ``build/views`` from the final
+database, with a manifest that names each view's source and the commit.
 
-========== ===================================================================
-View       Content
-========== ===================================================================
-GDS        layout, in which the tag SRAMs are empty because the kit has no
-           layout for them
-LEF        abstract with pins, obstructions and the reserved M7 tracks
-Liberty    timing model per corner
-netlist    Verilog netlist with the scan chains stitched
-SPEF       parasitics of the routed block per corner
-SDC        constraints per mode (func, capture, shift)
-========== ===================================================================
+=================================== ==========================================
+View                                Content
+=================================== ==========================================
+``l15_icache.gds``                  layout, in which the tag SRAMs are empty
+                                    because the kit has no layout for them
+``l15_icache.lef``                  abstract with pins and obstructions, M7
+                                    left open on the reserved tracks
+``l15_icache_slow.lib``,            timing model per corner, each written
+``l15_icache_fast.lib``             with only its corner's libraries loaded,
+                                    from the functional constraints without
+                                    driving cells or case analysis
+``l15_icache.v``                    netlist with the scan chains stitched
+``l15_icache.spef``                 parasitics of the routed block (ASAP7
+                                    has one set of extraction rules)
+``l15_icache_func.sdc``,            constraints per mode
+``l15_icache_capture.sdc``,
+``l15_icache_shift.sdc``
+``l15_icache.scan_chains.tsv``      chain and group map: chain, group,
+                                    position from ``scan_in`` and instance
+=================================== ==========================================
+
+The timing models carry neither the 5% OCV derates nor the SRAMs' 10%,
+because the model writer drops derates. Every scan flop has only an
+inverting output, so a bit that passes an odd number of flops leaves its
+chain inverted.

@@ -509,6 +509,9 @@ The test procedure is:
    so group 0 takes the first edge of each shift and the counter ends at 0.
 4. Each capture runs with ``scan_en`` low at 10 ns, and all groups and the
    ring domain take each capture edge. ``rst_n`` may be low in a capture.
+5. ``scan_en`` and ``test_mode`` change only between a shift and a capture,
+   at least one ``clk`` period away from any rising edge, so the block asks
+   no hold time of them.
 
 Each group holds 25% of the scan flops within 2 points (aim 0.5 points) and
 takes registers from all four banks. No chain crosses a group boundary. Each

@@ -21,4 +21,4 @@ ci: test
 
 # Every check on the current build, as far as it exists
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/l15_icache

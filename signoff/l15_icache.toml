@@ -2,7 +2,7 @@
 # l15_icache.toml   Sign-off configuration of the L1.5 instruction cache
 # ============================================================================
 
-include = "signoff/l15_icache.limits.toml"
+include = ["signoff/l15_icache.limits.toml", "signoff/l15_icache.power.toml"]
 design  = "design.json"
 
 [files]
@@ -47,3 +47,13 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by the flow"
+
+# ----------------------------------------------------------------------------
+# Power and IR drop
+# ----------------------------------------------------------------------------
+
+# The heaviest functional load: all banks reading every cycle with refills
+# landing. The shift load has a configuration of its own.
+[power]
+mode     = "func"
+workload = "test=workload"

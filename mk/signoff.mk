@@ -1,0 +1,28 @@
+# ============================================================================
+# signoff.mk   Full sign-off run from the checkout
+# ============================================================================
+
+SHIFT_CONFIG := signoff/l15_icache_shift.toml
+
+.PHONY: signoff signoff-shift own-checks
+
+# Power and IR drop with the shift workload
+signoff-shift: final
+	signoff run $(SHIFT_CONFIG) --only power,ir --out build/signoff/l15_icache-shift
+
+# The project's own scripts on the final block
+own-checks: final
+	@status=0; \
+	for target in scan-shift reset-four-state check_floorplan_final check_final; do \
+	  $(MAKE) --no-print-directory $$target || { echo "own check $$target failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# Every stage to GDS, both sign-off configurations, the own scripts and the
+# hand-off views. Each part runs even when one before it fails.
+signoff: final
+	@status=0; \
+	for target in signoff-run signoff-shift own-checks views; do \
+	  $(MAKE) --no-print-directory $$target || { echo "make $$target failed"; status=1; }; \
+	done; \
+	exit $$status
