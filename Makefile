@@ -52,7 +52,7 @@ FLOOR_INPUTS  = $(STAMPS)/synth flow/config.mk flow/floorplan.mk flow/floorplan_
 PLACE_INPUTS  = $(STAMPS)/floorplan flow/config.mk flow/place.mk flow/scan_stitch.tcl \
                 flow/post_place.tcl
 CTS_INPUTS    = $(STAMPS)/place flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl
-GRT_INPUTS    = $(STAMPS)/cts flow/route.mk
+GRT_INPUTS    = $(STAMPS)/cts flow/route.mk flow/pre_grt.tcl
 ROUTE_INPUTS  = $(STAMPS)/grt flow/route.mk
 FINAL_INPUTS  = $(STAMPS)/route flow/route.mk flow/pre_final.tcl
 CONGEST_INPUTS = $(STAMPS)/place flow/global_route.tcl

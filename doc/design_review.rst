@@ -38,9 +38,10 @@ R3   After ``rst_n`` alone a      serious ``rst_n`` also resets the AXI4 bench `
 R4   A tag parity error met a     serious Invalidate-all flag outside    bench ``parity`` with
      full queue and lost its              the entries, merging later     ``binv_ready`` held low,
      ``binv_all``.                        requests (3.6).                messages_parity, both pass
-R5   Chain data in the rotation   serious Counter with two unscanned     staggered shift simulation
-     counter's reset stages               reset flops on the ungated     on the final netlist: not
-     clocked group 0 at 400 MHz.          clock (7).                     run, chains not stitched
+R5   Chain data in the rotation   serious Counter with two unscanned     ``make scan-shift``: one
+     counter's reset stages               reset flops on the ungated     edge per group in four
+     clocked group 0 at 400 MHz.          clock (7).                     cycles, passes on the tree
+                                                                         netlist
 R6   1,060 spine wires over a     serious Cut budgeted by layer at       global route at density
      data SRAM against 830                derated capacity, 620 over the 0.42: no overflow (8.3)
      derated M6 tracks.                   SRAM and the rest in the
@@ -57,23 +58,24 @@ R10  A depth of one beat gave     minor   No credits, the return path    bench `
      85 bytes per cycle.                  never stalls (A1).             2: 128.0 bytes per cycle.
                                                                          Other depths not run.
 R11  32 chains within one flop    minor   Chains balanced within each    floorplan check: groups
-     needed groups within 8               group, groups aimed within     missed the bar at the
-     flops.                               0.5 points (7).                first placement, table
-                                                                         retuned, not rerun yet.
-                                                                         Chains not stitched.
+     needed groups within 8               group, groups aimed within     25.27 / 25.39 / 24.75 /
+     flops.                               0.5 points (7).                24.58%, chains within one
+                                                                         flop, passes
 R12  The first miss after         minor   Code base reloaded before the  bench ``reset`` (first
      ``rst_n`` used the reset             ports reopen (6).              ``axi_araddr`` after the
      code base.                                                          reset), passes
-R13  Hold buffers and end caps    minor   Counted (9). SRAM clock pins   hold-buffer share on the
-     left out of the counts.              join the tree after CTS.       routed database: not run
+R13  Hold buffers and end caps    minor   Counted (9). SRAM clock pins   ``make check_final``: 7.54%
+     left out of the counts.              join the tree after CTS,       of cell area after the
+                                          chains are stitched again by   tree (runs: First Clock
+                                          clock leaf.                    Tree)
 S1   Interleaved bursts of two    serious One ARID per bank and the      bench ``axi_error`` and
      IDs of one bank mixed two            AR-order FIFO of miss entries  ``random`` with an L2 that
      lines in the one line buffer         (3.5). AXI4 never interleaves  reorders and interleaves
      or hung it.                          or reorders one ID's bursts.   IDs, messages model, all
                                                                          pass
-S2   A capture with ``rst_n`` low serious The counter's reset acts only  staggered shift simulation
-     reset the rotation counter           while ``scan_en`` is low (7).  with a capture at ``rst_n``
-     during the next unload and                                          low: not run
+S2   A capture with ``rst_n`` low serious The counter's reset acts only  ``make scan-shift`` with a
+     reset the rotation counter           while ``scan_en`` is low (7).  capture at ``rst_n`` low,
+     during the next unload and                                          passes on the tree netlist
      misaligned every chain.
 S3   An invalidate-all merged     serious Flag separate from the port    bench ``parity``,
      into the ``binv_all`` on the         register, so a later request   messages_parity (mutant

@@ -121,6 +121,14 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+
+set ::scan_order clock
+set ::scan_map_name l15_icache
+source $::env(FLOW_DIR)/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
 # Constraints with the built tree
 # ----------------------------------------------------------------------------
 
@@ -140,6 +148,9 @@ orfs_write_db $::env(RESULTS_DIR)/4_1_pre_repair.odb
 # may use them, because one delay cell replaces several small buffers at
 # the SRAM inputs.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+
+# Slew and load of the restitched scan nets
+repair_design_helper
 
 # Hold repair stops at a share of the instance count, 20% by default, which
 # the first run reached with 12,968 buffers and hold still missed.

@@ -7,6 +7,17 @@
 # half of the slice and back east along the lower half, so both of its ports
 # sit in band i of the east edge. Slices are cut by flop count, which keeps
 # the chains of a group within one flop of each other.
+#
+# The chains are stitched twice. On the global placement they follow the
+# flops' locations. After the clock tree they are stitched again with each
+# chain visiting the flops of one clock leaf together, because neighbours
+# on different leaves of a gated and an ungated branch differ by up to
+# 120 ps of clock arrival, and the hold cells for that were more than half
+# of all hold cells of the first routed run.
+if {![info exists ::scan_order]} {
+  set ::scan_order location
+  set ::scan_map_name 3_place
+}
 set block [ord::get_db_block]
 set chains_per_group 8
 set group_count 4
@@ -81,6 +92,33 @@ proc synchronizer_first_stage {inst} {
   return [string match *u_sync*stage1* [$inst getName]]
 }
 
+# Flops of one lane in the lane's direction. By clock, each leaf's flops
+# stay together, and the leaves follow the lane by their mean x.
+proc lane_order {flops direction} {
+  if {$::scan_order == "location"} {
+    return [lmap flop [lsort -integer $direction -index 1 $flops] {lindex $flop 0}]
+  }
+  set leaves [dict create]
+  foreach flop $flops {
+    dict lappend leaves [[[lindex $flop 0] findITerm CLK] getNet] $flop
+  }
+  set centres {}
+  dict for {net members} $leaves {
+    set sum 0
+    foreach flop $members {
+      incr sum [lindex $flop 1]
+    }
+    lappend centres [list $net [expr {$sum / [llength $members]}]]
+  }
+  set order {}
+  foreach centre [lsort -integer $direction -index 1 $centres] {
+    foreach flop [lsort -integer $direction -index 1 [dict get $leaves [lindex $centre 0]]] {
+      lappend order [lindex $flop 0]
+    }
+  }
+  return $order
+}
+
 set chain_order [dict create]
 dict for {group flops} $group_flops {
   set count [llength $flops]
@@ -92,14 +130,7 @@ dict for {group flops} $group_flops {
     set half [expr {[llength $members] / 2}]
     set lower [lrange $members 0 [expr {$half - 1}]]
     set upper [lrange $members $half end]
-
-    set order {}
-    foreach flop [lsort -integer -decreasing -index 1 $upper] {
-      lappend order [lindex $flop 0]
-    }
-    foreach flop [lsort -integer -increasing -index 1 $lower] {
-      lappend order [lindex $flop 0]
-    }
+    set order [concat [lane_order $upper -decreasing] [lane_order $lower -increasing]]
 
     if {[synchronizer_first_stage [lindex $order end]]} {
       set order [linsert [lrange $order 0 end-2] end [lindex $order end] [lindex $order end-1]]
@@ -130,7 +161,7 @@ proc output_net {inst chain position} {
 
 # Placement has buffered the ports by now. A chain starts on the output of
 # the scan_in port buffer, where there is one, and ends on the input of the
-# scan_out port buffer, which the RTL's tie cell drove until now.
+# scan_out port buffer.
 proc port_buffer_output {net} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -141,23 +172,43 @@ proc port_buffer_output {net} {
   return $net
 }
 
-proc remove_tie_net {net} {
-  if {[llength [$net getBTerms]] > 0} {
-    return
+# A net left without a load loses its driver when that is a tie cell (the
+# RTL ties scan_out low) or a buffer or delay cell that repair put on an
+# earlier chain, and so on up the buffers.
+proc remove_unloaded_driver {net} {
+  while {$net != "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        return
+      }
+      set driver [$iterm getInst]
+    }
+    set input_net "NULL"
+    if {$driver != "NULL"} {
+      set master_name [[$driver getMaster] getName]
+      if {[regexp {^(BUF|HB)} $master_name]} {
+        set input_net [[$driver findITerm A] getNet]
+      } elseif {![string match TIE* $master_name]} {
+        return
+      }
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+    set net $input_net
   }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      return
+}
+
+# Scan inputs of an earlier stitch
+set old_nets [dict create]
+dict for {chain order} $chain_order {
+  foreach inst $order {
+    set net [[$inst findITerm SI] getNet]
+    if {$net != "NULL"} {
+      dict set old_nets [$net getName] $net
+      [$inst findITerm SI] disconnect
     }
   }
-  foreach iterm [$net getITerms] {
-    set tie [$iterm getInst]
-    if {![string match TIE* [[$tie getMaster] getName]]} {
-      utl::error FLW 934 "[$net getName] is driven by [$tie getName]."
-    }
-    odb::dbInst_destroy $tie
-  }
-  odb::dbNet_destroy $net
 }
 
 dict for {chain order} $chain_order {
@@ -177,9 +228,14 @@ dict for {chain order} $chain_order {
   }
 
   set port_net [$scan_out getNet]
-  set driver [driver_iterm $port_net]
-  if {$driver != "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    set input [[$driver getInst] findITerm A]
+  set driver "NULL"
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver != "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+    set input [$driver findITerm A]
     set old_net [$input getNet]
     $input connect $net
   } else {
@@ -187,8 +243,14 @@ dict for {chain order} $chain_order {
     $scan_out disconnect
     $scan_out connect $net
   }
-  if {$old_net != "NULL"} {
-    remove_tie_net $old_net
+  if {$old_net != "NULL" && $old_net != $net} {
+    dict set old_nets [$old_net getName] $old_net
+  }
+}
+
+dict for {name net} $old_nets {
+  if {[$block findNet $name] != "NULL"} {
+    remove_unloaded_driver $net
   }
 }
 
@@ -197,7 +259,7 @@ dict for {chain order} $chain_order {
 # ----------------------------------------------------------------------------
 
 # One line per scan flop, from scan_in (position 0) to scan_out
-set map_file "$::env(RESULTS_DIR)/l15_icache.scan_chains.tsv"
+set map_file "$::env(RESULTS_DIR)/$::scan_map_name.scan_chains.tsv"
 set stream [open $map_file w]
 puts $stream "# Scan chains of l15_icache, written by flow/scan_stitch.tcl"
 puts $stream "# chain\tgroup\tposition\tinstance"
@@ -216,5 +278,5 @@ dict for {group flops} $group_flops {
   for {set slice 0} {$slice < $chains_per_group} {incr slice} {
     lappend lengths [llength [dict get $chain_order [expr {$group * $chains_per_group + $slice}]]]
   }
-  utl::info FLW 935 "Group $group: [llength $flops] scan flops, chains of $lengths."
+  utl::info FLW 935 "Group $group: [llength $flops] scan flops, chains of $lengths, by $::scan_order."
 }

@@ -4,6 +4,7 @@
 
 FINAL_DB       ?= $(CURDIR)/$(RESULTS)/6_final.odb
 SCAN_CHAIN_MAP ?= $(CURDIR)/$(RESULTS)/l15_icache.scan_chains.tsv
+PLACED_MAP     ?= $(CURDIR)/$(RESULTS)/3_place.scan_chains.tsv
 CHECKS_DIR     := build/checks
 CHECKS_PATH    := $(abspath $(CHECKS_DIR))
 
@@ -57,16 +58,16 @@ export CHAINS_BAD_TCL
 # instances at positions 5 and 6 of chain 17 exchanged in the chain map
 check_chains_bad:
 	@mkdir -p $(CHECKS_DIR)
-	test -f $(PLACED_DB) && test -f $(SCAN_CHAIN_MAP)
+	test -f $(PLACED_DB) && test -f $(PLACED_MAP)
 	printf '%s\n' "$$CHAINS_BAD_TCL" > $(CHECKS_DIR)/chains_bad.tcl
-	SOURCE_DB=$(abspath $(PLACED_DB)) SCAN_CHAIN_MAP=$(abspath $(SCAN_CHAIN_MAP)) \
+	SOURCE_DB=$(abspath $(PLACED_DB)) SCAN_CHAIN_MAP=$(abspath $(PLACED_MAP)) \
 	  BAD_DB=$(CHECKS_PATH)/chains_bad.odb openroad -no_init -exit $(CHECKS_DIR)/chains_bad.tcl
 	awk -F'\t' -v OFS='\t' \
 	  'NR == FNR { if ($$1 == 17 && $$3 == 5) fifth = $$4; if ($$1 == 17 && $$3 == 6) sixth = $$4; next } \
 	   $$1 == 17 && $$3 == 5 { $$4 = sixth } $$1 == 17 && $$3 == 6 { $$4 = fifth } 1' \
-	  $(SCAN_CHAIN_MAP) $(SCAN_CHAIN_MAP) > $(CHECKS_DIR)/chains_bad.tsv
-	@test "$$(diff $(SCAN_CHAIN_MAP) $(CHECKS_DIR)/chains_bad.tsv | grep -c '^<')" = 2
-	@if $(call bad_run,check_floorplan,chains_bad_si,PLACED_DB=$(CHECKS_PATH)/chains_bad.odb SCAN_CHAIN_MAP=$(abspath $(SCAN_CHAIN_MAP))); then \
+	  $(PLACED_MAP) $(PLACED_MAP) > $(CHECKS_DIR)/chains_bad.tsv
+	@test "$$(diff $(PLACED_MAP) $(CHECKS_DIR)/chains_bad.tsv | grep -c '^<')" = 2
+	@if $(call bad_run,check_floorplan,chains_bad_si,PLACED_DB=$(CHECKS_PATH)/chains_bad.odb SCAN_CHAIN_MAP=$(abspath $(PLACED_MAP))); then \
 	  echo "check_chains_bad: the check passed with a moved SI"; exit 1; \
 	fi
 	@grep -q "^FAIL chain 9 stops after" $(CHECKS_DIR)/chains_bad_si.log

@@ -60,13 +60,46 @@ scan enable pins on the hold list of the next run.
 ============================ ============= ============= ===================
 Figure                       First tree    Second tree   After the fixes
 ============================ ============= ============= ===================
-Setup WNS after repair       -209 ps       not repaired  -16 ps
-Worst hold before repair     -135 ps       -211 ps       see runs
-Hold endpoints before repair 16,992        not counted   see runs
-Hold buffers                 12,968, stop  not repaired  see runs
+Setup WNS after repair       -209 ps       not repaired  -36 ps
+Worst hold before repair     -135 ps       -211 ps       -144 ps
+Hold endpoints before repair 16,992        not counted   9,607
+Hold WNS after repair        -56 ps, stop  not repaired  -11 ps
+Hold cells                   12,968, stop  not repaired  10,950 (10.45%)
 ============================ ============= ============= ===================
 
-4  Not Checked
+4  Chain Order
+==============
+
+The hold cells of the tree after the fixes were sorted by the pins that they
+finally drive, through any chain of hold cells (a script on 4_cts.odb):
+
+.. code-block:: text
+
+   4122 SI       1703 A,SI     259 B,SI     889 sram:wd_in
+   2077 A         863 A1       276 C        266 D
+
+About 6,200 of the 10,950 served scan inputs. The chains were stitched by
+location alone, so neighbours in a chain often hang on a gated and an
+ungated branch, whose arrivals differ by up to 120 ps at the fast corner.
+The chains are now stitched again after the tree, in the same slices, with
+the flops of each clock leaf kept together and the leaves taken in the
+lane's direction by their mean x. Restitching that database removed 4,132
+hold cells left without a load, and the scan inputs that missed hold before
+repair fell from 2,569 to 693. The whole flow was then run again from the
+placement.
+
+============================ ======================= =======================
+Figure after the tree        Chains by location      Chains by clock leaf
+============================ ======================= =======================
+Hold endpoints before repair 9,607                   5,246
+Setup WNS after repair       -36 ps                  -16 ps
+Hold WNS after repair        -11 ps                  -12 ps
+Hold cells                   10,950                  7,660
+Hold cell share of area      10.45%                  7.54%
+Utilization                  52.00%                  51.24%
+============================ ======================= =======================
+
+5  Not Checked
 ==============
 
 The capture and shift modes are not repaired by the flow, which reads its
