@@ -108,9 +108,14 @@ grt: cts
 	$(call stage,grt,$(GRT_INPUTS),$(RESULTS)/5_1_grt.odb,\
 	  $(ORFS) do-5_1_grt)
 
+# Detailed routing takes most of the run, and runs alone, so it has its own
+# fixed thread count.
+ROUTE_CORES  ?= 14
+
 route: grt
 	$(call stage,route,$(ROUTE_INPUTS),$(RESULTS)/5_route.odb,\
-	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	  $(ORFS) do-5_2_route NUM_CORES=$(ROUTE_CORES) && \
+	  $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Final database, netlist, parasitics and GDS
 final: route

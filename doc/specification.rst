@@ -797,8 +797,8 @@ every register at X and checks that no control output is unknown after the
 two resets together, after ``rst_n`` released first, and after the shift
 test reset.
 
-The bench does not check the shift and capture behaviour (the chains are not
-stitched), the exact cycle at which ``fetch_ready`` rises, retry owner
+The bench does not check the shift and capture behaviour, which needs the
+stitched chains of the netlist (section 10.3), the exact cycle at which ``fetch_ready`` rises, retry owner
 fairness beyond progress, invariant 2 across a ``binv_all`` raised by a
 parity error, a parity error during the drain of an invalidate-all, or a
 reset during an invalidate-all. A request in the install cycle of its line
@@ -845,3 +845,25 @@ The models leave out the following:
   invalidate-all, resets or AXI4 errors, uses a ``RETURN_DEPTH`` of 1, puts
   R beats straight into the line buffer, and has at most 2 banks, one set and
   2 cores.
+
+10.3  Netlist Checks
+--------------------
+
+The staggered shift simulation (``make scan-shift``) runs the flow's netlist
+in Verilator with cell models read from the slow-corner Liberty files and
+its own clock gate model. It resets the rotation with ``scan_en`` low, loads
+and unloads a random pattern through all 32 chains at 2.5 ns, takes one
+capture with ``rst_n`` low at a counter value of 1, and loads and unloads a
+fresh pattern after it. At every ``clk`` cycle each root gate must pass
+exactly its own edge, and every bit must leave its chain as expected from
+the chain map, inverted once per stage. The simulation has no delays, so it
+checks the stitching and the rotation, not hold or skew, and the captured
+data are not predicted.
+
+``make check_floorplan`` traces every chain from ``scan_in`` to ``scan_out``
+in the database and holds it to its group, to one flop of balance, to the
+chain map and away from synchronizer first stages. ``make check_final``
+measures utilization, the SLVT share of instances (limit 28%) and the share
+of cell area taken by hold cells (limit 10%). Hold cells are the cells that
+repair names hold<N> and every delay cell, which the flow frees for hold
+repair alone.
