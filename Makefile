@@ -52,7 +52,7 @@ FLOOR_INPUTS  = $(STAMPS)/synth flow/config.mk flow/floorplan.mk flow/floorplan_
 PLACE_INPUTS  = $(STAMPS)/floorplan flow/config.mk flow/place.mk flow/scan_stitch.tcl \
                 flow/post_place.tcl
 CTS_INPUTS    = $(STAMPS)/place flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl
-GRT_INPUTS    = $(STAMPS)/cts flow/route.mk flow/pre_grt.tcl
+GRT_INPUTS    = $(STAMPS)/cts flow/route.mk flow/pre_grt.tcl flow/grt.tcl
 ROUTE_INPUTS  = $(STAMPS)/grt flow/route.mk
 FINAL_INPUTS  = $(STAMPS)/route flow/route.mk flow/pre_final.tcl
 CONGEST_INPUTS = $(STAMPS)/place flow/global_route.tcl
@@ -106,7 +106,7 @@ cts: place
 
 grt: cts
 	$(call stage,grt,$(GRT_INPUTS),$(RESULTS)/5_1_grt.odb,\
-	  $(ORFS) do-5_1_grt)
+	  $(call orfs_run,grt))
 
 # Detailed routing takes most of the run, and runs alone, so it has its own
 # fixed thread count.

@@ -9,12 +9,14 @@ L1.5 Instruction Cache Runs
 1  Runs
 =======
 
-The implementation runs made so far are listed below. All run ``make
-ci-flow`` through placement, with the ORFS engine and the project's Tcl on 8
-threads, at ``RETURN_DEPTH`` 2 and with the RTL of commit 4df8ed1. Global
-route is run by ``make grt``, outside CI. Timing is at the slow corner with
-the flow constraints. Hold and DRC are not run, because no clock tree or
-detailed route exists yet.
+The implementation runs made so far are listed below, with the ORFS engine
+and the project's Tcl on 8 threads (detailed routing on 14), at
+``RETURN_DEPTH`` 2. The second column names the commit or working state of
+each run. The first five stop at placement or global route, and the later
+ones, with the RTL of commit 8ce8862, run on to the clock tree and beyond.
+Timing is with the flow
+constraints, setup at the slow corner and, from the clock tree on, hold at
+the fast one.
 
 ==================== ================= ============ =========== =========== ======= ========= ======= =====================
 Run                  Commit or state   Stage        WNS         TNS         Hold    Overflow  DRC     Area
@@ -35,6 +37,15 @@ groups retuned       working tree      global route 0 ps placed 0 placed    not 
 grant stage and      arbiter and       global route 0 ps placed 0 placed    not run 0         not run 21,119 um2 in a
 beat parity          parity select                  -279 ps     -9,475 ps                             43,856 um2 core
 restructured         restructured                   routed      routed                                (48.16%)
+first clock tree     97ca3cc           clock tree   -209 ps     -320 ps     -56 ps, not run   not run not recorded,
+                                                                            buffer                    12,968 hold
+                                                                            limit                     buffers
+clock tree, counter  f62e91a           clock tree   -36 ps      -34 ps      -11 ps  not run   not run 22,804 um2
+moved, test ports                                                                                     (52.00%), hold
+from the pin                                                                                          cells 10.45%
+chains by clock leaf 6c6d6ec           global route -16 ps CTS  -23 ps CTS  -12 ps  172       not run 22,470 um2
+                                                                            CTS                       (51.24%) at CTS,
+                                                                                                      hold cells 7.54%
 ==================== ================= ============ =========== =========== ======= ========= ======= =====================
 
 WNS and TNS marked placed use placement parasitics, and those marked routed
