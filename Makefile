@@ -134,8 +134,12 @@ congestion: place
 	$(call stage,congestion,$(CONGEST_INPUTS),$(RESULTS)/3_7_place_grt.odb,\
 	  $(call orfs_run,global_route) OR_ARGS=-gui)
 
+# PICTURE_DB names the stage's database, PICTURE_WIDTH the width in pixels.
+PICTURE_DB    ?= 3_place.odb
+PICTURE_WIDTH ?= 2400
+
 pictures: place
-	$(call orfs_run,pictures) OR_ARGS=-gui PICTURE_DB=3_place.odb
+	$(call orfs_run,pictures) OR_ARGS=-gui PICTURE_DB=$(PICTURE_DB) PICTURE_WIDTH=$(PICTURE_WIDTH)
 
 # Unconstrained endpoints, unmatched constraints, macro legality, supplies.
 # CHECK_SDC and CHECK_DB may name another constraint file or database.

@@ -741,11 +741,23 @@ banks                            hitting, 1,000 cycles
 hit latency                      6 cycles                bench ``workload``
 shift group balance              25.27, 25.39, 24.75,    placement, groups
                                  24.58%                  retuned
+scan chains                      8 per group, 407 to     placement and clock
+                                 421 flops, within one   tree, chains by clock
+                                 flop in each group      leaf
+utilization after the tree       51.24%                  chains by clock leaf
+hold cells after the tree        7,660, 7.54% of cell    chains by clock leaf
+                                 area
+WNS after the tree, flow         setup -16 ps (slow),    chains by clock leaf
+constraints                      hold -12 ps (fast)
+WNS with global-route            setup -304 ps, hold     chains by clock leaf
+parasitics after the tree        -165 ps
+global-route overflow after the  172 after 30 rounds,    chains by clock leaf
+tree                             272 after 10
 ================================ ======================= ======================
 
-The runs are listed in the L1.5 Instruction Cache Runs. Chain balance, hold
-buffer share, workload power, static IR drop, and timing after the clock tree
-and routing have not been run.
+The runs are listed in the L1.5 Instruction Cache Runs. Workload power,
+static IR drop on a routed block, detailed routing and sign-off timing have
+not been run to their end.
 
 10  Verification
 ================

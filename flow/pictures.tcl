@@ -1,5 +1,5 @@
 # ============================================================================
-# pictures.tcl   Layout and congestion pictures of the placed block
+# pictures.tcl   Layout and congestion pictures of the block
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -9,7 +9,7 @@ set stem [file rootname [file tail $::env(PICTURE_DB)]]
 set die [[ord::get_db_block] getDieArea]
 set area [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
   [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
-set width 2400
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 2400}]
 
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true

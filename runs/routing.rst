@@ -72,7 +72,21 @@ clock net rules, routes once and writes the guides, with no repair after
 global routing. Setup and hold stand as repaired after the tree, with
 placement parasitics, and are judged at sign-off on the routed block.
 
-5  Not Checked
+5  Detailed Route
+=================
+
+The detailed router took the 10-round global route on 14 threads, in up to
+34 GB. Its first rounds ended as below, and the run was stopped in the
+third round, before any GDS was written.
+
+=========== ============ =========
+Round       Violations   Minutes
+=========== ============ =========
+0           24,863       18
+1           7,492        16
+=========== ============ =========
+
+6  Not Checked
 ==============
 
 Whether more routing room in the spine would route without overflow was not

@@ -46,16 +46,19 @@ from the pin                                                                    
 chains by clock leaf 6c6d6ec           global route -16 ps CTS  -23 ps CTS  -12 ps  172       not run 22,470 um2
                                                                             CTS                       (51.24%) at CTS,
                                                                                                       hold cells 7.54%
+own global route     b2f9b36           detailed     -304 ps     -43,402 ps  -165 ps 272       24,863  as above
+stage, 10 rounds                       route,       routed      routed      routed            round 0
+                                       stopped
 ==================== ================= ============ =========== =========== ======= ========= ======= =====================
 
-WNS and TNS marked placed use placement parasitics, and those marked routed
-use global-route parasitics. In the run at 0.42 the routed figures come from
+WNS and TNS marked placed or CTS use placement parasitics, and those marked
+routed use global-route parasitics. In the run at 0.42 the routed figures come from
 ``scan_en`` paths only (Run Record: Placement Density, section 3), and in the
 last run from nets in bank 3 that global routing detoured (Run Record: Grant
 Stage and Beat Parity).
 
-Clock tree, detailed routing, scan stitching, the sign-off layout and the
-timing and deck checks have not been run. The static IR drop was estimated on
+Detailed routing was stopped in its third round, so the sign-off layout,
+timing, netlist and deck checks have not been run. The static IR drop was estimated on
 the placed database of the density 0.42 run (Run Record: IR Estimate). ``signoff --early`` on the
 placed database passes lock, placement (taps), exceptions, constrained and
 sdc, with the verdict SIGNOFF PARTIAL and 13,244 scan-in pins not yet driven.
@@ -92,4 +95,9 @@ Run Record: Placement Density  ``PLACE_DENSITY`` 0.42
 Run Record: Mutation Netlist   tag write masks written with fixed
 Reading                        part-select starts
 Run Record: Model Checking     grants carry their request's epoch
+Run Record: First Clock Tree   insertion delay kept, counter beside the root
+                               gates, test ports timed from the pin, chains
+                               stitched again by clock leaf
+Run Record: First Global Route clock net rules cleared, own global route
+                               stage leaving overflow to the detailed router
 ============================== ==============================================
