@@ -77,13 +77,15 @@ placement parasitics, and are judged at sign-off on the routed block.
 
 The detailed router took the 10-round global route on 14 threads, in up to
 34 GB. Its first rounds ended as below, and the run was stopped in the
-third round, before any GDS was written.
+fourth round, before any GDS was written. The third round removed only an
+eighth of the violations, so the spine's overflow does not clear quickly.
 
 =========== ============ =========
 Round       Violations   Minutes
 =========== ============ =========
 0           24,863       18
 1           7,492        16
+2           6,528        10
 =========== ============ =========
 
 6  Not Checked

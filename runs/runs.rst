@@ -57,7 +57,7 @@ routed use global-route parasitics. In the run at 0.42 the routed figures come f
 last run from nets in bank 3 that global routing detoured (Run Record: Grant
 Stage and Beat Parity).
 
-Detailed routing was stopped in its third round, so the sign-off layout,
+Detailed routing was stopped in its fourth round, so the sign-off layout,
 timing, netlist and deck checks have not been run. The static IR drop was estimated on
 the placed database of the density 0.42 run (Run Record: IR Estimate). ``signoff --early`` on the
 placed database passes lock, placement (taps), exceptions, constrained and

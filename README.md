@@ -71,8 +71,8 @@ The open items are listed in `signoff/pending` with their figures. In short:
   power and IR drop in both configurations. `make signoff` has not been run
   to its end.
 - Global-route overflow in the crossbar spine south of the middle (272 after
-  10 rounds, 172 after 30), left to the detailed router, whose first two
-  rounds ended at 24,863 and 7,492 violations
+  10 rounds, 172 after 30), left to the detailed router, whose first three
+  rounds ended at 24,863, 7,492 and 6,528 violations
   (runs/routing.rst). More room for the spine needs a new placement.
 - Timing: setup -16 ps and hold -12 ps after the clock tree with the flow
   constraints, -304 ps and -165 ps with global-route parasitics, with no
