@@ -227,14 +227,21 @@ dict for {chain order} $chain_order {
     incr position
   }
 
+  # A port buffer is reused only while it drives the port alone. Repair can
+  # hang functional loads of the old chain end on the port's net, and they
+  # keep their driver. Reusing the buffer there once moved a data SRAM
+  # address input to another register.
   set port_net [$scan_out getNet]
   set driver "NULL"
+  set loads 0
   foreach iterm [$port_net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
+    } else {
+      incr loads
     }
   }
-  if {$driver != "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+  if {$driver != "NULL" && $loads == 0 && [string match BUF* [[$driver getMaster] getName]]} {
     set input [$driver findITerm A]
     set old_net [$input getNet]
     $input connect $net

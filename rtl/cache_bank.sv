@@ -166,6 +166,7 @@ module cache_bank
   logic [BEAT_WIDTH-1:0]                 sram_read_data;
   logic                                  install_beat;
   logic                                  binv_line_clk;
+  logic [LINE_WIDTH-BANK_WIDTH-1:0]      binv_line_upper;
 
   reset_pipeline u_reset_pipeline (
     .clk     (tag_clk),
@@ -414,9 +415,12 @@ module cache_bank
     .gated_clk   (binv_line_clk)
   );
 
+  // The bank bits are constant, so they are not registered.
   always_ff @(posedge binv_line_clk) begin
-    binv_line <= {way_tag[victim_way], grant_set, BANK_WIDTH'(BANK)};
+    binv_line_upper <= {way_tag[victim_way], grant_set};
   end
+
+  assign binv_line = {binv_line_upper, BANK_WIDTH'(BANK)};
 
   // Retry owner
   // The owner is released at its own next compare that is not dropped, and

@@ -7,7 +7,7 @@ name    = "l15_icache-shift"
 design  = "design.json"
 
 [files]
-synth = "build/flow/results/asap7/l15_icache/base/1_synth.v"
+synth = "build/flow/results/asap7/l15_icache/base/1_2_yosys.v"
 odb   = "build/flow/results/asap7/l15_icache/base/6_final.odb"
 gds   = "build/flow/results/asap7/l15_icache/base/6_final.gds"
 
