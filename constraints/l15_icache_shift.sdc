@@ -53,58 +53,106 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
 
 # ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+
+# The test procedure holds both resets high while scan_en is high. A reset
+# reaches the scan flops only through D, which shift does not select.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports ring_rst_n]
+
+# ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
 
-# Ports are timed against the 400 MHz test clock at the pin. Each interface
-# keeps its functional share of that period: 40% for the core ports, 55% for
-# AXI4, 50% for the ring and 40% for the rest.
+# The tester applies and strobes the data of a group once per group edge, so
+# each port is timed against the group clock of the registers behind it,
+# from that group's mean arrival. Each interface keeps its functional share
+# of the 10 ns group period: 40% for the core ports, 55% for AXI4, 50% for
+# the ring and 40% for the rest. The ungated clk reaches only the rotation
+# counter in this mode, so its mean arrival would lie 400 ps ahead of every
+# port register.
 source /opt/signoff/sdc.tcl
-set clk_outside [at_mean_arrival clk]
+foreach group {0 1 2 3} {
+  set group_outside($group) [at_mean_arrival shift_group$group]
+}
 
 # Core fetch, fill and back-invalidation ports
-set core_inputs  [get_ports {fetch_valid* fetch_addr* binv_ready*}]
-set core_outputs [get_ports {fetch_ready* fill_* binv_valid* binv_addr* binv_all*}]
+# Group of each core's request and back-invalidation queues, and of its
+# return buffer, cores 0 to 7 (the RTL package's group table)
+set queue_group  {0 0 1 1 1 2 3 3}
+set return_group {0 2 1 1 2 2 3 3}
 
-set_input_delay  {*}$clk_outside -max 1000 $core_inputs
-set_input_delay  {*}$clk_outside -min 0    $core_inputs
-set_output_delay {*}$clk_outside -max 1000 $core_outputs
-set_output_delay {*}$clk_outside -min 0    $core_outputs
+foreach core {0 1 2 3 4 5 6 7} {
+  set inputs  [get_ports [list fetch_valid\[$core\] binv_ready\[$core\]]]
+  set outputs [get_ports [list fetch_ready\[$core\] binv_valid\[$core\] binv_all\[$core\]]]
+  for {set bit [expr {$core * 26}]} {$bit < ($core + 1) * 26} {incr bit} {
+    lappend inputs  [get_ports fetch_addr\[$bit\]]
+    lappend outputs [get_ports binv_addr\[$bit\]]
+  }
+  set outside $group_outside([lindex $queue_group $core])
+  set_input_delay  {*}$outside -max 4000 $inputs
+  set_input_delay  {*}$outside -min 0    $inputs
+  set_output_delay {*}$outside -max 4000 $outputs
+  set_output_delay {*}$outside -min 0    $outputs
 
-# AXI4 read master
+  set fills [get_ports [list fill_valid\[$core\] fill_last\[$core\]]]
+  for {set bit [expr {$core * 256}]} {$bit < ($core + 1) * 256} {incr bit} {
+    lappend fills [get_ports fill_data\[$bit\]]
+  }
+  for {set bit [expr {$core * 8}]} {$bit < ($core + 1) * 8} {incr bit} {
+    lappend fills [get_ports fill_parity\[$bit\]]
+  }
+  set outside $group_outside([lindex $return_group $core])
+  set_output_delay {*}$outside -max 4000 $fills
+  set_output_delay {*}$outside -min 0    $fills
+}
+
+# AXI4 read master, group 0
 set axi_inputs  [get_ports {axi_arready axi_rvalid axi_rid* axi_rdata* axi_rresp* axi_rlast}]
 set axi_outputs [get_ports {axi_arvalid axi_arid* axi_araddr* axi_arlen* axi_arsize* axi_arburst*
                             axi_arlock axi_arcache* axi_arprot* axi_arqos* axi_rready}]
 
-set_input_delay  {*}$clk_outside -max 1375 $axi_inputs
-set_input_delay  {*}$clk_outside -min 0    $axi_inputs
-set_output_delay {*}$clk_outside -max 1375 $axi_outputs
-set_output_delay {*}$clk_outside -min 0    $axi_outputs
+set_input_delay  {*}$group_outside(0) -max 5500 $axi_inputs
+set_input_delay  {*}$group_outside(0) -min 0    $axi_inputs
+set_output_delay {*}$group_outside(0) -max 5500 $axi_outputs
+set_output_delay {*}$group_outside(0) -min 0    $axi_outputs
 
-# Register ring, on shift group 3 in this mode
+# Register ring, group 3
 set ring_inputs  [get_ports {ring_in_valid ring_in_data*}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data*}]
 
-set_input_delay  {*}$clk_outside -max 1250 $ring_inputs
-set_input_delay  {*}$clk_outside -min 0    $ring_inputs
-set_output_delay {*}$clk_outside -max 1250 $ring_outputs
-set_output_delay {*}$clk_outside -min 0    $ring_outputs
+set_input_delay  {*}$group_outside(3) -max 5000 $ring_inputs
+set_input_delay  {*}$group_outside(3) -min 0    $ring_inputs
+set_output_delay {*}$group_outside(3) -max 5000 $ring_outputs
+set_output_delay {*}$group_outside(3) -min 0    $ring_outputs
 
-# Resets
-set_input_delay {*}$clk_outside -max 1000 [get_ports {rst_n ring_rst_n}]
-set_input_delay {*}$clk_outside -min 0    [get_ports {rst_n ring_rst_n}]
+# Resets, held by case analysis above; rst_n's own registers are in group 1
+set_input_delay {*}$group_outside(1) -max 4000 [get_ports rst_n]
+set_input_delay {*}$group_outside(1) -min 0    [get_ports rst_n]
+set_input_delay {*}$group_outside(3) -max 4000 [get_ports ring_rst_n]
+set_input_delay {*}$group_outside(3) -min 0    [get_ports ring_rst_n]
 
 # Idle ring clock input
 # ring_clk reaches no register in this mode. It takes the general budget so
 # that every input carries a delay.
-set_input_delay {*}$clk_outside -max 1000 [get_ports ring_clk]
-set_input_delay {*}$clk_outside -min 0    [get_ports ring_clk]
+set_input_delay {*}$group_outside(3) -max 4000 [get_ports ring_clk]
+set_input_delay {*}$group_outside(3) -min 0    [get_ports ring_clk]
 
-# Test controls and scan ports
-# The scan ports stay unconnected until the flow stitches the chains.
-set test_inputs [get_ports {test_mode scan_en scan_in*}]
+# Test controls, held by case analysis above
+set_input_delay {*}$group_outside(0) -max 4000 [get_ports {test_mode scan_en}]
+set_input_delay {*}$group_outside(0) -min 0    [get_ports {test_mode scan_en}]
 
-set_input_delay  {*}$clk_outside -max 1000 $test_inputs
-set_input_delay  {*}$clk_outside -min 0    $test_inputs
-set_output_delay {*}$clk_outside -max 1000 [get_ports scan_out*]
-set_output_delay {*}$clk_outside -min 0    [get_ports scan_out*]
+# Scan ports, chain i of group g on bit 8g + i
+foreach group {0 1 2 3} {
+  set scan_inputs  {}
+  set scan_outputs {}
+  for {set bit [expr {$group * 8}]} {$bit < ($group + 1) * 8} {incr bit} {
+    lappend scan_inputs  [get_ports scan_in\[$bit\]]
+    lappend scan_outputs [get_ports scan_out\[$bit\]]
+  }
+  set_input_delay  {*}$group_outside($group) -max 4000 $scan_inputs
+  set_input_delay  {*}$group_outside($group) -min 0    $scan_inputs
+  set_output_delay {*}$group_outside($group) -max 4000 $scan_outputs
+  set_output_delay {*}$group_outside($group) -min 0    $scan_outputs
+}

@@ -107,14 +107,18 @@ func     ``clk`` 1.0 ns, ``ring_clk`` core ports 400 ps, AXI4 550 ps, ``rst_n``
                                       ``ring_rst_n`` 4 ns against ``ring_clk``
 capture  ``clk`` 10 ns, ring domain   core ports 4 ns, AXI4 5.5 ns, ring ports
          on ``clk``                   5 ns, resets and test ports 4 ns
-shift    ``clk`` 2.5 ns, four group   core ports 1 ns, AXI4 1.375 ns, ring ports
-         clocks at 10 ns, staggered   1.25 ns, resets and test ports 1 ns, all
-         by 2.5 ns                    against ``clk``
+shift    ``clk`` 2.5 ns, four group   core ports 4 ns, AXI4 5.5 ns, ring ports
+         clocks at 10 ns, staggered   5 ns, scan ports 4 ns, each against the
+         by 2.5 ns                    group clock of its registers; resets,
+                                      ``test_mode`` and ``scan_en`` held
 ======== ============================ ============================================
 
-Paths between ``clk`` and ``ring_clk`` end in synchronizers or held registers
-and are bounded to 1 ns. In shift, ``scan_en`` has 1.5 ns to reach the scan
-enables. The placement flow times ``scan_en`` with a zero input delay against
+In shift each port is timed against the group clock of the registers behind
+it, because the tester applies and strobes a group's data once per edge of
+that group. The groups of each core's ports and of the scan ports are given
+in the L1.5 Instruction Cache Specification, section 7. Paths between ``clk``
+and ``ring_clk`` end in synchronizers or held registers and are bounded to
+1 ns. In shift, ``scan_en`` has 1.5 ns to reach the scan enables. The placement flow times ``scan_en`` with a zero input delay against
 the 1 ns ``clk``, which is stricter. The chip must deliver ``scan_en`` to the
 east edge within the shift budget.
 

@@ -413,10 +413,19 @@ shift    1           1         ``clk`` 2.5 ns, ``shift_group0`` to
 Uncertainty is 30 ps for setup and 10 ps for hold in all modes, with 5% OCV
 at SS and FF. The group clocks carry their true edges, so a path between
 groups is timed with its real window of 2.5, 5 or 7.5 ns instead of showing as
-skew. In shift every port is constrained against ``clk`` at the pin, and each
-interface keeps its functional share of the 2.5 ns period (40% for the core
-ports, 55% for AXI4, 50% for the ring). The budgets of each mode are given in
-the L1.5 Instruction Cache Integration, section 3.
+skew. In shift every port is constrained against the group clock of the
+registers behind it, from that group's mean arrival, and each interface keeps
+its functional share of the 10 ns group period (40% for the core ports, 55%
+for AXI4, 50% for the ring). The ungated ``clk`` reaches only the rotation
+counter in shift, so its mean arrival would stand 400 ps ahead of every port
+register. Both resets are held high in shift by case analysis. The budgets of
+each mode are given in the L1.5 Instruction Cache Integration, section 3.
+
+In both test modes the clock mux takes group clock 3 from the node of group
+3's tree whose arrival, plus the delay through the mux and the ring tree,
+comes nearest the mean arrival of group 3's registers. The flow picks the
+node after the tree is built, so that the ring registers and the clk
+registers that they exchange data with in capture are clocked together.
 
 The flow's SDC gives ``scan_en`` a zero input delay against the 1 ns ``clk``.
 ``scan_en`` changes only in the test modes, where the shift budget leaves it
@@ -507,6 +516,9 @@ The test procedure is:
    sets the counter to 0.
 3. Each shift runs with ``scan_en`` high for four ``clk`` cycles per scan bit,
    so group 0 takes the first edge of each shift and the counter ends at 0.
+   ``rst_n`` and ``ring_rst_n`` are held high while ``scan_en`` is high. The
+   tester applies ``scan_in`` and strobes ``scan_out`` of chain 8g + i once per
+   edge of group g.
 4. Each capture runs with ``scan_en`` low at 10 ns, and all groups and the
    ring domain take each capture edge. ``rst_n`` may be low in a capture.
 5. ``scan_en`` and ``test_mode`` change only between a shift and a capture,
@@ -656,11 +668,12 @@ M1, M2 horizontal   0.018       0.54         rails on the cell rows
 M5     vertical     0.12        5.4          straps, also over the SRAMs to
                                              their M4 supply pins
 M6     horizontal   0.288       5.4          straps, also over the SRAMs
-M7     vertical                              via landings only, between the
-                                             reserved tracks
-M8     horizontal   2.0         10.8         straps, each over an M6 strap of
+M7     vertical     0.032       10.752       via landings only, between the
+                                             reserved tracks, each end 50 nm
+                                             past its last row of cuts
+M8     horizontal   1.6         10.8         straps, each over an M6 strap of
                                              the same net
-M9     vertical     2.0         8.0          straps under the bumps
+M9     vertical     1.6         8.0          straps under the bumps
 ====== ============ =========== ============ =================================
 
 The pitch is that of a VDD and VSS pair. Bumps sit on a 50 um grid from
