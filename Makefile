@@ -52,8 +52,9 @@ FLOOR_INPUTS  = $(STAMPS)/synth flow/config.mk flow/floorplan.mk flow/floorplan_
 PLACE_INPUTS  = $(STAMPS)/floorplan flow/config.mk flow/place.mk flow/scan_stitch.tcl \
                 flow/post_place.tcl
 CTS_INPUTS    = $(STAMPS)/place flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl
-GRT_INPUTS    = $(STAMPS)/cts flow/route.mk flow/pre_grt.tcl flow/grt.tcl
-ROUTE_INPUTS  = $(STAMPS)/grt flow/route.mk
+GRT_INPUTS    = $(STAMPS)/cts flow/route.mk flow/ring_clock.tcl flow/pre_grt.tcl flow/grt.tcl
+ROUTE_INPUTS  = $(STAMPS)/grt flow/route.mk flow/mode_repair.tcl flow/detail_route.tcl \
+                constraints/l15_icache_capture.sdc constraints/l15_icache_shift.sdc
 FINAL_INPUTS  = $(STAMPS)/route flow/route.mk flow/pre_final.tcl
 CONGEST_INPUTS = $(STAMPS)/place flow/global_route.tcl
 
@@ -106,15 +107,23 @@ cts: place
 
 grt: cts
 	$(call stage,grt,$(GRT_INPUTS),$(RESULTS)/5_1_grt.odb,\
-	  $(call orfs_run,grt))
+	  $(call orfs_run,ring_clock) && $(call orfs_run,grt))
 
 # Detailed routing takes most of the run, and runs alone, so it has its own
 # fixed thread count.
 ROUTE_CORES  ?= 14
 
+# $(1) mode, $(2) and $(3) databases before and after
+mode_repair   = $(call orfs_run,mode_repair) MODE_NAME=$(1) MODE_IN=$(CURDIR)/$(RESULTS)/$(2) \
+                  MODE_OUT=$(CURDIR)/$(RESULTS)/$(3) MODE_DIR=$(CURDIR)/$(WORK)/mode_libraries
+
+# Hold repair of the test modes with global-route parasitics, then
+# detailed routing
 route: grt
 	$(call stage,route,$(ROUTE_INPUTS),$(RESULTS)/5_route.odb,\
-	  $(ORFS) do-5_2_route NUM_CORES=$(ROUTE_CORES) && \
+	  $(call mode_repair,capture,5_1_grt.odb,5_1_capture.odb) && \
+	  $(call mode_repair,shift,5_1_capture.odb,5_1_modes.odb) && \
+	  $(call orfs_run,detail_route) NUM_CORES=$(ROUTE_CORES) && \
 	  $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Final database, netlist, parasitics and GDS

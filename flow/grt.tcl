@@ -1,12 +1,12 @@
 # ============================================================================
-# grt.tcl   Global route of the block after the clock tree
+# grt.tcl   Global route and repair with its parasitics
 # ============================================================================
 
-# The stock stage routes again after its repair and fails on any overflow
-# left then, whatever the first route allowed. This stage routes once and
-# leaves the overflow to the detailed router.
+# The stock stage fails in its last incremental route on any overflow,
+# whatever the first route allowed. Here every route allows it and leaves
+# the rest to the detailed router.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 4_cts.odb 4_cts.sdc
+load_design 4_2_ring_clock.odb 4_2_ring_clock.sdc
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 source $::env(FASTROUTE_TCL)
 
@@ -14,12 +14,41 @@ pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
   {*}$::env(GLOBAL_ROUTE_ARGS)
 
-# Timing with global-route parasitics, for the record
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# ----------------------------------------------------------------------------
+# Repair with global-route parasitics
+# ----------------------------------------------------------------------------
+
+# The placement wire model missed long nets on M2 and M3, whose resistance
+# gave pins over 1 ns of slew and setup -315 ps on the routed block of the
+# first run. The delay cells stay free for hold, as after the tree.
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+
+repair_design_helper
+global_route -start_incremental -allow_congestion
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing_helper -max_buffer_percent 40
+global_route -start_incremental -allow_congestion
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+
+check_placement -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
 
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb

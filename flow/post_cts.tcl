@@ -81,8 +81,11 @@ foreach entry $::sram_clock_pins {
 # The tree builder balances the counter and its reset stages against the
 # flops behind the root gates, which clocked them about 480 ps after the
 # gates whose enables they drive. They talk to nothing else, so they move
-# to the root gates' own clock net, and the delay buffers left without a
-# load are removed.
+# to the root gates' own clock net, beside the root gates, and the delay
+# buffers left without a load are removed. Left in the east strip, 120 um
+# from the gates, they saw 146 ps of clock slew. The first reset stage
+# samples rst_n and stays on the tree, so that it is clocked with the other
+# port registers.
 proc remove_unloaded_buffers {net} {
   while {$net != "NULL" && [llength [$net getBTerms]] == 0} {
     set driver "NULL"
@@ -103,11 +106,15 @@ proc remove_unloaded_buffers {net} {
   }
 }
 
-set root_clock [[[$block findInst u_clock_control/u_root_gate_0/u_icg] findITerm CLK] getNet]
+set root_gate [$block findInst u_clock_control/u_root_gate_1/u_icg]
+set root_clock [[$root_gate findITerm CLK] getNet]
+lassign [$root_gate getLocation] root_x root_y
+set offset 2000
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![string match u_clock_control/* [$inst getName]] || ![$master isSequential]
-      || [string match ICG* [$master getName]]} {
+      || [string match ICG* [$master getName]]
+      || [string match *count_reset_n_stage1* [$inst getName]]} {
     continue
   }
   set clock_pin [$inst findITerm CLK]
@@ -117,6 +124,9 @@ foreach inst [$block getInsts] {
   }
   $clock_pin connect $root_clock
   remove_unloaded_buffers $old_net
+  $inst setLocation [expr {$root_x + $offset}] $root_y
+  $inst setPlacementStatus PLACED
+  incr offset 2000
   utl::info FLW 943 "[$inst getName] moves to [$root_clock getName]."
 }
 

@@ -31,6 +31,55 @@ foreach x [$track_grid getGridX] {
 utl::info FLW 910 "Reserved [expr {($index + 2) / 3}] of $index M7 tracks."
 
 # ----------------------------------------------------------------------------
+# M7 landing ends
+# ----------------------------------------------------------------------------
+
+# The grid ends an M7 landing flush with the last strap that it meets, so
+# the outer row of cuts there has 4 nm of M7 beyond it, against the deck's
+# 11 nm (V7.M7.EN.1). Each such end is lengthened by 50 nm.
+set extension [expr {round(0.050 * $dbu)}]
+set lengthened 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    set landings {}
+    set via_boxes {}
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        lappend via_boxes $box
+      } elseif {[$box getTechLayer] == $m7} {
+        lappend landings $box
+      }
+    }
+    foreach landing $landings {
+      set x0 [$landing xMin]
+      set x1 [$landing xMax]
+      set top 0
+      set bottom 0
+      foreach via $via_boxes {
+        if {[$via xMax] < $x0 || [$via xMin] > $x1} {
+          continue
+        }
+        if {[$via yMax] >= [$landing yMax]} {
+          set top 1
+        }
+        if {[$via yMin] <= [$landing yMin]} {
+          set bottom 1
+        }
+      }
+      if {$top} {
+        odb::dbSBox_create $swire $m7 $x0 [$landing yMax] $x1 [expr {[$landing yMax] + $extension}] STRIPE
+        incr lengthened
+      }
+      if {$bottom} {
+        odb::dbSBox_create $swire $m7 $x0 [expr {[$landing yMin] - $extension}] $x1 [$landing yMin] STRIPE
+        incr lengthened
+      }
+    }
+  }
+}
+utl::info FLW 912 "Lengthened $lengthened M7 landing ends."
+
+# ----------------------------------------------------------------------------
 # Bump feed points
 # ----------------------------------------------------------------------------
 

@@ -11,8 +11,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 10 -congestion_report_iter_step 5 \
                               -allow_congestion -verbose
 
-# The stage of flow/grt.tcl has no repair after global routing, for that
-# reason. Timing is repaired after the tree and judged at sign-off on the
-# routed block.
+# flow/grt.tcl repairs slew and timing with global-route parasitics, and
+# routes the changed nets again with their overflow allowed too.
 
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final.tcl
