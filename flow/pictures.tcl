@@ -25,6 +25,10 @@ gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Shape Types/Routing/*" visible false
 save_image -area $area -width $width $::env(REPORTS_DIR)/${stem}_layout.png
 
+# Signal routing over the cells, without the grid
+gui::set_display_controls "Shape Types/Routing/*" visible true
+save_image -area $area -width $width $::env(REPORTS_DIR)/${stem}_routing.png
+
 # Power grid over the macros
 gui::set_display_controls "Shape Types/Routing/*" visible true
 gui::set_display_controls "Nets/Power" visible true

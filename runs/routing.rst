@@ -76,9 +76,9 @@ placement parasitics, and are judged at sign-off on the routed block.
 =================
 
 The detailed router took the 10-round global route on 14 threads, in up to
-34 GB. Its first rounds ended as below, and the run was stopped in the
-fourth round, before any GDS was written. The third round removed only an
-eighth of the violations, so the spine's overflow does not clear quickly.
+34 GB. Its first rounds ended as below. The third round removed only an
+eighth of the violations, but the run went on and finished in its eighth
+round with none (Run Record: First Routed Block).
 
 =========== ============ =========
 Round       Violations   Minutes
@@ -92,5 +92,6 @@ Round       Violations   Minutes
 ==============
 
 Whether more routing room in the spine would route without overflow was not
-tried: it needs a new placement. The timing effect of skipping the repair
-with global-route parasitics is read only at sign-off.
+tried: it needs a new placement. Skipping the repair with global-route
+parasitics cost 315 ps of setup on the routed block (Run Record: First
+Routed Block), so the stage repairs again.

@@ -48,7 +48,15 @@ chains by clock leaf 6c6d6ec           global route -16 ps CTS  -23 ps CTS  -12 
                                                                                                       hold cells 7.54%
 own global route     b2f9b36           detailed     -304 ps     -43,402 ps  -165 ps 272       24,863  as above
 stage, 10 rounds                       route,       routed      routed      routed            round 0
-                                       stopped
+                                       first three
+                                       rounds
+first routed block   b2f9b36           GDS          -315 ps     -69,650 ps  -159 ps 272       0       22,470 um2 (51%)
+                                                    sign-off,   sign-off,   func,             routed,
+                                                    func SS     func SS     -736 ps           5 V7
+                                                                            capture,          markers
+                                                                            -970 ps           in the
+                                                                            shift             deck's
+                                                                                              sample
 ==================== ================= ============ =========== =========== ======= ========= ======= =====================
 
 WNS and TNS marked placed or CTS use placement parasitics, and those marked
@@ -57,8 +65,9 @@ routed use global-route parasitics. In the run at 0.42 the routed figures come f
 last run from nets in bank 3 that global routing detoured (Run Record: Grant
 Stage and Beat Parity).
 
-Detailed routing was stopped in its fourth round, so the sign-off layout,
-timing, netlist and deck checks have not been run. The static IR drop was estimated on
+The detailed route of the global-route run went on to finish with no
+violation, and sign-off then ran on the routed block in parts (Run Record:
+First Routed Block). The static IR drop was estimated on
 the placed database of the density 0.42 run (Run Record: IR Estimate). ``signoff --early`` on the
 placed database passes lock, placement (taps), exceptions, constrained and
 sdc, with the verdict SIGNOFF PARTIAL and 13,244 scan-in pins not yet driven.
@@ -100,4 +109,9 @@ Run Record: First Clock Tree   insertion delay kept, counter beside the root
                                stitched again by clock leaf
 Run Record: First Global Route clock net rules cleared, own global route
                                stage leaving overflow to the detailed router
+Run Record: First Routed Block chain-end port buffers kept to the port, repair
+                               at global route and in the test modes, shift
+                               ports on their group clocks, ring test clock
+                               tap, counter beside the root gates, M7 landing
+                               ends, constant bank bits out of registers
 ============================== ==============================================

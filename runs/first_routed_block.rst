@@ -1,0 +1,110 @@
+.. ============================================================================
+.. first_routed_block.rst   Run record of the first routed block
+.. ============================================================================
+
+=================================
+Run Record: First Routed Block
+=================================
+
+1  Run
+======
+
+The detailed route of commit b2f9b36 (Run Record: First Global Route,
+section 5) ran on after its third round and finished on 14 threads in 52
+minutes, with no violation left. The final stage then wrote the GDS. The
+rounds went as below.
+
+=========== ============
+Round       Violations
+=========== ============
+0           34,226
+1           8,108
+2           6,942
+3           584
+4           94
+5 to 7      2, 2, 0
+=========== ============
+
+The sign-off command then ran on this block in parts (timing, layout,
+decks, logic), each with an output folder of its own. Timing was also read
+with the project's own OpenSTA sessions on the routed database and its
+extracted parasitics, which gave the same worst slacks as sign-off to
+0.1 ps in every mode where the library allows it (section 4).
+
+2  Findings
+===========
+
+The runs found the faults below. Each row gives the tool's figure, the
+cause and the fix that the next run carries.
+
+============================== ============================== ===============================================
+Finding                        Cause                          Fix
+============================== ============================== ===============================================
+equiv: ``u_bank_3.u_data_sram  The restitch after the tree    A port buffer is reused only while it drives the
+.u_macro/addr_in[4]`` differs  reused the ``scan_out[4]``     port alone (``flow/scan_stitch.tcl``)
+from the synthesized netlist;  buffer, which placement repair
+the workload fails on the      had also given functional
+final netlist (core 7, beat 1) loads of the old chain end, so
+                               an address input moved from
+                               ``data_set[2]`` to
+                               ``data_set[1]``
+rtl: 32 registers differ from  The bank bits of each bank's   The bank bits are assigned, not registered
+the RTL, 4 RTL registers       back-invalidation line were    (``cache_bank``)
+without partner                registered without reset, and
+                               synthesis made them constants
+setup -315 ps (func, SS),      The placement wire model       Repair with global-route parasitics in
+1,378 pins over the 320 ps     missed long M2 and M3 nets of  ``flow/grt.tcl``, and a post-route ECO
+slew limit                     bank 3 (a 47 fF net gave 280   (``flow/eco_repair.tcl``) in every mode
+                               ps of wire delay)
+hold -736 ps (capture)         The tree builder put 23 delay  The chain is removed before global routing
+                               buffers (540 ps) ahead of the  (``flow/pre_grt.tcl``), and capture hold is
+                               ring clock mux, so the ring    repaired by the ECO
+                               registers took the test clock
+                               1.3 ns after the clk root
+hold -970 ps (shift), 1,714    Ports were timed against the   Each port is timed against its registers'
+endpoints                      mean arrival of ``clk``, which group clock, and both resets are held by case
+                               reaches only the rotation      analysis in shift (``l15_icache_shift.sdc``)
+                               counter in shift, 400 ps ahead
+                               of every port register
+clock slew 147 ps at TT        The rotation counter sat 120   The counter flops move beside the root gates
+(limit 60) on the rotation     um east of the root gates on   (``flow/post_cts.tcl``)
+counter                        their net
+port skew 431 ps (func, SS),   The first reset stage of the   The stage stays on the tree; the group offsets
+1,502 of 3,870 port registers  counter sat on the root net    are open (section 3)
+over 50 ps                     (261 ps against a mean of 692
+                               ps), and group 1's tree is
+                               about 92 ps later than the
+                               other three
+drc: V7.M7.EN.1, 5 markers in  The grid ends each M7 landing  Each such end is lengthened by 50 nm
+100 of 496 windows at y =      flush with the last M8 strap,  (``flow/post_pdn.tcl``)
+149.25 um                      4 nm past the last row of cuts
+structure: 33 constant         AR fields fixed by the         Listed under ``[[allow]]`` with the interface's
+outputs, 3 unread inputs       interface description          reasons
+crossings: 59 unlisted         No ``[[crossing]]`` entries    Entries for the handshake synchronizers and the
+                               yet                            two held words
+============================== ============================== ===============================================
+
+LVS, placement, macros, grid, routing and antennas passed. Power and IR
+drop did not run, since the workload failed on the final netlist.
+
+3  Port Register Skew
+=====================
+
+Port registers sit in clusters by unit, each within about 30 ps, but the
+clusters spread from -80 to +137 ps around the mean at the slow corner.
+Grouped by shift group, the mean register arrivals read 626, 718, 616 and
+628 ps. Aligning the groups by delay at the root gates would leave about
+840 port registers beyond 40 ps, mostly the AXI4 master (-80 ps) and the
+return buffers of cores 3 and 4 (-60 ps), so a fix needs delay per unit
+branch as well. It is not in the next run.
+
+4  Timing Reads
+===============
+
+The project's OpenSTA sessions read the flow constraints and the capture
+and shift constraints on the routed database with the same extraction
+rules. In capture mode the ICG cells' clock arc carries a when condition
+that stops every edge behind a root gate whose enable case analysis holds
+at 1. Sign-off drops that condition; the ECO reads run-time copies of the
+sequential libraries without it and then agrees with sign-off (capture hold
+-736.5 ps in both).
