@@ -10,11 +10,13 @@ block is built flat in ASAP7 at 1.0 GHz, with eight SRAM macros, clock gating
 throughout and full scan in 32 chains and four shift groups on staggered
 shift clocks.
 
-![Placed block](doc/images/placed.png)
+![Routed block](doc/images/routed.png)
 
-The picture is the placed block of an earlier run, written by `make
-pictures` and scaled down; `doc/images/congestion.png` is its global-route
-congestion map from `make congestion`.
+The picture is the signal routing of the first routed block (commit
+`b2f9b36`), written by `make pictures` from its final database: the crossbar
+spine runs east to west on M6 (blue) over the four data SRAMs, with the
+drops to the north and south bands on M5. `doc/images/congestion.png` is the
+global-route congestion map of an earlier placed run.
 
 The specification, the port and register description, the integration notes
 and the review table are in `doc/` (reStructuredText). `runs/` records the
@@ -22,75 +24,83 @@ implementation runs.
 
 ## Status
 
-The figures below come from the runs named in each row, on commit `6c6d6ec`
-and later (RTL of commit `8ce8862`) unless a row says otherwise. The design
-is not signed off. The flow is written from RTL to GDS and has been run
-through global routing, with scan stitched, a clock tree and repair at both
-corners, and the own checks pass on the clock tree database. Global routing
-leaves overflow in the crossbar spine, and detailed routing of the run was
-stopped before it finished, so no GDS exists and no sign-off layout, timing,
-deck or netlist check has run on a routed block yet.
+The design is not signed off. The flow runs from RTL to GDS: the first
+routed block (commit `b2f9b36`, RTL of `8ce8862`) finished detailed routing
+with no violation, was streamed to GDS and was read by the sign-off command
+in parts. That run found the faults listed in Run Record: First Routed
+Block, and commits `e097528` to `08d8ebb` carry a fix for each of them except
+the port register skew. The figures below name their run. The run of the
+current flow (commit `08d8ebb`) was in hold repair after global routing when
+this README was written, so no figure of a routed block from the current
+flow exists yet.
 
-The RTL is frozen at commit `8ce8862`: the RTL and its package are unchanged
-since, and a later change needs a reason from a report, a review or a failing
-test. The outline, fixed in
-`flow/floorplan.mk` from the measured area at 47%, is a die of 300.726 x
-152.280 um and a core of 296.406 x 147.960 um (548 rows).
+The RTL is frozen at commit `e097528`. The only change since the first
+freeze (commit `8ce8862`) takes the constant bank bits of each bank's
+back-invalidation line out of registers, after sign-off's RTL comparison
+could not match the registers that synthesis had made constants (Run
+Record: First Routed Block). A later change needs a reason from a report, a
+review or a failing test. The outline, fixed in `flow/floorplan.mk` from the
+measured area at 47%, is a die of 300.726 x 152.280 um and a core of
+296.406 x 147.960 um (548 rows).
 
 The block is flat, so no timing across a hierarchy applies.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Fill rate, no bank conflict | at least 128 B/cycle | 128 B/cycle | bench `workload` (`make test`) |
+| Fill rate, no bank conflict | at least 128 B/cycle | 128 B/cycle | bench `workload` (`make test`, commit `e097528`) |
 | Hit latency | at most 8 cycles | 6 cycles | bench `workload` |
 | Fill rate, all cores in random banks | (follows from the depth) | 98.7 B/cycle | bench `workload` |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | `make test` |
 | Coverage | 90% of lines and branches | passes | `make test` |
-| Instances (synthesis, `RETURN_DEPTH` 2) | about 52,000 | 52,315 | `make synth` |
-| Utilization (cells, taps, macros over core) | 47% at the start | 47.26% at the floorplan, 48.19% placed, 51.24% after the clock tree | `make place`, `make cts`, `make check_final` on `4_cts.odb` |
-| Setup, flow constraints, slow corner | closed | -16 ps after the clock tree (placement parasitics) | `make cts` |
-| Hold, flow constraints, fast corner | closed | -12 ps after the clock tree | `make cts` |
-| Setup and hold, all modes, SS and FF, 5% OCV, extracted | closed | not run: no routed database; with global-route parasitics the flow reads -304 ps setup and -165 ps hold | `make grt` |
-| Global-route overflow | none | 172 after 30 rounds, left to the detailed router | `make grt` (runs: First Global Route) |
-| SLVT share of instances | at most 28% | 17.61% after the clock tree | `make check_final` on `4_cts.odb` |
-| Hold cells | under 10% of cell area | 7.54% after the clock tree (7,660 cells) | `make check_final` on `4_cts.odb` |
-| Shift groups (share of 13,244 scan flops) | 25% +/- 2 points, all four banks | 25.27 / 25.39 / 24.75 / 24.58%, all four banks | `make check_floorplan` |
+| Instances (synthesis, `RETURN_DEPTH` 2) | about 52,000 | 52,248 | `make synth`, commit `e097528` (52,315 before the bank-bit change) |
+| Utilization (cells, taps, macros over core) | 47% at the start | 47.27% at the floorplan, 51.24% routed | `make check_final` on the first routed block |
+| Setup, all modes, SS and FF, extracted, 5% OCV | closed | -315 ps (func, SS, 1,077 endpoints); TT -82 ps; capture and shift met | sign-off on the first routed block |
+| Hold, all modes | closed | -159 ps (func, FF), -736 ps (capture, SS), -970 ps (shift, SS) | sign-off on the first routed block |
+| Setup with global-route parasitics, flow constraints | closed | -329 ps before repair, -50 ps after (31 endpoints) | `make grt`, commit `08d8ebb` |
+| Global-route overflow | none | 127 after 10 rounds, left to the detailed router | `make grt`, commit `08d8ebb` |
+| Detailed-route violations | none | 0 after 8 rounds (52 minutes on 14 threads) | first routed block |
+| Port register skew | within 5% of the period (50 ps) | 431 ps (func, SS), 1,502 of 3,870 port registers over | sign-off on the first routed block |
+| Slew, capacitance | within Liberty and SDC limits | 1,378 pins over 320 ps (func, SS) | sign-off on the first routed block |
+| DRC | no class beyond a stock block's | V7.M7.EN.1, 5 markers in the sampled windows | sign-off on the first routed block |
+| LVS, placement, macros, grid, routing, antennas | pass | pass | sign-off on the first routed block |
+| Equivalence and RTL comparison | pass | failed on the first routed block; pass on the placed block of commit `e097528` | sign-off `equiv`, `rtl` |
+| SLVT share of instances | at most 28% | 17.61% | `make check_final` on the first routed block |
+| Hold cells | under 10% of cell area | 7.54% (7,660 cells) | `make check_final` on the first routed block |
+| Shift groups (share of 13,244 scan flops) | 25% +/- 2 points, all four banks | 25.27 / 25.39 / 24.75 / 24.58%, all four banks | `make check_floorplan`, commit `08d8ebb` |
 | Scan chains | 32, 8 per group, within one flop | 32 chains of 418-419, 420-421, 409-410 and 407 flops by group | `make check_floorplan` |
-| Staggered shift simulation | one edge per group in four cycles, every chain intact | passes on the clock tree netlist, also after a capture at `rst_n` low | `make scan-shift` on `4_cts.odb`'s netlist |
+| Staggered shift simulation | one edge per group in four cycles, every chain intact | passes on the clock tree netlist of commit `6c6d6ec`; not run on a final netlist | `make scan-shift` |
 | Four-state reset simulation | no control output unknown | passes | `make reset-four-state` |
-| Static IR drop | at most 2.4% at the workload's power | estimate on the placed database of an earlier run: 2.86% VDD, 3.67% VSS at the root clock gates | `make ir-estimate` |
-
+| Static IR drop | at most 2.4% at the workload's power | not run on a routed block (the workload failed on its netlist); placed estimate 2.86% VDD, 3.67% VSS at the root clock gates | `make ir-estimate` |
 
 ## Open items
 
 The open items are listed in `signoff/pending` with their figures. In short:
 
-- Detailed routing, GDS and every check of the sign-off command that needs
-  them: gate simulation, equivalence, crossings (no `[[crossing]]` entries
-  yet), timing in func, capture and shift at SS and FF, layout, DRC and LVS,
-  power and IR drop in both configurations. `make signoff` has not been run
-  to its end.
-- Global-route overflow in the crossbar spine south of the middle (272 after
-  10 rounds, 172 after 30), left to the detailed router, whose first three
-  rounds ended at 24,863, 7,492 and 6,528 violations
-  (runs/routing.rst). More room for the spine needs a new placement.
-- Timing: setup -16 ps and hold -12 ps after the clock tree with the flow
-  constraints, -304 ps and -165 ps with global-route parasitics, with no
-  repair after global routing yet. The capture and shift modes are not
-  repaired by the flow, which reads its own constraints only.
-- Port register skew against sign-off's 30 ps is not measured, and the
-  register branches behind clock gates still trail or lead the ungated ones
-  by up to 120 ps (runs/clock_tree.rst).
-- Static IR drop at the root clock gates, estimated over the bar on an
-  earlier placed database.
-- The staggered shift simulation and the hold-cell share are measured on the
-  clock tree database, not on a final one.
+- The run of the current flow to GDS, and every sign-off check on it: the
+  fixes of Run Record: First Routed Block are in the flow but have not been
+  read on a routed block.
+- Timing: on the first routed block setup missed by 315 ps and hold by 159,
+  736 and 970 ps in func, capture and shift. The current flow repairs with
+  global-route parasitics (setup -50 ps after it) and repairs hold in
+  capture and shift from their own constraints before detailed routing.
+  Hold repair after global routing is slow: 2,251 endpoints took over an
+  hour in the current run.
+- Port register skew: the unit branches of the tree spread from -80 to
+  +137 ps around the mean at SS, and group 1's tree is about 92 ps later
+  than the other three. Closing it needs delay per unit branch.
+- Static IR drop and power in both configurations have not run on a routed
+  block.
+- The staggered shift simulation has not run on a final netlist.
 - The locked size limit is twice the planned instance count
   (`limits_cells` in `signoff/pending`).
 - Three mutants that survive at the second draw (`--seed 2`, 29 of 30 and 18
   of 20 caught); the specification gives why no port check can catch them.
 - `axi_arvalid` may stay high up to two cycles into `rst_n` (a documented
   deviation).
+- A post-route ECO stage is not in the flow: the detailed router of this
+  OpenROAD rerouted the whole block from the guides when one was tried on
+  the routed database (1.5 million violations at 30% of its first round),
+  so repair is done before detailed routing.
 
 ## Tools
 
@@ -111,8 +121,15 @@ reset-four-state`, and the Debian package `rumur` for `make model`.
 | `make check_floorplan_final`, `make check_final` | Groups, chains, utilization, SLVT share and hold-cell share of the final block |
 | `make reset-four-state` | Icarus four-state simulation: no control output unknown after reset |
 | `make views` | Hand-off views in `build/views`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, chain map |
+| `make pictures` | Layout, routing and grid pictures of a stage's database (`PICTURE_DB`) |
 | `make model` | The Murphi models (outside CI, about 13 minutes) |
 | `make ir-estimate` | Static IR drop estimate on the placed database |
+
+The route stage repairs hold in capture and in shift from those modes' own
+constraints with global-route parasitics (`flow/mode_repair.tcl`), because
+the flow constraints leave `test_mode` and `scan_en` free. It reads run-time
+copies of the sequential libraries in which the ICG clock arc has no `when`
+condition, as sign-off reads them.
 
 Each own check has a target that runs it on a broken input and passes only
 if the check fails there: `make scan-shift-bad`, `check_chains_bad`,
