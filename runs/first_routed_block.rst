@@ -108,3 +108,52 @@ that stops every edge behind a root gate whose enable case analysis holds
 at 1. Sign-off drops that condition; the ECO reads run-time copies of the
 sequential libraries without it and then agrees with sign-off (capture hold
 -736.5 ps in both).
+
+5  Second Run
+=============
+
+The flow with these fixes (commit 08d8ebb, RTL of commit e097528) was run
+again from synthesis. Synthesis gives 52,248 instances (67 fewer than before
+the bank-bit change), and the groups and chains are as before. The ring
+test clock was taken from a delay node of group 3's tree:
+
+.. code-block:: text
+
+   [INFO FLW-0945] Removed 23 delay buffers ahead of the ring clock mux.
+   [INFO FLW-0946] Ring test clock from delaynet_112_clk: group 3 mean 587 ps, mux to ring registers 185 ps, off by 8 ps.
+
+Global routing left 127 overflows after 10 rounds (272 before). With its
+parasitics the flow constraints then read as below.
+
+============================== =========== =========== ======== ==========
+Step                           Setup WNS   Setup TNS   Hold WNS Minutes
+============================== =========== =========== ======== ==========
+after global route             -329 ps     -38,831 ps  -187 ps  12
+slew repair (429 buffers)      not read    not read    not read 7
+setup repair                   -50 ps      -778 ps     -110 ps  7
+hold repair (2,251 endpoints)  -309 ps     -5,956 ps   -72 ps   94
+============================== =========== =========== ======== ==========
+
+Hold repair with global-route parasitics took 94 minutes, since each
+inserted buffer routes its nets again for the estimate, and it gave back the
+setup won before. The worst path after it runs from bank 3's arbiter to the
+retry result register, with 252 ps of clock skew against it (launch at 859
+ps on the arbiter's gated branch, capture at 607 ps), a hold cell of 98 ps
+and a long net in which one AND3 input sees 370 ps of wire delay:
+
+.. code-block:: text
+
+   u_bank_3/u_arbiter/grant_set[2]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)     859.4
+   u_bank_3/hold26775/Y (HB4xp67_ASAP7_75t_R)                   97.8   1202.3
+   u_bank_3/place10539/Y (BUFx5_ASAP7_75t_SL)       59.3 fF     32.9   1471.6
+   u_bank_3/_3799_/Y (AND3x1_ASAP7_75t_SL)                     402.9   1874.6
+   u_bank_3/result_retry[2]$_SDFF_PN0_/CLK                             1607.0
+   slack (VIOLATED)                                                    -308.7
+
+In capture, the hold repair of the route stage found 239 endpoints, worst
+-72 ps (against -736 ps on the first block), and inserted 164 hold cells,
+leaving -16 ps. Shift started at -16 ps (against -970 ps).
+
+The bank 3 paths need the skew between its gated and ungated branches
+reduced, and the retry result registers placed beside their logic, before
+the next run. Both are open.

@@ -57,6 +57,9 @@ first routed block   b2f9b36           GDS          -315 ps     -69,650 ps  -159
                                                                             -970 ps           in the
                                                                             shift             deck's
                                                                                               sample
+second run, fixes    08d8ebb           global route -309 ps     -5,956 ps   -72 ps  127       not run 22,881 um2 (52%)
+of the first routed                                 routed      routed      routed                    after repair
+block
 ==================== ================= ============ =========== =========== ======= ========= ======= =====================
 
 WNS and TNS marked placed or CTS use placement parasitics, and those marked

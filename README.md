@@ -56,7 +56,8 @@ The block is flat, so no timing across a hierarchy applies.
 | Utilization (cells, taps, macros over core) | 47% at the start | 47.27% at the floorplan, 51.24% routed | `make check_final` on the first routed block |
 | Setup, all modes, SS and FF, extracted, 5% OCV | closed | -315 ps (func, SS, 1,077 endpoints); TT -82 ps; capture and shift met | sign-off on the first routed block |
 | Hold, all modes | closed | -159 ps (func, FF), -736 ps (capture, SS), -970 ps (shift, SS) | sign-off on the first routed block |
-| Setup with global-route parasitics, flow constraints | closed | -329 ps before repair, -50 ps after (31 endpoints) | `make grt`, commit `08d8ebb` |
+| Setup with global-route parasitics, flow constraints | closed | -329 ps before repair, -50 ps after setup repair, -309 ps after hold repair | `make grt`, commit `08d8ebb` (Run Record: First Routed Block, section 5) |
+| Hold with global-route parasitics | closed | flow constraints -72 ps; capture -16 ps after repair (was -736 ps on the first block); shift +10 ps after repair (was -970 ps) | `make grt`, `make route`, commit `08d8ebb` |
 | Global-route overflow | none | 127 after 10 rounds, left to the detailed router | `make grt`, commit `08d8ebb` |
 | Detailed-route violations | none | 0 after 8 rounds (52 minutes on 14 threads) | first routed block |
 | Port register skew | within 5% of the period (50 ps) | 431 ps (func, SS), 1,502 of 3,870 port registers over | sign-off on the first routed block |
@@ -81,10 +82,11 @@ The open items are listed in `signoff/pending` with their figures. In short:
   read on a routed block.
 - Timing: on the first routed block setup missed by 315 ps and hold by 159,
   736 and 970 ps in func, capture and shift. The current flow repairs with
-  global-route parasitics (setup -50 ps after it) and repairs hold in
-  capture and shift from their own constraints before detailed routing.
-  Hold repair after global routing is slow: 2,251 endpoints took over an
-  hour in the current run.
+  global-route parasitics and repairs hold in capture and shift from their
+  own constraints before detailed routing. In the current run setup reached
+  -50 ps and then fell back to -309 ps in the hold repair, which took 94
+  minutes: bank 3's arbiter runs on a gated branch 252 ps later than its
+  retry result registers, and a long net there adds 370 ps.
 - Port register skew: the unit branches of the tree spread from -80 to
   +137 ps around the mean at SS, and group 1's tree is about 92 ps later
   than the other three. Closing it needs delay per unit branch.
