@@ -114,7 +114,8 @@ grt: cts
 ROUTE_CORES  ?= 14
 
 # $(1) mode, $(2) and $(3) databases before and after
-mode_repair   = $(call orfs_run,mode_repair) MODE_NAME=$(1) MODE_IN=$(CURDIR)/$(RESULTS)/$(2) \
+mode_repair   = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mode_repair.tcl RUN_LOG_NAME_STEM=mode_repair_$(1) \
+                  MODE_NAME=$(1) MODE_IN=$(CURDIR)/$(RESULTS)/$(2) \
                   MODE_OUT=$(CURDIR)/$(RESULTS)/$(3) MODE_DIR=$(CURDIR)/$(WORK)/mode_libraries
 
 # Hold repair of the test modes with global-route parasitics, then

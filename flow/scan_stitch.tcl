@@ -249,6 +249,11 @@ dict for {chain order} $chain_order {
     set old_net $port_net
     $scan_out disconnect
     $scan_out connect $net
+    # A net that keeps loads after losing the port must lose the port's
+    # name too, or the written netlist joins it to the port again.
+    if {[llength [$old_net getITerms]] > 1} {
+      $old_net rename "scan_chain${chain}_former_end"
+    }
   }
   if {$old_net != "NULL" && $old_net != $net} {
     dict set old_nets [$old_net getName] $old_net
