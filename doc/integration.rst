@@ -202,9 +202,9 @@ only.
 ========
 
 ``make views`` writes the views below to ``build/views`` from the final
-database, with a manifest that names each view's source and the commit. No
-routed database exists yet, so the views have been written only from a
-placed database, to test the targets, and none has been handed over.
+database, with a manifest that names each view's source and the commit. The
+views have been written only from a placed database so far, to test the
+targets. None has been written from a routed block or handed over.
 
 =================================== ==========================================
 View                                Content

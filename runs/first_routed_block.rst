@@ -157,3 +157,63 @@ leaving -16 ps. Shift started at -16 ps (against -970 ps).
 The bank 3 paths need the skew between its gated and ungated branches
 reduced, and the retry result registers placed beside their logic, before
 the next run. Both are open.
+
+6  Second Routed Block
+======================
+
+The route stage of the second run (hold repair in capture and shift, then
+detailed routing on 14 threads) finished with no violation after 8 rounds
+in 66 minutes, and the final stage wrote the GDS. Sign-off ran on it in
+parts. The table gives the figures against those of the first block.
+
+=============================== ======================= =======================
+Check                           First routed block      Second routed block
+=============================== ======================= =======================
+setup, func, SS                 -315 ps, 1,077          -313 ps, 730 endpoints
+                                endpoints
+hold, func, FF                  -167 ps, 907 endpoints  -14 ps, 33 endpoints
+hold, capture, SS               -736 ps, 792 endpoints  -10 ps, 5 endpoints
+hold, shift, SS                 -970 ps, 1,714          met
+                                endpoints
+slew, func, SS                  1,378 pins over         285 pins over
+DRC                             V7.M7.EN.1, 5 markers   pass
+LVS, placement, grid, macros    pass                    pass
+power and IR, shift workload    not run                 38.3 mW, 1.84% VDD,
+                                                        1.85% VSS (pass)
+crossings                       59 unlisted             pass
+port skew, func, SS             431 ps, 1,502 of 3,870  140 ps, 1,146 of 3,868
+clock slew, TT                  147 ps (counter)        239 ps (bank 3 arbiter)
+utilization                     51.24%                  52.23%
+SLVT share of instances         17.61%                  15.63%
+hold cells, share of area       7.54%                   10.23% (limit 10%)
+=============================== ======================= =======================
+
+The worst slew is on the new wire from the group 3 tree node to the ring
+clock mux (443 ps at the mux's wire buffer), which the tap left unbuffered,
+and on one leaf of group 1's tree.
+
+Equivalence, the RTL comparison, structure and gate simulation failed, and
+so did the staggered shift simulation (636 mismatches on chain 12). The
+restitch moved three ``scan_out`` ports off nets that kept functional loads,
+and those nets kept the ports' names, so the written netlist joined them to
+the ports again: sign-off read three ports with two drivers and a loop, and
+two ``fill_data`` outputs differing. The layout itself is right, since the
+database's nets are apart and LVS passes. The restitch now renames such a
+net (``flow/scan_stitch.tcl``). As a probe on a copy of the final database
+with the three nets renamed by hand, outside the flow, equivalence, the RTL
+comparison, structure, crossings, gate simulation and the staggered shift
+simulation all passed. The flow's own run of the fix needs a new run from
+placement, which was not made.
+
+On the renamed copy the functional workload reads 86.1 mW, and the static
+drop is 5.02% on VDD (at bank 2's tag SRAM) and 5.20% on VSS (in the
+crossbar), against 2.4%. The shift workload passes at 1.85%. The grid and
+its 18 bump feed points, which the plan estimated near the bar (Design
+Review, R8), carry about twice the budgeted drop at this power. Widening
+the M8 and M9 straps or adding feed points is open.
+
+7  Not Checked
+==============
+
+A whole sign-off run with ``--record``, the hand-off views from a routed
+block and the flow's own run of the naming fix were not made.

@@ -57,9 +57,13 @@ first routed block   b2f9b36           GDS          -315 ps     -69,650 ps  -159
                                                                             -970 ps           in the
                                                                             shift             deck's
                                                                                               sample
-second run, fixes    08d8ebb           global route -309 ps     -5,956 ps   -72 ps  127       not run 22,881 um2 (52%)
-of the first routed                                 routed      routed      routed                    after repair
-block
+second run, fixes    08d8ebb           GDS          -313 ps     -78,210 ps  -14 ps  127       0       52.23%
+of the first routed                                 sign-off,   sign-off,   func                      utilization,
+block                                               func SS     func SS     FF,               routed, hold cells
+                                                                            -10 ps            deck    10.23% of
+                                                                            capture,          passes  cell area
+                                                                            shift
+                                                                            met
 ==================== ================= ============ =========== =========== ======= ========= ======= =====================
 
 WNS and TNS marked placed or CTS use placement parasitics, and those marked

@@ -12,8 +12,8 @@ shift clocks.
 
 ![Routed block](doc/images/routed.png)
 
-The picture is the signal routing of the first routed block (commit
-`b2f9b36`), written by `make pictures` from its final database: the crossbar
+The picture is the signal routing of the second routed block (commit
+`08d8ebb`), written by `make pictures` from its final database: the crossbar
 spine runs east to west on M6 (blue) over the four data SRAMs, with the
 drops to the north and south bands on M5. `doc/images/congestion.png` is the
 global-route congestion map of an earlier placed run.
@@ -24,15 +24,16 @@ implementation runs.
 
 ## Status
 
-The design is not signed off. The flow runs from RTL to GDS: the first
-routed block (commit `b2f9b36`, RTL of `8ce8862`) finished detailed routing
-with no violation, was streamed to GDS and was read by the sign-off command
-in parts. That run found the faults listed in Run Record: First Routed
-Block, and commits `e097528` to `08d8ebb` carry a fix for each of them except
-the port register skew. The figures below name their run. The run of the
-current flow (commit `08d8ebb`) was in hold repair after global routing when
-this README was written, so no figure of a routed block from the current
-flow exists yet.
+The design is not signed off. The flow runs from RTL to GDS, and two runs
+have been routed with no detailed-route violation and read by the sign-off
+command in parts. The first (commit `b2f9b36`) found the faults listed in
+Run Record: First Routed Block. The second (commit `08d8ebb`, RTL of
+`e097528`) carries a fix for each of them except the port register skew,
+and passes DRC, LVS, placement, grid, macros, routing, crossings, and power
+and IR drop with the shift workload. Its setup misses by 313 ps, its
+netlist carries a naming fault from the chain restitch that fails the
+netlist checks, and the fix of that fault (commit `4e9639f`) has not
+been run through the flow. The figures below name their run.
 
 The RTL is frozen at commit `e097528`. The only change since the first
 freeze (commit `8ce8862`) takes the constant bank bits of each bank's
@@ -53,56 +54,64 @@ The block is flat, so no timing across a hierarchy applies.
 | Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | `make test` |
 | Coverage | 90% of lines and branches | passes | `make test` |
 | Instances (synthesis, `RETURN_DEPTH` 2) | about 52,000 | 52,248 | `make synth`, commit `e097528` (52,315 before the bank-bit change) |
-| Utilization (cells, taps, macros over core) | 47% at the start | 47.27% at the floorplan, 51.24% routed | `make check_final` on the first routed block |
-| Setup, all modes, SS and FF, extracted, 5% OCV | closed | -315 ps (func, SS, 1,077 endpoints); TT -82 ps; capture and shift met | sign-off on the first routed block |
-| Hold, all modes | closed | -159 ps (func, FF), -736 ps (capture, SS), -970 ps (shift, SS) | sign-off on the first routed block |
-| Setup with global-route parasitics, flow constraints | closed | -329 ps before repair, -50 ps after setup repair, -309 ps after hold repair | `make grt`, commit `08d8ebb` (Run Record: First Routed Block, section 5) |
-| Hold with global-route parasitics | closed | flow constraints -72 ps; capture -16 ps after repair (was -736 ps on the first block); shift +10 ps after repair (was -970 ps) | `make grt`, `make route`, commit `08d8ebb` |
-| Global-route overflow | none | 127 after 10 rounds, left to the detailed router | `make grt`, commit `08d8ebb` |
-| Detailed-route violations | none | 0 after 8 rounds (52 minutes on 14 threads) | first routed block |
-| Port register skew | within 5% of the period (50 ps) | 431 ps (func, SS), 1,502 of 3,870 port registers over | sign-off on the first routed block |
-| Slew, capacitance | within Liberty and SDC limits | 1,378 pins over 320 ps (func, SS) | sign-off on the first routed block |
-| DRC | no class beyond a stock block's | V7.M7.EN.1, 5 markers in the sampled windows | sign-off on the first routed block |
-| LVS, placement, macros, grid, routing, antennas | pass | pass | sign-off on the first routed block |
-| Equivalence and RTL comparison | pass | failed on the first routed block; pass on the placed block of commit `e097528` | sign-off `equiv`, `rtl` |
-| SLVT share of instances | at most 28% | 17.61% | `make check_final` on the first routed block |
-| Hold cells | under 10% of cell area | 7.54% (7,660 cells) | `make check_final` on the first routed block |
-| Shift groups (share of 13,244 scan flops) | 25% +/- 2 points, all four banks | 25.27 / 25.39 / 24.75 / 24.58%, all four banks | `make check_floorplan`, commit `08d8ebb` |
+| Utilization (cells, taps, macros over core) | 47% at the start | 47.27% at the floorplan, 52.23% routed | `make check_final`, second routed block |
+| Setup, all modes, SS and FF, extracted, 5% OCV | closed | func SS -313 ps (730 endpoints); func TT, FF, capture and shift met | sign-off, second routed block (first: -315 ps) |
+| Hold, all modes | closed | func FF -14 ps (33 endpoints), capture SS -10 ps (5), shift met | sign-off, second routed block (first: -167, -736, -970 ps) |
+| Global-route overflow | none | 127 after 10 rounds, left to the detailed router | `make grt`, second run |
+| Detailed-route violations | none | 0 after 8 rounds (66 minutes on 14 threads) | `make route`, second run |
+| Port register skew | within 5% of the period (50 ps) | 140 ps (func, SS), 1,146 of 3,868 port registers over | sign-off, second routed block (first: 431 ps) |
+| Clock slew at TT | at most 60 ps | 239 ps on bank 3's arbiter, 24 of 13,248 clock pins over | sign-off, second routed block (first: 147 ps on the rotation counter) |
+| Slew, capacitance | within Liberty and SDC limits | 285 pins over 320 ps (func, SS), worst 443 ps on the ring test clock tap | sign-off, second routed block (first: 1,378 pins) |
+| DRC | no class beyond a stock block's | passes | sign-off, second routed block (first: 5 V7.M7.EN.1 markers) |
+| LVS, placement, grid, macros, routing | pass | pass | sign-off, second routed block |
+| Equivalence, RTL comparison, structure, gate simulation | pass | fail on three chain-end nets named as ports; pass on a copy with them renamed | sign-off, second routed block and the probe copy (Run Record: First Routed Block, section 6) |
+| SLVT share of instances | at most 28% | 15.63% | `make check_final`, second routed block |
+| Hold cells | under 10% of cell area | 10.23% (fails) | `make check_final`, second routed block (first: 7.54%) |
+| Shift groups (share of 13,244 scan flops) | 25% +/- 2 points, all four banks | 25.27 / 25.39 / 24.75 / 24.58%, all four banks | `make check_floorplan`, second run |
 | Scan chains | 32, 8 per group, within one flop | 32 chains of 418-419, 420-421, 409-410 and 407 flops by group | `make check_floorplan` |
-| Staggered shift simulation | one edge per group in four cycles, every chain intact | passes on the clock tree netlist of commit `6c6d6ec`; not run on a final netlist | `make scan-shift` |
+| Staggered shift simulation | one edge per group in four cycles, every chain intact | fails on the second block's netlist (chain 12, the naming fault); passes on the probe copy, also after a capture at `rst_n` low | `make scan-shift` |
 | Four-state reset simulation | no control output unknown | passes | `make reset-four-state` |
-| Static IR drop | at most 2.4% at the workload's power | not run on a routed block (the workload failed on its netlist); placed estimate 2.86% VDD, 3.67% VSS at the root clock gates | `make ir-estimate` |
+| Static IR drop, shift workload | at most 2.4% at its power | 1.84% VDD, 1.85% VSS at 38.3 mW | sign-off `l15_icache-shift`, second routed block |
+| Static IR drop, functional workload | at most 2.4% at its power | 5.02% VDD (at bank 2's tag SRAM), 5.20% VSS (in the crossbar) at 86.1 mW: fails | sign-off on the renamed copy of the second routed block, since the workload fails on its own netlist |
 
 ## Open items
 
 The open items are listed in `signoff/pending` with their figures. In short:
 
-- The run of the current flow to GDS, and every sign-off check on it: the
-  fixes of Run Record: First Routed Block are in the flow but have not been
-  read on a routed block.
-- Timing: on the first routed block setup missed by 315 ps and hold by 159,
-  736 and 970 ps in func, capture and shift. The current flow repairs with
-  global-route parasitics and repairs hold in capture and shift from their
-  own constraints before detailed routing. In the current run setup reached
-  -50 ps and then fell back to -309 ps in the hold repair, which took 94
-  minutes: bank 3's arbiter runs on a gated branch 252 ps later than its
-  retry result registers, and a long net there adds 370 ps.
-- Port register skew: the unit branches of the tree spread from -80 to
-  +137 ps around the mean at SS, and group 1's tree is about 92 ps later
-  than the other three. Closing it needs delay per unit branch.
-- Static IR drop and power in both configurations have not run on a routed
-  block.
-- The staggered shift simulation has not run on a final netlist.
+- A run of the current flow: the restitch's naming fix (chain-end nets
+  renamed when the port moves) needs a new run from placement, and the
+  netlist checks, gate simulation and the shift simulation wait on it.
+- Setup: -313 ps at SS in func, on bank 3's arbiter paths, where a gated
+  branch of the tree runs 252 ps later than the retry result registers and
+  a long net adds 370 ps (Run Record: First Routed Block, section 5). The
+  skew between gated and ungated branches and the placement of those
+  registers are the next work.
+- Hold: 33 endpoints of at most -14 ps at FF after the repair, and hold
+  cells at 10.23% of cell area against 10%. Hold repair with global-route
+  parasitics took 94 minutes and gave back setup.
+- Port register skew: 140 ps at SS on the second block (431 ps on the
+  first), with 1,146 port registers beyond 50 ps. The unit branches of the
+  tree spread from -80 to +137 ps around the mean, and group 1's tree is
+  about 92 ps later than the other three. Closing it needs delay per unit
+  branch.
+- Clock slew of 239 ps at TT on 24 clock pins of bank 3's arbiter, and
+  seven `scan_out` ports driven by a chain-end flop without a buffer.
+- Slew: 285 pins over the limit, the worst on the unbuffered wire of the
+  ring test clock tap.
+- Static IR drop with the functional workload: 5.02% on VDD and 5.20% on
+  VSS at 86.1 mW, against 2.4% (read on the renamed copy). The grid and its
+  18 bump feed points carry about twice the drop that the plan budgets; the
+  shift workload (38.3 mW) passes at 1.85%.
 - The locked size limit is twice the planned instance count
   (`limits_cells` in `signoff/pending`).
 - Three mutants that survive at the second draw (`--seed 2`, 29 of 30 and 18
   of 20 caught); the specification gives why no port check can catch them.
 - `axi_arvalid` may stay high up to two cycles into `rst_n` (a documented
   deviation).
-- A post-route ECO stage is not in the flow: the detailed router of this
-  OpenROAD rerouted the whole block from the guides when one was tried on
-  the routed database (1.5 million violations at 30% of its first round),
-  so repair is done before detailed routing.
+- No post-route ECO stage: the detailed router rerouted the whole block from
+  the guides when one was tried on a routed database (1.5 million
+  violations at 30% of its first round), so all repair runs before detailed
+  routing.
 
 ## Tools
 
