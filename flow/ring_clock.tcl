@@ -133,35 +133,93 @@ foreach pin {B1 B2} {
 }
 set ring_delay [expr {[mean_arrival $ring_registers ring_clk] - $mux_arrival}]
 
-# Tree node nearest the target, among those that no unit's clock gate
-# drives
-set target [expr {$group_mean - $ring_delay}]
-set best "NULL"
-set best_error ""
-foreach net $tree_nets {
-  set driver "NULL"
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
+# Tree node whose arrival comes nearest a target, among those that no
+# unit's clock gate drives. Returns the net and the error.
+proc nearest_node {nets target} {
+  set best "NULL"
+  set best_error ""
+  foreach net $nets {
+    set driver [driver_inst $net]
+    if {$driver == "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set arrival [clk_arrival "[$driver getName]/Y"]
+    if {$arrival == ""} {
+      continue
+    }
+    set error [expr {abs($arrival - $target)}]
+    if {$best_error == "" || $error < $best_error} {
+      set best $net
+      set best_error $error
     }
   }
-  if {$driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    continue
-  }
-  set arrival [clk_arrival "[[$driver getInst] getName]/Y"]
-  if {$arrival == ""} {
-    continue
-  }
-  set error [expr {abs($arrival - $target)}]
-  if {$best_error == "" || $error < $best_error} {
-    set best $net
-    set best_error $error
-  }
+  return [list $best $best_error]
 }
+
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set target [expr {$group_mean - $ring_delay}]
+lassign [nearest_node $tree_nets $target] best best_error
 $mux_pin disconnect
 $mux_pin connect $best
 utl::info FLW 946 [format "Ring test clock from %s: group 3 mean %.0f ps, mux to ring registers %.0f ps, off by %.0f ps." \
   [$best getName] [expr {$group_mean * 1e12}] [expr {$ring_delay * 1e12}] [expr {$best_error * 1e12}]]
+
+# ----------------------------------------------------------------------------
+# Repeater on a long tap
+# ----------------------------------------------------------------------------
+
+# The tap can lie far from the mux, which sits by the ring registers on
+# the west edge. Unbuffered, 88 um of it reached 443 ps of slew at the mux
+# on the second routed block, so a tap over 40 um long gets a repeater of
+# the tree's own type halfway. The tap is then chosen again, with the
+# repeater's delay taken off the target.
+set tap_driver [driver_inst $best]
+lassign [center $tap_driver] tap_x tap_y
+lassign [center [$block findInst u_clock_control/u_ring_clock_mux/u_mux]] mux_x mux_y
+set dbu [$block getDbUnitsPerMicron]
+set tap_length [expr {(abs($tap_x - $mux_x) + abs($tap_y - $mux_y)) / double($dbu)}]
+if {$tap_length > 40.0} {
+  set repeater [odb::dbInst_create $block [$tap_driver getMaster] ring_clock_tap_repeater]
+  set repeater_net [odb::dbNet_create $block ring_clock_tap]
+  $repeater_net setSigType CLOCK
+  $mux_pin disconnect
+  [$repeater findITerm A] connect $best
+  [$repeater findITerm Y] connect $repeater_net
+  $mux_pin connect $repeater_net
+  $repeater setLocation [expr {($tap_x + $mux_x) / 2}] [expr {($tap_y + $mux_y) / 2}]
+  $repeater setPlacementStatus PLACED
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set repeater_delay [expr {[clk_arrival ring_clock_tap_repeater/Y] - [clk_arrival "[$tap_driver getName]/Y"]}]
+
+  lassign [nearest_node $tree_nets [expr {$target - $repeater_delay}]] best best_error
+  [$repeater findITerm A] disconnect
+  [$repeater findITerm A] connect $best
+  lassign [center [driver_inst $best]] tap_x tap_y
+  $repeater setLocation [expr {($tap_x + $mux_x) / 2}] [expr {($tap_y + $mux_y) / 2}]
+  detailed_placement
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set repeater_error [expr {[clk_arrival ring_clock_tap_repeater/Y] - $target}]
+  utl::info FLW 947 [format "Repeater %.0f ps on the ring clock tap from %s, %.0f um; its output is off by %.0f ps." \
+    [expr {$repeater_delay * 1e12}] [$best getName] \
+    [expr {(abs($tap_x - $mux_x) + abs($tap_y - $mux_y)) / double($dbu)}] [expr {$repeater_error * 1e12}]]
+}
 
 orfs_write_db $::env(RESULTS_DIR)/4_2_ring_clock.odb
 orfs_write_sdc $::env(RESULTS_DIR)/4_2_ring_clock.sdc

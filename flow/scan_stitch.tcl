@@ -199,6 +199,31 @@ proc remove_unloaded_driver {net} {
   }
 }
 
+# A chain end that cannot reuse the port buffer gets a buffer of its own
+# at the port, so that no scan_out port is driven by a flop.
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+
+# The chains are stitched twice, so a name may be taken already.
+proc unused_name {find name} {
+  set block [ord::get_db_block]
+  set candidate $name
+  set index 1
+  while {[$block $find $candidate] != "NULL"} {
+    set candidate "${name}_$index"
+    incr index
+  }
+  return $candidate
+}
+
+proc place_near_port {inst port} {
+  set core [[ord::get_db_block] getCoreArea]
+  set pin [$port getBBox]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
 # Scan inputs of an earlier stitch
 set old_nets [dict create]
 dict for {chain order} $chain_order {
@@ -248,11 +273,16 @@ dict for {chain order} $chain_order {
   } else {
     set old_net $port_net
     $scan_out disconnect
-    $scan_out connect $net
+    set buffer [odb::dbInst_create $block $port_buffer_master [unused_name findInst "scan_out${chain}_buffer"]]
+    set buffer_net [odb::dbNet_create $block [unused_name findNet "scan_out${chain}_buffered"]]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffer_net
+    $scan_out connect $buffer_net
+    place_near_port $buffer $scan_out
     # A net that keeps loads after losing the port must lose the port's
     # name too, or the written netlist joins it to the port again.
     if {[llength [$old_net getITerms]] > 1} {
-      $old_net rename "scan_chain${chain}_former_end"
+      $old_net rename [unused_name findNet "scan_chain${chain}_former_end"]
     }
   }
   if {$old_net != "NULL" && $old_net != $net} {
