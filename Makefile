@@ -51,7 +51,8 @@ FLOOR_INPUTS  = $(STAMPS)/synth flow/config.mk flow/floorplan.mk flow/floorplan_
                 flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/post_pdn.tcl
 PLACE_INPUTS  = $(STAMPS)/floorplan flow/config.mk flow/place.mk flow/scan_stitch.tcl \
                 flow/post_place.tcl
-CTS_INPUTS    = $(STAMPS)/place flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl
+CTS_INPUTS    = $(STAMPS)/place flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl \
+                flow/port_clock.tcl flow/scan_stitch.tcl
 GRT_INPUTS    = $(STAMPS)/cts flow/route.mk flow/ring_clock.tcl flow/pre_grt.tcl flow/grt.tcl
 ROUTE_INPUTS  = $(STAMPS)/grt flow/route.mk flow/mode_repair.tcl flow/detail_route.tcl \
                 constraints/l15_icache_capture.sdc constraints/l15_icache_shift.sdc

@@ -131,6 +131,14 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Port registers onto the mean clock arrival
+# ----------------------------------------------------------------------------
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source $::env(FLOW_DIR)/port_clock.tcl
+
+# ----------------------------------------------------------------------------
 # Scan chains by clock leaf
 # ----------------------------------------------------------------------------
 
