@@ -8,7 +8,7 @@ SHIFT_CONFIG := signoff/l15_icache_shift.toml
 
 # Power and IR drop with the shift workload
 signoff-shift: final
-	signoff run $(SHIFT_CONFIG) --only power,ir --out build/signoff/l15_icache-shift
+	signoff run $(SHIFT_CONFIG) -D variant=$(VARIANT) --only power,ir --out build/signoff/l15_icache-shift
 
 # The project's own scripts on the final block
 own-checks: final

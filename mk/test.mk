@@ -9,11 +9,11 @@ PLACED         := $(RESULTS)/3_place.odb
 
 # The test command: lock, design, bench, coverage and mutants
 test:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/test
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) --only lock,design,bench,coverage,mutants --out build/signoff/test
 
 # Constraints and taps of the placed block in every mode and corner
 early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED)
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) --early $(PLACED)
 
 ci: test
 	$(MAKE) --no-print-directory ci-flow
@@ -21,4 +21,4 @@ ci: test
 
 # Every check on the current build, as far as it exists
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/l15_icache
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) --out build/signoff/l15_icache

@@ -6,10 +6,14 @@ include = ["signoff/l15_icache.limits.toml", "signoff/l15_icache.power.toml"]
 name    = "l15_icache-shift"
 design  = "design.json"
 
+# The flow variant whose results are judged (make VARIANT=...)
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/l15_icache/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/l15_icache/base/6_final.odb"
-gds   = "build/flow/results/asap7/l15_icache/base/6_final.gds"
+synth = "build/flow/results/asap7/l15_icache/$variant/1_2_yosys.v"
+odb   = "build/flow/results/asap7/l15_icache/$variant/6_final.odb"
+gds   = "build/flow/results/asap7/l15_icache/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
