@@ -204,8 +204,9 @@ set_pdnsim_net_voltage -net VDD -voltage $supply_volts
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 
 # The analysis adds a set instance power to the instance's Liberty power.
-# Each SRAM therefore gets the difference to its plan figure, which is
-# negative for the tag macros, whose Liberty power exceeds the plan's.
+# Sign-off adds the plan figure to each SRAM's Liberty power, and so does
+# the estimate. With the plan figure alone, the drop at bank 2's tag SRAM
+# read 1.4 points under the sign-off's on the same grid.
 proc set_extra_power {cells scale moves macro_insts macro_power macro_scale} {
   foreach {inst power} $cells {
     set extra [expr {($scale - 1.0) * $power + [value_of $moves $inst]}]
@@ -214,7 +215,7 @@ proc set_extra_power {cells scale moves macro_insts macro_power macro_scale} {
   foreach {inst power} $macro_insts {
     set plan [dict get $macro_power [[$inst getMaster] getName]]
     set_pdnsim_inst_power -inst [$inst getName] \
-      -power [expr {$scale * $macro_scale * $plan - $power + [value_of $moves $inst]}]
+      -power [expr {$scale * $macro_scale * $plan + ($scale - 1.0) * $power + [value_of $moves $inst]}]
   }
 }
 
@@ -273,13 +274,18 @@ foreach case $cases {
 # Report
 # ----------------------------------------------------------------------------
 
-set total [expr {$cell_power + $macro_plan}]
+set macro_liberty 0.0
+foreach {inst power} $macro_insts {
+  set macro_liberty [expr {$macro_liberty + $power}]
+}
+set total [expr {$cell_power + $macro_liberty + $macro_plan}]
 set report $ir_dir/ir_estimate_$mode.rpt
 set file [open $report w]
 puts $file "Static IR drop estimate of l15_icache, mode $mode, placed database"
 puts $file "Database   $database"
 puts $file ""
 puts $file [format "%-34s %9.2f mW" "standard cells (Liberty, TT)" [expr {$cell_power * 1e3}]]
+puts $file [format "%-34s %9.2f mW" "SRAMs (Liberty)" [expr {$macro_liberty * 1e3}]]
 puts $file [format "%-34s %9.2f mW" "SRAMs (plan)" [expr {$macro_plan * 1e3}]]
 puts $file [format "%-34s %9.2f mW" "total" [expr {$total * 1e3}]]
 puts $file ""

@@ -26,18 +26,21 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # Straps, also over the SRAMs. Offsets place each pattern's first strap
 # (VSS) by its centre from the core origin. VDD and VSS are half a pitch
 # apart on M6, so that each M8 strap can lie over an M6 strap of its net.
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 0.300
+# The SRAMs' M4 supply pins are fed through the M5 straps, which at
+# 0.120 um carried the largest drop of any layer.
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.400 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.400 -offset 0.513
 
 # Every third M7 track belongs to the cluster's load-store buses, so M7
 # carries only minimum-width landings for the via stacks between M6 and
-# M8, on free tracks (x = 0.080 + 0.192 k from the die origin).
-add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 5.344 -pitch 10.752 -offset 0.224
+# M8, on free tracks (x = 0.080 + 0.192 k from the die origin), one pair
+# for every M6 pitch.
+add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 2.656 -pitch 5.376 -offset 0.224
 
-# Bump mesh. M8 straps sit over every other M6 pair, M9 gives every 16 um
-# bump pad two straps of each net.
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.100 -pitch 10.800 -offset 5.913
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 2.400 -pitch 8.000 -offset 1.000
+# Bump mesh at the layers' widest straps. M8 straps sit over every M6
+# pair, M9 gives every 16 um bump pad two straps of each net.
+add_pdn_stripe -grid core -layer M8 -width 2.000 -spacing 0.700 -pitch 5.400 -offset 0.513
+add_pdn_stripe -grid core -layer M9 -width 2.000 -spacing 2.000 -pitch 8.000 -offset 1.000
 
 # V6 and V7 cuts at 78 nm and V8 at 114 nm meet the deck's via spacing.
 add_pdn_connect -grid core -layers {M1 M2}
