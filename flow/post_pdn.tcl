@@ -85,10 +85,11 @@ utl::info FLW 912 "Lengthened $lengthened M7 landing ends."
 
 # Bumps stand on a 50 um grid from (25, 25) um, VDD where the row and column
 # indices sum to an even number. A bump whose 16 um pad lies inside the die
-# feeds each M9 strap of its net under the pad. The pad lands on the strap
-# over its full 16 um, so the feed points tile that length one strap width
-# apart. A single point at the pad's centre crowded the whole bump current
-# into one square of thin M9.
+# feeds each M9 strap of its net that lies wholly under the pad, since a
+# strap that the pad's edge only clips may miss the opening. The pad lands
+# on the strap over its full 16 um, so the feed points tile that length one
+# strap width apart. A single point at the pad's centre crowded the whole
+# bump current into one square of thin M9.
 set pitch 50.0
 set first 25.0
 set pad 16.0
@@ -107,7 +108,7 @@ for {set column 0} {$first + $column * $pitch + $pad / 2 <= $die_ux} {incr colum
         }
         set center [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
         set width [expr {([$box xMax] - [$box xMin]) / double($dbu)}]
-        if {[$box xMax] / $dbu > $x - $pad / 2 && [$box xMin] / $dbu < $x + $pad / 2
+        if {[$box xMin] / $dbu >= $x - $pad / 2 && [$box xMax] / $dbu <= $x + $pad / 2
             && [$box yMin] / $dbu <= $y - $pad / 2 && [$box yMax] / $dbu >= $y + $pad / 2} {
           set count [expr {int(floor($pad / $width))}]
           for {set step 0} {$step < $count} {incr step} {
