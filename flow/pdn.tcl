@@ -38,9 +38,11 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.400 -of
 add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 2.656 -pitch 5.376 -offset 0.224
 
 # Bump mesh at the layers' widest straps. M8 straps sit over every M6
-# pair, M9 gives every 16 um bump pad two straps of each net.
+# pair. M9 straps of VDD are centred on multiples of 8 um from the die
+# origin, so that every 16 um bump pad (at 25 + 50 k um) covers two whole
+# straps of its net.
 add_pdn_stripe -grid core -layer M8 -width 2.000 -spacing 0.700 -pitch 5.400 -offset 0.513
-add_pdn_stripe -grid core -layer M9 -width 2.000 -spacing 2.000 -pitch 8.000 -offset 1.000
+add_pdn_stripe -grid core -layer M9 -width 2.000 -spacing 2.000 -pitch 8.000 -offset 1.840
 
 # V6 and V7 cuts at 78 nm and V8 at 114 nm meet the deck's via spacing.
 add_pdn_connect -grid core -layers {M1 M2}
