@@ -189,9 +189,9 @@ Instruction Cache Specification, section 7.
 Power bumps stand on a 50 um grid from (25, 25) um at the die's lower-left
 corner, VDD where the sum of the row and column indices is even and VSS
 elsewhere. A bump whose 16 um pad lies wholly inside the die feeds the M9
-straps under it. Eighteen bumps qualify, nine per rail, and each feeds two M9
-straps. The flow writes these feed points as a power sources file for the IR
-analysis. The grid is given in the L1.5 Instruction Cache Specification,
+straps under it along the pad's whole length. Eighteen bumps qualify, nine
+per rail, and each feeds two M9 straps. The flow writes these feed points as
+a power sources file for the IR analysis. The grid is given in the L1.5 Instruction Cache Specification,
 section 8.4.
 
 Signals route on M1 to M7. Every third M7 track (1,567 of 4,699) is left free

@@ -425,7 +425,19 @@ In both test modes the clock mux takes group clock 3 from the node of group
 3's tree whose arrival, plus the delay through the mux and the ring tree,
 comes nearest the mean arrival of group 3's registers. The flow picks the
 node after the tree is built, so that the ring registers and the clk
-registers that they exchange data with in capture are clocked together.
+registers that they exchange data with in capture are clocked together. A
+tap over 40 um from the mux gets a repeater of the tree's buffer type
+halfway, and the node is then chosen again with the repeater's delay.
+
+Every register on a port path must be clocked within 50 ps of the mean
+clock arrival of all ``clk`` registers at each corner. The tree builder
+balances each gated branch on its own, so after the tree the flow moves
+each unit clock gate, with its branch, to the net of its group's tree that
+brings the branch's mean arrival nearest the mean, and then each port
+register that is more than 15 ps off to another net of its own gating
+domain within 40 um. An early register that no net can bring close gets a
+delay buffer with the others of its net. No register leaves its gating
+domain or its shift group.
 
 The flow's SDC gives ``scan_en`` a zero input delay against the 1 ns ``clk``.
 ``scan_en`` changes only in the test modes, where the shift budget leaves it
@@ -658,29 +670,30 @@ units in its band stopped global placement and are not used.
 
 Signals route on M1 to M7. Every third M7 track (1,567 of 4,699) is reserved
 for the cluster's load-store buses and is blocked across the whole block, and
-M8 and M9 carry power only. The grid is given below. The M8 and M9 sizes are
-starting values that the early IR estimate confirms or widens.
+M8 and M9 carry power only. The grid is given below. M8 and M9 carry the
+widest straps that the technology allows.
 
 ====== ============ =========== ============ =================================
 Layer  Direction    Width (um)  Pitch (um)   Use
 ====== ============ =========== ============ =================================
 M1, M2 horizontal   0.018       0.54         rails on the cell rows
-M5     vertical     0.12        5.4          straps, also over the SRAMs to
+M5     vertical     0.216       5.4          straps, also over the SRAMs to
                                              their M4 supply pins
 M6     horizontal   0.288       5.4          straps, also over the SRAMs
-M7     vertical     0.032       10.752       via landings only, between the
+M7     vertical     0.032       5.376        via landings only, between the
                                              reserved tracks, each end 50 nm
                                              past its last row of cuts
-M8     horizontal   1.6         10.8         straps, each over an M6 strap of
+M8     horizontal   2.0         5.4          straps, each over an M6 strap of
                                              the same net
-M9     vertical     1.6         8.0          straps under the bumps
+M9     vertical     2.0         8.0          straps under the bumps
 ====== ============ =========== ============ =================================
 
 The pitch is that of a VDD and VSS pair. Bumps sit on a 50 um grid from
 (25, 25) um at the die's lower-left corner, VDD where the sum of the row and
 column indices is even and VSS elsewhere. A bump whose 16 um square lies
-wholly inside the die feeds the M9 straps under that square, and these points
-are written by the flow as the power sources for sign-off. The die holds six
+wholly inside the die feeds the M9 straps under that square along its whole
+16 um, at points one strap width apart, and these points are written by the
+flow as the power sources for sign-off. The die holds six
 columns and three rows of such bumps, 9 per rail, each feeding two M9 straps.
 That is one bump per 5,090 um2 of each rail, about half the density of the
 measured ASAP7 case.
@@ -689,12 +702,15 @@ The static drop limit is 3% per rail at 1.25 times the power of the workload
 and of a shift run of random patterns. That is 2.4% (15.1 mV at 0.63 V) at
 each run's own power, since static drop is linear in current. The bumps sit
 over the block, and no other level shares this budget. The SRAMs take 22 mW
-of the workload's power (estimates). An estimate on the placed database, with
-uniform activity and no clock tree, gives 57 mW for the workload and a worst
-drop of 2.86% on VDD and 3.67% on VSS, at one spot where the four root clock
-gates still carry the switching power of their whole nets. With that power
-spread over the loads, as a clock tree will, the drop is 1.89% and 2.05%.
-The shift run draws 7.4 mW and drops 0.39% (Run Record: IR Estimate).
+of the workload's power by plan, which sign-off adds to their Liberty power
+(estimates). On the second routed block, with the earlier grid (M5 0.12 um,
+M7 landings every 10.752 um, M8 and M9 1.6 um, M8 at 10.8 um), the workload
+drew 86.1 mW and dropped 4.00% on VDD at bank 2's tag SRAM and 3.87% on VSS,
+with every layer from M5 to M8 taking 5 to 8 mV. The early estimate on the
+placed database, with the SRAMs' power counted as sign-off counts it, read
+3.80% and 3.45% on that grid and 1.83% and 1.75% on the grid above (Run
+Record: Power Grid). The shift workload drew 38.3 mW and dropped 1.85% on
+the earlier grid.
 
 9  Budgets
 ==========
