@@ -267,12 +267,15 @@ utl::info FLW 951 "Moved $gates_moved unit clock gates: [spread [port_offsets]].
 
 # Two passes, since each move loads its new net. An early register that
 # no net within reach can bring close gets, with the others of its net, a
-# buffer of its own in the first pass.
+# buffer of its own in the first pass. A move that the added loads leave
+# worse than before is taken back, as once a register 97 ps late ended at
+# 113 ps.
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set buffers 0
 foreach pass {1 2} {
   set moved 0
   set delayed [dict create]
+  set previous [dict create]
   dict for {name inst} $port_registers {
     set clock_pin [$inst findITerm CLK]
     set net [$clock_pin getNet]
@@ -291,6 +294,7 @@ foreach pass {1 2} {
     lassign [inst_center $inst] x y
     lassign [nearest_net [dict get $net_domain [$net getName]] $x $y $net [expr {-$error}] $reach] best left
     if {$best != "NULL"} {
+      dict set previous $name [list $net $error]
       move_pin $clock_pin $best
       incr moved
     } elseif {$pass == 1 && $error < -2 * $tolerance} {
@@ -319,5 +323,18 @@ foreach pass {1 2} {
   }
   global_connect
   update_arrivals
-  utl::info FLW 952 "Pass $pass moved $moved port registers, [dict size $delayed] nets got a delay buffer: [spread [port_offsets]]."
+
+  set returned 0
+  dict for {name entry} $previous {
+    lassign $entry old_net old_error
+    set arrival [pin_arrival "$name/CLK"]
+    if {$arrival != "" && abs($arrival - $mean) > abs($old_error) + 2e-12} {
+      move_pin [[dict get $port_registers $name] findITerm CLK] $old_net
+      incr returned
+    }
+  }
+  if {$returned > 0} {
+    update_arrivals
+  }
+  utl::info FLW 952 "Pass $pass moved $moved port registers and took back $returned, [dict size $delayed] nets got a delay buffer: [spread [port_offsets]]."
 }
