@@ -709,8 +709,8 @@ drew 86.1 mW and dropped 4.00% on VDD at bank 2's tag SRAM and 3.87% on VSS,
 with every layer from M5 to M8 taking 5 to 8 mV. The early estimate on the
 placed database, with the SRAMs' power counted as sign-off counts it, read
 3.80% and 3.45% on that grid and 1.83% and 1.75% on the grid above (Run
-Record: Power Grid). The shift workload drew 38.3 mW and dropped 1.85% on
-the earlier grid.
+Record: Power Grid). The shift workload drew 38.3 mW and dropped 1.39% on
+the earlier grid, fed along the pads.
 
 9  Budgets
 ==========

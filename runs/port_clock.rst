@@ -82,3 +82,50 @@ after global route, hold WNS    -226.5 ps         -158.1 ps
 
 The run without the step was stopped in its global-route repair to free the
 machine for the run of the new power grid (Run Record: Power Grid).
+
+4  Routed Result
+================
+
+The run ``balanced`` went on to GDS (detailed routing on 7 threads: 0
+violations after 8 rounds, 89 minutes, 32 GB at its peak) and was read by a whole sign-off
+run from a checkout of its commit. Its port registers compare with the
+second routed block as below.
+
+=============================== ======================= =======================
+Check                           Second routed block     Port clock run
+=============================== ======================= =======================
+port skew, func, SS             140 ps, 1,146 of 3,868  180 ps, 23 of 3,867
+                                over 50 ps              over 50 ps
+port skew, func, TT             121 ps, 1,050 over      169 ps, 24 over
+port skew, func, FF             113 ps, 869 over        163 ps, 34 over
+clock slew, TT                  239 ps, 24 pins over    206 ps, 59 pins over
+setup, func, SS                 -313 ps, 730 endpoints  -817 ps, 744 endpoints
+hold, func, FF                  -14 ps, 33 endpoints    -13.5 ps, 39 endpoints
+hold cells, share of area       10.23%                  9.25%
+=============================== ======================= =======================
+
+The worst port register is ``u_bank_3/binv_request[2]``, 180 ps late, with
+the few others over 50 ps. The step itself reached only placement
+parasitics, so the last 23 are left.
+
+Setup is worse. The worst path runs from bank 3's arbiter grant register to
+the tag SRAM's write mask through nine HB4 delay cells and two buffers of
+hold repair. Eight of the HB4 cells (``hold26934`` to ``hold26973``) are in
+the database after the route stage's hold repair in capture mode and not in
+the one before it; that repair's 10 ns period leaves the functional setup
+out of view. The global-route repair had stopped at -118.8 ps of hold on bank
+3's tag SRAM inputs, where func setup left no room, and the capture repair
+then found 304 endpoints and inserted 269 cells:
+
+.. code-block:: text
+
+   u_bank_3/u_arbiter/grant_tag[6]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)                0.7043
+   u_bank_3/u_arbiter/hold26934/Y (HB4xp67_ASAP7_75t_R)               0.1187      0.8948
+   u_bank_3/hold26969/Y (HB4xp67_ASAP7_75t_R)                          0.1597      1.6954
+   u_bank_3/hold26973/Y (HB4xp67_ASAP7_75t_R)                          0.1019      2.4127
+   u_bank_3/u_tag_sram/u_macro/wmask_in[20] (fakeregfile_64x64)                    2.5374
+   slack (VIOLATED)                                                               -0.8174
+
+The hold repair of the test modes must keep functional setup, or the hold
+need at bank 3's tag SRAM must be removed at its cause, the SRAM clock pin's
+late leaf. Neither is done yet.

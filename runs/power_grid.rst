@@ -76,7 +76,17 @@ covers two (144 points a rail). The shift case of the last row reads 0.20%
 and 0.30% at 12.0 mW of uniform activity. The last grid went into the flow,
 and its run from the floorplan is recorded in runs.rst.
 
-4  Not Checked
+4  Routed Check
+===============
+
+The run with the port clock step (commit 8724238) still carries the earlier
+grid and the 180 feed points. Its whole sign-off run read the functional
+workload at 86.2 mW, 3.99% on VDD at bank 2's tag SRAM and 3.87% on VSS,
+and the shift workload at 38.3 mW, 1.39% and 1.29%. The run of the new grid
+was stopped in detailed routing, so the grid of commit 29e930b has only the
+estimate.
+
+5  Not Checked
 ==============
 
 The estimate uses uniform activity, not the bench's. DRC of the new grid

@@ -18,59 +18,82 @@ Timing is with the flow
 constraints, setup at the slow corner and, from the clock tree on, hold at
 the fast one.
 
-==================== ================= ============ =========== =========== ======= ========= ======= =====================
-Run                  Commit or state   Stage        WNS         TNS         Hold    Overflow  DRC     Area
-==================== ================= ============ =========== =========== ======= ========= ======= =====================
-first synthesis      4df8ed1           synthesis    not timed   not timed   not run not run   not run 7,446 um2 of cells,
-                                                                                                      12,108 um2 of macros
-placement at 0.50    4df8ed1,          global route not         not         not run 93        not run not recorded
+==================== ================= ============ =========== =========== ======== ========= ======= =====================
+Run                  Commit or state   Stage        WNS         TNS         Hold     Overflow  DRC     Area
+==================== ================= ============ =========== =========== ======== ========= ======= =====================
+first synthesis      4df8ed1           synthesis    not timed   not timed   not run  not run   not run 7,446 um2 of cells,
+                                                                                                       12,108 um2 of macros
+placement at 0.50    4df8ed1,          global route not         not         not run  93        not run not recorded
                      PLACE_DENSITY                  recorded    recorded
                      0.50
-placement at 0.42    4df8ed1,          global route 0 ps placed 0 placed    not run 0         not run 21,030 um2 in a
-                     PLACE_DENSITY                  -136 ps     -333 ns                               43,856 um2 core
-                     0.42, ``scan_en``              routed      routed                                (47.95%)
+placement at 0.42    4df8ed1,          global route 0 ps placed 0 placed    not run  0         not run 21,030 um2 in a
+                     PLACE_DENSITY                  -136 ps     -333 ns                                43,856 um2 core
+                     0.42, ``scan_en``              routed      routed                                 (47.95%)
                      at 400 ps
-groups retuned       working tree      global route 0 ps placed 0 placed    not run 0         not run 21,024 um2 in a
-                     after 0afd157,                 -84 ps      -201 ps                               43,856 um2 core
-                     ``scan_en`` at                 routed      routed                                (47.94%)
+groups retuned       working tree      global route 0 ps placed 0 placed    not run  0         not run 21,024 um2 in a
+                     after 0afd157,                 -84 ps      -201 ps                                43,856 um2 core
+                     ``scan_en`` at                 routed      routed                                 (47.94%)
                      0 ps
-grant stage and      arbiter and       global route 0 ps placed 0 placed    not run 0         not run 21,119 um2 in a
-beat parity          parity select                  -279 ps     -9,475 ps                             43,856 um2 core
-restructured         restructured                   routed      routed                                (48.16%)
-first clock tree     97ca3cc           clock tree   -209 ps     -320 ps     -56 ps, not run   not run not recorded,
-                                                                            buffer                    12,968 hold
-                                                                            limit                     buffers
-clock tree, counter  f62e91a           clock tree   -36 ps      -34 ps      -11 ps  not run   not run 22,804 um2
-moved, test ports                                                                                     (52.00%), hold
-from the pin                                                                                          cells 10.45%
-chains by clock leaf 6c6d6ec           global route -16 ps CTS  -23 ps CTS  -12 ps  172       not run 22,470 um2
-                                                                            CTS                       (51.24%) at CTS,
-                                                                                                      hold cells 7.54%
-own global route     b2f9b36           detailed     -304 ps     -43,402 ps  -165 ps 272       24,863  as above
-stage, 10 rounds                       route,       routed      routed      routed            round 0
+grant stage and      arbiter and       global route 0 ps placed 0 placed    not run  0         not run 21,119 um2 in a
+beat parity          parity select                  -279 ps     -9,475 ps                              43,856 um2 core
+restructured         restructured                   routed      routed                                 (48.16%)
+first clock tree     97ca3cc           clock tree   -209 ps     -320 ps     -56 ps,  not run   not run not recorded,
+                                                                            buffer                     12,968 hold
+                                                                            limit                      buffers
+clock tree, counter  f62e91a           clock tree   -36 ps      -34 ps      -11 ps   not run   not run 22,804 um2
+moved, test ports                                                                                      (52.00%), hold
+from the pin                                                                                           cells 10.45%
+chains by clock leaf 6c6d6ec           global route -16 ps CTS  -23 ps CTS  -12 ps   172       not run 22,470 um2
+                                                                            CTS                        (51.24%) at CTS,
+                                                                                                       hold cells 7.54%
+own global route     b2f9b36           detailed     -304 ps     -43,402 ps  -165 ps  272       24,863  as above
+stage, 10 rounds                       route,       routed      routed      routed             round 0
                                        first three
                                        rounds
-first routed block   b2f9b36           GDS          -315 ps     -69,650 ps  -159 ps 272       0       22,470 um2 (51%)
-                                                    sign-off,   sign-off,   func,             routed,
-                                                    func SS     func SS     -736 ps           5 V7
-                                                                            capture,          markers
-                                                                            -970 ps           in the
-                                                                            shift             deck's
-                                                                                              sample
-second run, fixes    08d8ebb           GDS          -313 ps     -78,210 ps  -14 ps  127       0       52.23%
-of the first routed                                 sign-off,   sign-off,   func                      utilization,
-block                                               func SS     func SS     FF,               routed, hold cells
-                                                                            -10 ps            deck    10.23% of
-                                                                            capture,          passes  cell area
+first routed block   b2f9b36           GDS          -315 ps     -69,650 ps  -159 ps  272       0       22,470 um2 (51%)
+                                                    sign-off,   sign-off,   func,              routed,
+                                                    func SS     func SS     -736 ps            5 V7
+                                                                            capture,           markers
+                                                                            -970 ps            in the
+                                                                            shift              deck's
+                                                                                               sample
+second run, fixes    08d8ebb           GDS          -313 ps     -78,210 ps  -14 ps   127       0       52.23%
+of the first routed                                 sign-off,   sign-off,   func                       utilization,
+block                                               func SS     func SS     FF,                routed, hold cells
+                                                                            -10 ps             deck    10.23% of
+                                                                            capture,           passes  cell area
                                                                             shift
                                                                             met
-==================== ================= ============ =========== =========== ======= ========= ======= =====================
+third run, scan_out  f34be18           global route -311 ps     -55,413 ps  -226 ps  116       not run not recorded
+buffers, ring tap                      repair,      routed      routed      routed
+repeater, pad feed                     stopped
+points
+port clock balancing 8724238           GDS          -817 ps     -237.2 ns   -13 ps   142       0       51.98%
+(``balanced``)                                      sign-off,   sign-off,   func FF            routed, utilization,
+                                                    func SS     func SS                        deck    hold cells
+                                                                                               passes  9.25% of
+                                                                                                       cell area
+grid of M5 0.216,    29e930b           detailed     -337 ps     -56,129 ps  -63 ps   191       not run not recorded
+M8 and M9 2.0 um                       route round  routed      routed      routed
+(``grid``)                             0, stopped
+==================== ================= ============ =========== =========== ======== ========= ======= =====================
 
 WNS and TNS marked placed or CTS use placement parasitics, and those marked
 routed use global-route parasitics. In the run at 0.42 the routed figures come from
 ``scan_en`` paths only (Run Record: Placement Density, section 3), and in the
 last run from nets in bank 3 that global routing detoured (Run Record: Grant
 Stage and Beat Parity).
+
+The last three rows ran side by side as flow variants (``make VARIANT=``),
+each from the placed database of its commit. The run of commit f34be18 was
+stopped in its global-route repair once the port clock step was ready, and
+the run of the new grid was stopped in the first round of detailed routing,
+which it could not finish in the time left for its sign-off. Their figures
+after global route are those of ``flow/grt.tcl`` (Run Record: Port Clock
+Balancing, Run Record: Power Grid). The run ``balanced`` was read by one
+whole sign-off run, ``signoff run signoff/l15_icache.toml -D
+variant=balanced --record``, from a checkout of its commit; its figures are
+in ``runs/signoff.csv``, which that command writes.
 
 The detailed route of the global-route run went on to finish with no
 violation, and sign-off then ran on the routed block in parts (Run Record:
@@ -121,4 +144,10 @@ Run Record: First Routed Block chain-end port buffers kept to the port, repair
                                ports on their group clocks, ring test clock
                                tap, counter beside the root gates, M7 landing
                                ends, constant bank bits out of registers
+Run Record: Power Grid         feed points along each pad, M5 straps of
+                               0.216 um, M7 landings every 5.376 um, M8 and
+                               M9 at 2.0 um, estimate counting SRAM power as
+                               sign-off does
+Run Record: Port Clock         unit gates and port registers moved onto the
+Balancing                      mean clock arrival after the tree
 ============================== ==============================================

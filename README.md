@@ -12,11 +12,11 @@ shift clocks.
 
 ![Routed block](doc/images/routed.png)
 
-The picture is the signal routing of the second routed block (commit
-`08d8ebb`), written by `make pictures` from its final database: the crossbar
-spine runs east to west on M6 (blue) over the four data SRAMs, with the
-drops to the north and south bands on M5. `doc/images/congestion.png` is the
-global-route congestion map of an earlier placed run.
+The picture is the signal routing of the port clock run (commit `8724238`),
+written by `make pictures` from its final database: the crossbar spine runs
+east to west on M6 (blue) over the four data SRAMs, with the drops to the
+north and south bands on M5. `doc/images/congestion.png` is the global-route
+congestion map of an earlier placed run.
 
 The specification, the port and register description, the integration notes
 and the review table are in `doc/` (reStructuredText). `runs/` records the
@@ -24,16 +24,24 @@ implementation runs.
 
 ## Status
 
-The design is not signed off. The flow runs from RTL to GDS, and two runs
-have been routed with no detailed-route violation and read by the sign-off
-command in parts. The first (commit `b2f9b36`) found the faults listed in
-Run Record: First Routed Block. The second (commit `08d8ebb`, RTL of
-`e097528`) carries a fix for each of them except the port register skew,
-and passes DRC, LVS, placement, grid, macros, routing, crossings, and power
-and IR drop with the shift workload. Its setup misses by 313 ps, its
-netlist carries a naming fault from the chain restitch that fails the
-netlist checks, and the fix of that fault (commit `4e9639f`) has not
-been run through the flow. The figures below name their run.
+The design is not signed off. The flow runs from RTL to GDS, and three runs
+have been routed with no detailed-route violation. The latest, the port
+clock run (flow variant `balanced`, commit `8724238`, RTL of `e097528`), was
+read by one whole sign-off run (`signoff run signoff/l15_icache.toml -D
+variant=balanced --record`, from a checkout of that commit) and by the shift
+configuration and the own checks. It passes lock, design, bench, coverage,
+mutants, gate simulation, size, equivalence, RTL comparison, structure,
+crossings, placement, macros, grid, routing, DRC, LVS, corners, parasitics,
+SDC, constrained, exceptions, goals, power with both workloads and the IR
+drop of the shift workload. It misses setup (-817 ps), hold (-13.5 ps),
+port skew and clock slew, pin slew, and the functional IR drop (3.99%). The
+figures below name their run.
+
+Commit `29e930b` carries a stronger grid for the functional IR drop, whose
+early estimate reads 1.83% on VDD. Its run was stopped in detailed routing
+and has not been signed off, and the later commits, which add the run
+records and a refinement of the port clock step, have not been run through
+the flow either. `make signoff` builds the current commit.
 
 The RTL is frozen at commit `e097528`. The only change since the first
 freeze (commit `8ce8862`) takes the constant bank bits of each bank's
@@ -52,56 +60,51 @@ The block is flat, so no timing across a hierarchy applies.
 | Hit latency | at most 8 cycles | 6 cycles | bench `workload` |
 | Fill rate, all cores in random banks | (follows from the depth) | 98.7 B/cycle | bench `workload` |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | `make test` |
-| Coverage | 90% of lines and branches | passes | `make test` |
-| Instances (synthesis, `RETURN_DEPTH` 2) | about 52,000 | 52,248 | `make synth`, commit `e097528` (52,315 before the bank-bit change) |
-| Utilization (cells, taps, macros over core) | 47% at the start | 47.27% at the floorplan, 52.23% routed | `make check_final`, second routed block |
-| Setup, all modes, SS and FF, extracted, 5% OCV | closed | func SS -313 ps (730 endpoints); func TT, FF, capture and shift met | sign-off, second routed block (first: -315 ps) |
-| Hold, all modes | closed | func FF -14 ps (33 endpoints), capture SS -10 ps (5), shift met | sign-off, second routed block (first: -167, -736, -970 ps) |
-| Global-route overflow | none | 127 after 10 rounds, left to the detailed router | `make grt`, second run |
-| Detailed-route violations | none | 0 after 8 rounds (66 minutes on 14 threads) | `make route`, second run |
-| Port register skew | within 5% of the period (50 ps) | 140 ps (func, SS), 1,146 of 3,868 port registers over | sign-off, second routed block (first: 431 ps) |
-| Clock slew at TT | at most 60 ps | 239 ps on bank 3's arbiter, 24 of 13,248 clock pins over | sign-off, second routed block (first: 147 ps on the rotation counter) |
-| Slew, capacitance | within Liberty and SDC limits | 285 pins over 320 ps (func, SS), worst 443 ps on the ring test clock tap | sign-off, second routed block (first: 1,378 pins) |
-| DRC | no class beyond a stock block's | passes | sign-off, second routed block (first: 5 V7.M7.EN.1 markers) |
-| LVS, placement, grid, macros, routing | pass | pass | sign-off, second routed block |
-| Equivalence, RTL comparison, structure, gate simulation | pass | fail on three chain-end nets named as ports; pass on a copy with them renamed | sign-off, second routed block and the probe copy (Run Record: First Routed Block, section 6) |
-| SLVT share of instances | at most 28% | 15.63% | `make check_final`, second routed block |
-| Hold cells | under 10% of cell area | 10.23% (fails) | `make check_final`, second routed block (first: 7.54%) |
-| Shift groups (share of 13,244 scan flops) | 25% +/- 2 points, all four banks | 25.27 / 25.39 / 24.75 / 24.58%, all four banks | `make check_floorplan`, second run |
-| Scan chains | 32, 8 per group, within one flop | 32 chains of 418-419, 420-421, 409-410 and 407 flops by group | `make check_floorplan` |
-| Staggered shift simulation | one edge per group in four cycles, every chain intact | fails on the second block's netlist (chain 12, the naming fault); passes on the probe copy, also after a capture at `rst_n` low | `make scan-shift` |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches | sign-off, port clock run |
+| Instances (synthesis, `RETURN_DEPTH` 2) | about 52,000 | 52,240 | sign-off size, port clock run |
+| Utilization (cells, taps, macros over core) | 47% at the start | 47.27% at the floorplan, 51.98% routed | `make check_final`, port clock run |
+| Setup, all modes, SS and FF, extracted, 5% OCV | closed | func SS -817 ps (744 endpoints), TT -292 ps, FF -19 ps; capture and shift met | sign-off, port clock run (second block: -313 ps) |
+| Hold, all modes | closed | func and capture FF -13.5 ps (39 endpoints), shift FF -0.24 ps (1) | sign-off, port clock run (second block: -14, -10 ps, met) |
+| Global-route overflow | none | 142 after 10 rounds, left to the detailed router | `make grt`, port clock run |
+| Detailed-route violations | none | 0 after 8 rounds (89 minutes on 7 threads) | `make route`, port clock run |
+| Port register skew | within 5% of the period (50 ps) | 180 ps (func, SS), 23 of 3,867 port registers over | sign-off, port clock run (second block: 140 ps, 1,146 over) |
+| Clock slew at TT | at most 60 ps | 206 ps on bank 3's arbiter, 59 of 13,248 clock pins over | sign-off, port clock run |
+| Slew, capacitance | within Liberty and SDC limits | 298 pins over 320 ps (func, SS), worst 456 ps at group 0 leaf buffer inputs | sign-off, port clock run |
+| Port buffers | a buffer at each port | pass (seven `scan_out` ports lacked one on the second block) | sign-off, port clock run |
+| DRC, LVS, placement, grid, macros, routing | pass | pass | sign-off, port clock run |
+| Equivalence, RTL comparison, structure, gate simulation | pass | pass | sign-off, port clock run |
+| SLVT share of instances | at most 28% | 15.87% | `make check_final`, port clock run |
+| Hold cells | under 10% of cell area | 9.25% | `make check_final`, port clock run (second block: 10.23%) |
+| Shift groups (share of 13,244 scan flops) | 25% +/- 2 points, all four banks | 25.27 / 25.39 / 24.75 / 24.58%, all four banks | `make check_floorplan_final`, port clock run |
+| Scan chains | 32, 8 per group, within one flop | 32 chains of 418-419, 420-421, 409-410 and 407 flops by group | `make check_floorplan_final`, port clock run |
+| Staggered shift simulation | one edge per group in four cycles, every chain intact | passes (8,430 cycles, 0 mismatches, 0 root gate edge errors) | `make scan-shift`, port clock run |
 | Four-state reset simulation | no control output unknown | passes | `make reset-four-state` |
-| Static IR drop, shift workload | at most 2.4% at its power | 1.84% VDD, 1.85% VSS at 38.3 mW | sign-off `l15_icache-shift`, second routed block |
-| Static IR drop, functional workload | at most 2.4% at its power | 5.02% VDD (at bank 2's tag SRAM), 5.20% VSS (in the crossbar) at 86.1 mW: fails | sign-off on the renamed copy of the second routed block, since the workload fails on its own netlist |
+| Static IR drop, shift workload | at most 2.4% at its power | 1.39% VDD, 1.29% VSS at 38.3 mW | sign-off `l15_icache-shift`, port clock run |
+| Static IR drop, functional workload | at most 2.4% at its power | 3.99% VDD (at bank 2's tag SRAM), 3.87% VSS at 86.2 mW: fails; 1.83% / 1.73% estimated on the grid of `29e930b` | sign-off, port clock run; `make ir-estimate` (Run Record: Power Grid) |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode | written | `make views`, port clock run |
 
 ## Open items
 
 The open items are listed in `signoff/pending` with their figures. In short:
 
-- A run of the current flow: the restitch's naming fix (chain-end nets
-  renamed when the port moves) needs a new run from placement, and the
-  netlist checks, gate simulation and the shift simulation wait on it.
-- Setup: -313 ps at SS in func, on bank 3's arbiter paths, where a gated
-  branch of the tree runs 252 ps later than the retry result registers and
-  a long net adds 370 ps (Run Record: First Routed Block, section 5). The
-  skew between gated and ungated branches and the placement of those
-  registers are the next work.
-- Hold: 33 endpoints of at most -14 ps at FF after the repair, and hold
-  cells at 10.23% of cell area against 10%. Hold repair with global-route
-  parasitics took 94 minutes and gave back setup.
-- Port register skew: 140 ps at SS on the second block (431 ps on the
-  first), with 1,146 port registers beyond 50 ps. The unit branches of the
-  tree spread from -80 to +137 ps around the mean, and group 1's tree is
-  about 92 ps later than the other three. Closing it needs delay per unit
-  branch.
-- Clock slew of 239 ps at TT on 24 clock pins of bank 3's arbiter, and
-  seven `scan_out` ports driven by a chain-end flop without a buffer.
-- Slew: 285 pins over the limit, the worst on the unbuffered wire of the
-  ring test clock tap.
-- Static IR drop with the functional workload: 5.02% on VDD and 5.20% on
-  VSS at 86.1 mW, against 2.4% (read on the renamed copy). The grid and its
-  18 bump feed points carry about twice the drop that the plan budgets; the
-  shift workload (38.3 mW) passes at 1.85%.
+- Setup: -817 ps at SS in func on bank 3's arbiter paths into its tag SRAM
+  and retry result. The route stage's hold repair in capture mode inserted
+  delay cells on paths that functional setup needs (Run Record: Port Clock
+  Balancing, section 4), after the global-route repair had stopped at
+  -118.8 ps of hold on bank 3's tag SRAM inputs. The test-mode repair must
+  keep functional setup, and the SRAM clock pin's late leaf is the cause of
+  that hold need.
+- Hold: 39 endpoints of at most -13.5 ps at FF (AXI4 R data into bank 1's
+  miss unit). Hold repair with global-route parasitics takes over an hour.
+- Port register skew: 23 port registers beyond 50 ps, the worst 180 ps late
+  (`u_bank_3/binv_request[2]`).
+- Clock slew of 206 ps at TT on 59 clock pins of bank 3's arbiter, and 298
+  pins over the slew limit, the worst at leaf buffer inputs of group 0.
+- Static IR drop with the functional workload: 3.99% on VDD and 3.87% on
+  VSS with the earlier grid. The grid of commit `29e930b` estimates 1.83%
+  and 1.73%; its run reached detailed routing with 191 global-route
+  overflows (142 before) and setup of -337 ps after global-route repair
+  (-169 ps before), and was stopped.
 - The locked size limit is twice the planned instance count
   (`limits_cells` in `signoff/pending`).
 - Three mutants that survive at the second draw (`--seed 2`, 29 of 30 and 18
