@@ -138,6 +138,7 @@ reset-four-state`, and the Debian package `rumur` for `make model`.
 | `make pictures` | Layout, routing and grid pictures of a stage's database (`PICTURE_DB`) |
 | `make model` | The Murphi models (outside CI, about 13 minutes) |
 | `make ir-estimate` | Static IR drop estimate on the placed database |
+| `VARIANT=name` | With any target above: a flow variant in its own results folder, judged by sign-off through `-D variant=name` |
 
 The route stage repairs hold in capture and in shift from those modes' own
 constraints with global-route parasitics (`flow/mode_repair.tcl`), because
