@@ -55,7 +55,8 @@ CTS_INPUTS    = $(STAMPS)/place flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl \
                 flow/port_clock.tcl flow/scan_stitch.tcl
 GRT_INPUTS    = $(STAMPS)/cts flow/route.mk flow/ring_clock.tcl flow/pre_grt.tcl flow/grt.tcl
 ROUTE_INPUTS  = $(STAMPS)/grt flow/route.mk flow/mode_repair.tcl flow/detail_route.tcl \
-                constraints/l15_icache_capture.sdc constraints/l15_icache_shift.sdc
+                constraints/l15_icache_func.sdc constraints/l15_icache_capture.sdc \
+                constraints/l15_icache_shift.sdc
 FINAL_INPUTS  = $(STAMPS)/route flow/route.mk flow/pre_final.tcl
 CONGEST_INPUTS = $(STAMPS)/place flow/global_route.tcl
 
@@ -119,10 +120,11 @@ mode_repair   = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mode_repair.tcl RUN_LOG_NA
                   MODE_NAME=$(1) MODE_IN=$(CURDIR)/$(RESULTS)/$(2) \
                   MODE_OUT=$(CURDIR)/$(RESULTS)/$(3) MODE_DIR=$(CURDIR)/$(WORK)/mode_libraries
 
-# Hold repair of the test modes with global-route parasitics, then
-# detailed routing
+# Hold repair of the test modes with global-route parasitics, away from
+# the nets that the functional mode needs, then detailed routing
 route: grt
 	$(call stage,route,$(ROUTE_INPUTS),$(RESULTS)/5_route.odb,\
+	  $(call mode_repair,func,5_1_grt.odb,) && \
 	  $(call mode_repair,capture,5_1_grt.odb,5_1_capture.odb) && \
 	  $(call mode_repair,shift,5_1_capture.odb,5_1_modes.odb) && \
 	  $(call orfs_run,detail_route) NUM_CORES=$(ROUTE_CORES) && \

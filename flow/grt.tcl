@@ -37,7 +37,10 @@ global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing_helper -max_buffer_percent 40
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+
+# Hold buffers keep 30 ps of setup slack for detailed routing.
+repair_timing -hold -setup_margin 30 -hold_margin 10 -max_buffer_percent 40 -verbose
 global_route -start_incremental -allow_congestion
 detailed_placement
 global_route -end_incremental -allow_congestion \

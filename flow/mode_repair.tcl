@@ -60,6 +60,52 @@ report_worst_slack -min
 report_tns
 
 # ----------------------------------------------------------------------------
+# Functional setup slack
+# ----------------------------------------------------------------------------
+
+# A test mode clocks at 100 or 400 MHz, so its own setup slack never stops
+# a hold buffer. On the globally routed database of the grid run the
+# capture repair took functional setup from -337 to -729 ps. The
+# functional mode therefore writes every net whose driver has less than
+# 150 ps of setup slack, and the test modes leave those nets untouched.
+set guard_file $::env(RESULTS_DIR)/func_setup_nets.txt
+set guard_slack 150
+set block [ord::get_db_block]
+
+if {$mode == "func"} {
+  set guard [open $guard_file w]
+  set count 0
+  foreach pin [get_pins -hierarchical -filter "direction == output" *] {
+    set slack [get_property $pin slack_max]
+    if {$slack == "INF" || $slack >= $guard_slack} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net == "NULL" || [$net getSigType] != "SIGNAL"} {
+      continue
+    }
+    puts $guard [$net getName]
+    incr count
+  }
+  close $guard
+  utl::info FLW 960 "$count nets have less than $guard_slack ps of functional setup slack."
+  exit
+}
+
+set guarded {}
+set guard [open $guard_file]
+foreach name [split [read $guard] "\n"] {
+  set net [$block findNet $name]
+  if {$name == "" || $net == "NULL"} {
+    continue
+  }
+  $net setDoNotTouch 1
+  lappend guarded $net
+}
+close $guard
+utl::info FLW 961 "[llength $guarded] nets are held for functional setup."
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
@@ -71,6 +117,10 @@ repair_timing_helper -hold -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -allow_congestion
+
+foreach net $guarded {
+  $net setDoNotTouch 0
+}
 
 estimate_parasitics -global_routing
 puts "After repair, mode $mode"

@@ -170,9 +170,13 @@ unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_A
 # Slew and load of the restitched scan nets
 repair_design_helper
 
-# Hold repair stops at a share of the instance count, 20% by default, which
-# the first run reached with 12,968 buffers and hold still missed.
-repair_timing_helper -max_buffer_percent 40
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+
+# Hold buffers keep 80 ps of setup slack here, because setup read 240 to
+# 460 ps worse at global route than after the tree on the last two runs.
+# Hold repair stops at a share of the instance count, 20% by default,
+# which the first run reached with 12,968 buffers and hold still missed.
+repair_timing -hold -setup_margin 80 -hold_margin 10 -max_buffer_percent 40 -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
