@@ -76,6 +76,19 @@ port clock balancing 8724238           GDS          -817 ps     -237.2 ns   -13 
 grid of M5 0.216,    29e930b           detailed     -337 ps     -56,129 ps  -63 ps   191       not run not recorded
 M8 and M9 2.0 um                       route round  routed      routed      routed
 (``grid``)                             0, stopped
+hold repair keeps    26bb5fc           GDS          -276 ps     -84.2 ns    -29 ps   152       0       52.19%
+setup, guarded test                    sign-off,    sign-off,   sign-off,   func FF            routed, utilization,
+modes, slew margin                     whole        func SS     func SS                        deck    hold cells
+(``base``)                                                                                     passes  9.28% of
+                                                                                                       cell area
+setup margin 100 ps  26bb5fc with      global route -380 ps     not         -180 ps  not       not run not recorded
+after the tree       a 100 ps setup    setup        routed,     recorded    routed,  recorded
+(``margin``)         margin after the  repair,      stalled                 before
+                     tree              stopped                              repair
+tree with buffer     26bb5fc with      global route -258 ps     not         -252 ps  not       not run not recorded
+distance 60 um,      those tree        hold repair, routed      recorded    routed,  recorded
+clusters 40 um       settings          stopped                              before
+(``slew``)                                                                  repair
 ==================== ================= ============ =========== =========== ======== ========= ======= =====================
 
 WNS and TNS marked placed or CTS use placement parasitics, and those marked
@@ -92,8 +105,16 @@ which it could not finish in the time left for its sign-off. Their figures
 after global route are those of ``flow/grt.tcl`` (Run Record: Port Clock
 Balancing, Run Record: Power Grid). The run ``balanced`` was read by one
 whole sign-off run, ``signoff run signoff/l15_icache.toml -D
-variant=balanced --record``, from a checkout of its commit; its figures are
-in ``runs/signoff.csv``, which that command writes.
+variant=balanced --record``, from a checkout of its commit. That command
+writes ``runs/signoff.csv``, which now holds the figures of the later run
+``base``.
+
+The last three rows ran side by side from one placed database of the grid
+of commit 29e930b (Run Record: Hold Repair and Setup Slack). The run
+``base`` was read by one whole sign-off run from the working tree of commit
+26bb5fc, whose figures are in ``runs/signoff.csv``. The other two were
+stopped at global route. A fourth, with ``clock_tree_synthesis
+-balance_levels``, gave the same tree as ``base`` and was stopped after it.
 
 The detailed route of the global-route run went on to finish with no
 violation, and sign-off then ran on the routed block in parts (Run Record:
@@ -150,4 +171,7 @@ Run Record: Power Grid         feed points along each pad, M5 straps of
                                sign-off does
 Run Record: Port Clock         unit gates and port registers moved onto the
 Balancing                      mean clock arrival after the tree
+Run Record: Hold Repair and    hold buffers keep setup slack, test modes
+Setup Slack                    leave nets with functional setup under 150 ps
+                               untouched, slew repaired to 80% of its limit
 ============================== ==============================================

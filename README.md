@@ -12,7 +12,7 @@ shift clocks.
 
 ![Routed block](doc/images/routed.png)
 
-The picture is the signal routing of the port clock run (commit `8724238`),
+The picture is the signal routing of the hold repair run (commit `26bb5fc`),
 written by `make pictures` from its final database: the crossbar spine runs
 east to west on M6 (blue) over the four data SRAMs, with the drops to the
 north and south bands on M5. `doc/images/congestion.png` is the global-route
@@ -24,24 +24,19 @@ implementation runs.
 
 ## Status
 
-The design is not signed off. The flow runs from RTL to GDS, and three runs
-have been routed with no detailed-route violation. The latest, the port
-clock run (flow variant `balanced`, commit `8724238`, RTL of `e097528`), was
-read by one whole sign-off run (`signoff run signoff/l15_icache.toml -D
-variant=balanced --record`, from a checkout of that commit) and by the shift
-configuration and the own checks. It passes lock, design, bench, coverage,
-mutants, gate simulation, size, equivalence, RTL comparison, structure,
-crossings, placement, macros, grid, routing, DRC, LVS, corners, parasitics,
-SDC, constrained, exceptions, goals, power with both workloads and the IR
-drop of the shift workload. It misses setup (-817 ps), hold (-13.5 ps),
-port skew and clock slew, pin slew, and the functional IR drop (3.99%). The
-figures below name their run.
-
-Commit `29e930b` carries a stronger grid for the functional IR drop, whose
-early estimate reads 1.83% on VDD. Its run was stopped in detailed routing
-and has not been signed off, and the later commits, which add the run
-records and a refinement of the port clock step, have not been run through
-the flow either. `make signoff` builds the current commit.
+The design is not signed off. The flow runs from RTL to GDS, and four runs
+have been routed with no detailed-route violation. The latest, the hold
+repair run (flow variant `base`, commit `26bb5fc`, RTL of `e097528`), was
+read by one whole sign-off run (`signoff run signoff/l15_icache.toml
+--record`) and by the shift configuration and the own checks. It passes
+lock, design, bench, coverage, mutants, gate simulation, size, equivalence,
+RTL comparison, structure, crossings, placement, macros, grid, routing,
+DRC, LVS, corners, parasitics, SDC, constrained, exceptions, goals, power
+with both workloads, the IR drop of the shift workload and the functional
+IR drop on VDD. It misses setup (-276 ps), hold (-29.4 ps), port skew,
+clock slew, pin slew and the functional IR drop on VSS (2.84%). The figures
+below name their run, and the run is recorded in Run Record: Hold Repair
+and Setup Slack.
 
 The RTL is frozen at commit `e097528`. The only change since the first
 freeze (commit `8ce8862`) takes the constant bank bits of each bank's
@@ -60,61 +55,58 @@ The block is flat, so no timing across a hierarchy applies.
 | Hit latency | at most 8 cycles | 6 cycles | bench `workload` |
 | Fill rate, all cores in random banks | (follows from the depth) | 98.7 B/cycle | bench `workload` |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | `make test` |
-| Coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches | sign-off, port clock run |
-| Instances (synthesis, `RETURN_DEPTH` 2) | about 52,000 | 52,240 | sign-off size, port clock run |
-| Utilization (cells, taps, macros over core) | 47% at the start | 47.27% at the floorplan, 51.98% routed | `make check_final`, port clock run |
-| Setup, all modes, SS and FF, extracted, 5% OCV | closed | func SS -817 ps (744 endpoints), TT -292 ps, FF -19 ps; capture and shift met | sign-off, port clock run (second block: -313 ps) |
-| Hold, all modes | closed | func and capture FF -13.5 ps (39 endpoints), shift FF -0.24 ps (1) | sign-off, port clock run (second block: -14, -10 ps, met) |
-| Global-route overflow | none | 142 after 10 rounds, left to the detailed router | `make grt`, port clock run |
-| Detailed-route violations | none | 0 after 8 rounds (89 minutes on 7 threads) | `make route`, port clock run |
-| Port register skew | within 5% of the period (50 ps) | 180 ps (func, SS), 23 of 3,867 port registers over | sign-off, port clock run (second block: 140 ps, 1,146 over) |
-| Clock slew at TT | at most 60 ps | 206 ps on bank 3's arbiter, 59 of 13,248 clock pins over | sign-off, port clock run |
-| Slew, capacitance | within Liberty and SDC limits | 298 pins over 320 ps (func, SS), worst 456 ps at group 0 leaf buffer inputs | sign-off, port clock run |
-| Port buffers | a buffer at each port | pass (seven `scan_out` ports lacked one on the second block) | sign-off, port clock run |
-| DRC, LVS, placement, grid, macros, routing | pass | pass | sign-off, port clock run |
-| Equivalence, RTL comparison, structure, gate simulation | pass | pass | sign-off, port clock run |
-| SLVT share of instances | at most 28% | 15.87% | `make check_final`, port clock run |
-| Hold cells | under 10% of cell area | 9.25% | `make check_final`, port clock run (second block: 10.23%) |
-| Shift groups (share of 13,244 scan flops) | 25% +/- 2 points, all four banks | 25.27 / 25.39 / 24.75 / 24.58%, all four banks | `make check_floorplan_final`, port clock run |
-| Scan chains | 32, 8 per group, within one flop | 32 chains of 418-419, 420-421, 409-410 and 407 flops by group | `make check_floorplan_final`, port clock run |
-| Staggered shift simulation | one edge per group in four cycles, every chain intact | passes (8,430 cycles, 0 mismatches, 0 root gate edge errors) | `make scan-shift`, port clock run |
-| Four-state reset simulation | no control output unknown | passes | `make reset-four-state` |
-| Static IR drop, shift workload | at most 2.4% at its power | 1.39% VDD, 1.29% VSS at 38.3 mW | sign-off `l15_icache-shift`, port clock run |
-| Static IR drop, functional workload | at most 2.4% at its power | 3.99% VDD (at bank 2's tag SRAM), 3.87% VSS at 86.2 mW: fails; 1.83% / 1.73% estimated on the grid of `29e930b` | sign-off, port clock run; `make ir-estimate` (Run Record: Power Grid) |
-| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode | written | `make views`, port clock run |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches | sign-off, hold repair run |
+| Instances (synthesis, `RETURN_DEPTH` 2) | about 52,000 | 52,240 | sign-off size, hold repair run |
+| Utilization (cells, taps, macros over core) | 47% at the start | 47.27% at the floorplan, 52.19% routed | `make check_final`, hold repair run |
+| Setup, all modes, SS and FF, extracted, 5% OCV | closed | func SS -276 ps (1,005 endpoints); func TT and FF, capture and shift met | sign-off, hold repair run (port clock run: -817 ps) |
+| Hold, all modes | closed | func and capture FF -29.4 ps (115 endpoints), func and capture SS -14.9 ps (4), shift FF -3.0 ps (6) | sign-off, hold repair run (port clock run: -13.5 ps) |
+| Global-route overflow | none | 152 after 10 rounds, left to the detailed router | `make grt`, hold repair run |
+| Detailed-route violations | none | 0 after 9 rounds (route stage 71 minutes on 13 threads) | `make route`, hold repair run |
+| Port register skew | within 5% of the period (50 ps) | 279 ps (func, SS), 675 of 3,868 port registers over | sign-off, hold repair run (port clock run: 180 ps, 23 over) |
+| Clock slew at TT | at most 60 ps | 157 ps on bank 2's arbiter reset stage, 32 of 13,248 clock pins over | sign-off, hold repair run (port clock run: 206 ps, 59 over) |
+| Slew, capacitance | within Liberty and SDC limits | 76 pins over 320 ps (func, SS), worst 824 ps in the return crossbar | sign-off, hold repair run (port clock run: 298 pins) |
+| Port buffers | a buffer at each port | pass | sign-off, hold repair run |
+| DRC, LVS, placement, grid, macros, routing | pass | pass | sign-off, hold repair run |
+| Equivalence, RTL comparison, structure, gate simulation | pass | pass | sign-off, hold repair run |
+| SLVT share of instances | at most 28% | 16.19% | `make check_final`, hold repair run |
+| Hold cells | under 10% of cell area | 9.28% | `make check_final`, hold repair run |
+| Shift groups (share of 13,244 scan flops) | 25% +/- 2 points, all four banks | 25.27 / 25.39 / 24.75 / 24.58%, all four banks | `make check_floorplan_final`, hold repair run |
+| Scan chains | 32, 8 per group, within one flop | 32 chains of 418-419, 420-421, 409-410 and 407 flops by group | `make check_floorplan_final`, hold repair run |
+| Staggered shift simulation | one edge per group in four cycles, every chain intact | passes (0 mismatches in 32 chains) | `make scan-shift`, hold repair run |
+| Four-state reset simulation | no control output unknown | passes | `make reset-four-state`, hold repair run |
+| Static IR drop, shift workload | at most 2.4% at its power | 0.64% VDD, 0.69% VSS at 38.4 mW | sign-off `l15_icache-shift`, hold repair run |
+| Static IR drop, functional workload | at most 2.4% at its power | 1.85% VDD (passes), 2.84% VSS (fails) at 86.3 mW | sign-off, hold repair run (port clock run: 3.99% / 3.87%) |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode | written | `make views`, hold repair run |
 
 ## Open items
 
 The open items are listed in `signoff/pending` with their figures. In short:
 
-- Setup: -817 ps at SS in func on bank 3's arbiter paths into its tag SRAM
-  and retry result. The route stage's hold repair in capture mode inserted
-  delay cells on paths that functional setup needs (Run Record: Port Clock
-  Balancing, section 4), after the global-route repair had stopped at
-  -118.8 ps of hold on bank 3's tag SRAM inputs. The test-mode repair must
-  keep functional setup, and the SRAM clock pin's late leaf is the cause of
-  that hold need.
-- Hold: 39 endpoints of at most -13.5 ps at FF (AXI4 R data into bank 1's
-  miss unit). Hold repair with global-route parasitics takes over an hour.
-- Port register skew: 23 port registers beyond 50 ps, the worst 180 ps late
-  (`u_bank_3/binv_request[2]`).
-- Clock slew of 206 ps at TT on 59 clock pins of bank 3's arbiter, and 298
-  pins over the slew limit, the worst at leaf buffer inputs of group 0.
-- Static IR drop with the functional workload: 3.99% on VDD and 3.87% on
-  VSS with the earlier grid. The grid of commit `29e930b` estimates 1.83%
-  and 1.73%; its run reached detailed routing with 191 global-route
-  overflows (142 before) and setup of -337 ps after global-route repair
-  (-169 ps before), and was stopped.
+- Setup: -276 ps at SS in func, from bank 2's arbiter to its miss entry
+  clock gate enables, and 1,005 endpoints in all. Setup fell from -25 ps
+  after the tree to -408 ps at global route, where weak crossbar and bank
+  cells drive detoured wires, and the repair there recovers to -195 ps.
+- Hold: -29.4 ps at FF on 115 endpoints, mostly tag SRAM read addresses,
+  whose setup paths are critical too. Hold repair now keeps setup slack, so
+  these need delay on the short branch alone. Hold repair at global route
+  takes about an hour.
+- Port register skew of 279 ps, 675 port registers beyond 50 ps, where the
+  flow read 81 after the tree. The cause has not been read.
+- Clock slew of 157 ps at TT on 32 clock pins, and 76 pins over the slew
+  limit. A tree with buffers every 60 um and clusters of 40 um brought the
+  clock buffer inputs under the limit at global route but lost setup and
+  hold there.
+- Static IR drop with the functional workload on VSS: 2.84%, at a clock
+  leaf buffer under a VDD bump. VDD reads 1.85%.
+- No repair after detailed routing: `repair_timing` on the routed database
+  stopped with RSZ-0074, and without the global route with a segmentation
+  fault (Run Record: Hold Repair and Setup Slack, section 7).
 - The locked size limit is twice the planned instance count
   (`limits_cells` in `signoff/pending`).
 - Three mutants that survive at the second draw (`--seed 2`, 29 of 30 and 18
   of 20 caught); the specification gives why no port check can catch them.
 - `axi_arvalid` may stay high up to two cycles into `rst_n` (a documented
   deviation).
-- No post-route ECO stage: the detailed router rerouted the whole block from
-  the guides when one was tried on a routed database (1.5 million
-  violations at 30% of its first round), so all repair runs before detailed
-  routing.
 
 ## Tools
 
@@ -142,7 +134,9 @@ reset-four-state`, and the Debian package `rumur` for `make model`.
 
 The route stage repairs hold in capture and in shift from those modes' own
 constraints with global-route parasitics (`flow/mode_repair.tcl`), because
-the flow constraints leave `test_mode` and `scan_en` free. It reads run-time
+the flow constraints leave `test_mode` and `scan_en` free. It first reads
+the functional constraints and leaves every net with less than 150 ps of
+functional setup slack untouched in the test modes. It reads run-time
 copies of the sequential libraries in which the ICG clock arc has no `when`
 condition, as sign-off reads them.
 
