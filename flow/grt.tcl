@@ -30,7 +30,9 @@ report_tns
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 
-repair_design_helper
+# Slew is repaired to 80% of its limit, because the routed block of the
+# port clock run read up to 19% more than global routing on signal pins.
+repair_design -slew_margin 20 -verbose
 global_route -start_incremental -allow_congestion
 detailed_placement
 global_route -end_incremental -allow_congestion \

@@ -112,7 +112,7 @@ utl::info FLW 961 "[llength $guarded] nets are held for functional setup."
 # Slew and capacitance first, since case analysis leaves some nets
 # switching in this mode only
 global_route -start_incremental -allow_congestion
-repair_design_helper
+repair_design -slew_margin 20 -verbose
 repair_timing_helper -hold -max_buffer_percent 40
 detailed_placement
 check_placement -verbose

@@ -56,8 +56,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # SRAM grids
 # ----------------------------------------------------------------------------
 
-# The M5 straps cross the macros' M4 supply pins.
+# The M5 straps cross the macros' M4 supply pins. The core grid keeps out
+# of a halo one row narrower than the placement halo. With the whole halo,
+# the rail on its edge lost its via stacks across the macro's width, and
+# the hold repair run read 2.84% of VSS drop in the row below bank 1's data
+# SRAM, 30 um from the nearest stack.
+set row_height [expr {[[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight] / double([fp_dbu])}]
+set grid_halo [expr {$::floorplan_halo_um - $row_height}]
 define_pdn_grid -name sram -voltage_domains CORE -macro \
   -cells [list $::floorplan_data_master $::floorplan_tag_master] \
-  -halo [list $::floorplan_halo_um $::floorplan_halo_um $::floorplan_halo_um $::floorplan_halo_um]
+  -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
 add_pdn_connect -grid sram -layers {M4 M5}

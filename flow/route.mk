@@ -12,9 +12,6 @@ export GLOBAL_ROUTE_ARGS    = -congestion_iterations 10 -congestion_report_iter_
                               -allow_congestion -verbose
 
 # flow/grt.tcl repairs slew and timing with global-route parasitics, and
-# routes the changed nets again with their overflow allowed too. Slew is
-# repaired to 80% of its limit there, because the routed block of the port
-# clock run read up to 19% more than global routing on signal pins.
-export SLEW_MARGIN          = 20
+# routes the changed nets again with their overflow allowed too.
 
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final.tcl

@@ -50,9 +50,14 @@ The changes of commit 26bb5fc are:
   share of the drop from the tree to global route, which read 238 ps on the
   port clock run and 459 ps on the grid run.
 - At global route, hold keeps 30 ps of setup slack.
-- Slew is repaired to 80% of its limit at global route
-  (``SLEW_MARGIN = 20``), because sign-off on the port clock run read up to
-  19% more on signal pins than the flow had left.
+- Slew is repaired to 80% of its limit at global route and in the
+  test-mode repairs (``repair_design -slew_margin 20``), because sign-off on
+  the port clock run read up to 19% more on signal pins than the flow had
+  left. The run below took it from ``SLEW_MARGIN = 20`` in
+  ``flow/route.mk``, set after its placement and tree stages had started.
+  Every stage reads that file, so the setting now stands in
+  ``flow/grt.tcl`` and ``flow/mode_repair.tcl`` alone, which gives the run's
+  settings stage by stage.
 
 3  Result
 =========
@@ -112,9 +117,43 @@ Hold repair may not take setup slack there, so it stays open, and a fix
 needs delay on the short branch alone. The new grid
 brings VDD under its bar. The VSS drop peaks at a clock leaf buffer under a
 VDD bump (124.9, 32.4 um), 50 um from the nearest VSS bumps, where the early
-estimate with placement power read 1.73%. Port skew grew from 81 port
+estimate with placement power read 1.73%. Sign-off's node voltages show
+that the drop is local: the 41 nodes over 16.8 mV (2.4%) all lie in the row
+at y = 32.4 um between x = 124 and 127 um, and no other 25 um tile reads
+more than 12.7 mV (1.8%). That rail bounds the top row below bank 1's data
+SRAM and lies exactly on the edge of the macro grid's halo (2.16 um below
+the macro at 34.56 um), where the power grid generator left out its via
+stacks from M2 to M5. On the final database it has stacks at 27 of 55 M5
+straps, with none across any data SRAM's width, so the row's VSS current
+runs up to 30 um along M1 and M2 to the next stack.
+
+The flow now gives the macro grid a halo one row narrower than the
+placement halo (``flow/pdn.tcl``). A floorplan stage run with
+it (flow variant ``halo``) has stacks at all 55 straps of that rail, and a
+count of the stacks over each macro's width on the first row edge outside
+its placement halo reads 6 for every data SRAM and 1 or 2 for every tag
+SRAM on both sides, where the grid of this run had none on the bottom
+side. It has not been routed or signed off. Port skew grew from 81 port
 registers over 50 ps in the flow's own reading after the tree to 675 at
-sign-off, and the cause has not been read yet.
+sign-off. The clock arrivals of the port registers were read in the
+project's own session on the database after the tree (placement
+parasitics, clock wires as M5) and on the final database with sign-off's
+SS parasitics. The mean arrival grows from 372 to 662 ps, and whole unit
+branches move against it:
+
+=============================== ========= ============ ============ ========
+Unit                            Port regs After tree   Final        Over
+=============================== ========= ============ ============ ========
+``u_return_buffer_3``           268       -21 ps       -59 ps       266
+``u_return_buffer_2``           266       -22 ps       -59 ps       264
+``u_request_queue_7``           109       +20 ps       +86 ps       78
+``u_binv_queue_5``              31        +68 ps       +43 ps       20
+``u_request_queue_3``           109       -8 ps        -31 ps       18
+=============================== ========= ============ ============ ========
+
+The fill ports of cores 2 and 3 alone give 530 of the 675, so the port
+clock step needs the routed branch delays (global-route parasitics at the
+least) rather than the placement estimate.
 
 4  Setup Drop at Global Route
 =============================

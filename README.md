@@ -38,6 +38,12 @@ clock slew, pin slew and the functional IR drop on VSS (2.84%). The figures
 below name their run, and the run is recorded in Run Record: Hold Repair
 and Setup Slack.
 
+After that run the macro grid got a halo one row narrower, for the VSS
+drop, and the slew margin of the global-route and test-mode repairs moved
+from `flow/route.mk`, which every stage reads, into those two scripts.
+This flow has been run to the floorplan only. `make signoff` builds the
+current commit.
+
 The RTL is frozen at commit `e097528`. The only change since the first
 freeze (commit `8ce8862`) takes the constant bank bits of each bank's
 back-invalidation line out of registers, after sign-off's RTL comparison
@@ -91,13 +97,19 @@ The open items are listed in `signoff/pending` with their figures. In short:
   these need delay on the short branch alone. Hold repair at global route
   takes about an hour.
 - Port register skew of 279 ps, 675 port registers beyond 50 ps, where the
-  flow read 81 after the tree. The cause has not been read.
+  flow read 81 after the tree. The fill port registers of cores 2 and 3
+  give 530 of them: their branches arrive 59 ps early on the routed block
+  and 21 ps early in the placement estimate that the port clock step uses.
 - Clock slew of 157 ps at TT on 32 clock pins, and 76 pins over the slew
   limit. A tree with buffers every 60 um and clusters of 40 um brought the
   clock buffer inputs under the limit at global route but lost setup and
   hold there.
-- Static IR drop with the functional workload on VSS: 2.84%, at a clock
-  leaf buffer under a VDD bump. VDD reads 1.85%.
+- Static IR drop with the functional workload on VSS: 2.84%, in the row
+  below bank 1's data SRAM, whose rail lay on the edge of the macro grid's
+  halo and had no via stacks across the SRAM's width. The rest of the block
+  reads at most 1.8%, and VDD 1.85%. The flow now gives the macro grid a
+  halo one row narrower (Run Record: Hold Repair and Setup Slack, section
+  3); that grid has been checked at the floorplan only.
 - No repair after detailed routing: `repair_timing` on the routed database
   stopped with RSZ-0074, and without the global route with a segmentation
   fault (Run Record: Hold Repair and Setup Slack, section 7).
