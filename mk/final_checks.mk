@@ -8,7 +8,7 @@ PLACED_MAP     ?= $(CURDIR)/$(RESULTS)/3_place.scan_chains.tsv
 CHECKS_DIR     := build/checks
 CHECKS_PATH    := $(abspath $(CHECKS_DIR))
 
-.PHONY: check_final check_floorplan_final check_chains_bad check_final_bad
+.PHONY: check_final check_floorplan_final check_chains_bad check_final_bad check_grid_bad
 
 # Utilization, SLVT share and hold cell share; FINAL_DB may name another.
 check_final: final
@@ -77,6 +77,50 @@ check_chains_bad:
 	fi
 	@grep -q "^FAIL chain map differs from chain 17 at position 5" $(CHECKS_DIR)/chains_bad_map.log
 	@echo "check_chains_bad: the chain check failed on both bad inputs, as it must"
+
+# M4 to M5 via cuts under bank 1's data SRAM removed within 3 um of its
+# lower edge
+define GRID_BAD_TCL
+read_db $$::env(SOURCE_DB)
+set block [ord::get_db_block]
+set box [[$$block findInst u_bank_1/u_data_sram/u_macro] getBBox]
+set removed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$$block findNet $$net_name] getSWires] {
+    foreach cut [$$swire getWires] {
+      if {![$$cut isVia]} {
+        continue
+      }
+      set via [$$cut getTechVia]
+      if {$$via == "NULL"} {
+        set via [$$cut getBlockVia]
+      }
+      set x [expr {([$$cut xMin] + [$$cut xMax]) / 2}]
+      set y [expr {([$$cut yMin] + [$$cut yMax]) / 2}]
+      if {[[$$via getBottomLayer] getName] == "M4" && $$x > [$$box xMin] && $$x < [$$box xMax]
+          && $$y < [$$box yMin] && $$y > [$$box yMin] - 3000} {
+        odb::dbSBox_destroy $$cut
+        incr removed
+      }
+    }
+  }
+}
+puts "removed $$removed cuts"
+write_db $$::env(BAD_DB)
+endef
+export GRID_BAD_TCL
+
+check_grid_bad:
+	@mkdir -p $(CHECKS_DIR)
+	test -f $(PLACED_DB)
+	printf '%s\n' "$$GRID_BAD_TCL" > $(CHECKS_DIR)/grid_bad.tcl
+	SOURCE_DB=$(abspath $(PLACED_DB)) BAD_DB=$(CHECKS_PATH)/grid_bad.odb \
+	  openroad -no_init -exit $(CHECKS_DIR)/grid_bad.tcl
+	@if $(call bad_run,check_floorplan,grid_bad,PLACED_DB=$(CHECKS_PATH)/grid_bad.odb SCAN_CHAIN_MAP=$(abspath $(PLACED_MAP))); then \
+	  echo "check_grid_bad: the check passed without the via stacks"; exit 1; \
+	fi
+	@grep -q "^FAIL no via stacks on the row edge below u_bank_1/u_data_sram/u_macro" $(CHECKS_DIR)/grid_bad.log
+	@echo "check_grid_bad: the grid check failed on the bad input, as it must"
 
 # Delay cells in SLVT named as hold repair names them, a tenth of the core
 # area in all, which breaks all three limits at once

@@ -133,7 +133,14 @@ it (flow variant ``halo``) has stacks at all 55 straps of that rail, and a
 count of the stacks over each macro's width on the first row edge outside
 its placement halo reads 6 for every data SRAM and 1 or 2 for every tag
 SRAM on both sides, where the grid of this run had none on the bottom
-side. It has not been routed or signed off. Port skew grew from 81 port
+side. It has not been routed or signed off.
+
+The floorplan check (``scripts/check_floorplan``, run in CI on the placed
+block) now counts those stacks. On the final database of this run it fails
+at the lower edges of all eight SRAMs, and on the floorplan with the
+narrower halo it passes; ``make check_grid_bad`` removes the stacks under
+bank 1's data SRAM from a good database and passes only if the check then
+fails there. Port skew grew from 81 port
 registers over 50 ps in the flow's own reading after the tree to 675 at
 sign-off. The clock arrivals of the port registers were read in the
 project's own session on the database after the tree (placement

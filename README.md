@@ -154,6 +154,7 @@ condition, as sign-off reads them.
 
 Each own check has a target that runs it on a broken input and passes only
 if the check fails there: `make scan-shift-bad`, `check_chains_bad`,
-`check_final_bad`, `reset-four-state-bad` and `views-bad`.
+`check_grid_bad`, `check_final_bad`, `reset-four-state-bad` and
+`views-bad`.
 
 `build/` holds every run and is not committed.
