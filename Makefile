@@ -54,7 +54,8 @@ PLACE_INPUTS  = $(STAMPS)/floorplan flow/config.mk flow/place.mk flow/scan_stitc
 CTS_INPUTS    = $(STAMPS)/place flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl \
                 flow/port_clock.tcl flow/scan_stitch.tcl
 GRT_INPUTS    = $(STAMPS)/cts flow/route.mk flow/ring_clock.tcl flow/pre_grt.tcl flow/grt.tcl
-ROUTE_INPUTS  = $(STAMPS)/grt flow/route.mk flow/mode_repair.tcl flow/detail_route.tcl \
+ROUTE_INPUTS  = $(STAMPS)/grt flow/route.mk flow/mode_repair.tcl flow/hold_rebalance.tcl \
+                flow/detail_route.tcl \
                 constraints/l15_icache_func.sdc constraints/l15_icache_capture.sdc \
                 constraints/l15_icache_shift.sdc
 FINAL_INPUTS  = $(STAMPS)/route flow/route.mk flow/pre_final.tcl
@@ -127,6 +128,7 @@ route: grt
 	  $(call mode_repair,func,5_1_grt.odb,) && \
 	  $(call mode_repair,capture,5_1_grt.odb,5_1_capture.odb) && \
 	  $(call mode_repair,shift,5_1_capture.odb,5_1_modes.odb) && \
+	  $(call orfs_run,hold_rebalance) MODE_DIR=$(CURDIR)/$(WORK)/mode_libraries && \
 	  $(call orfs_run,detail_route) NUM_CORES=$(ROUTE_CORES) && \
 	  $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
 
