@@ -89,6 +89,18 @@ tree with buffer     26bb5fc with      global route -258 ps     not         -252
 distance 60 um,      those tree        hold repair, routed      recorded    routed,  recorded
 clusters 40 um       settings          stopped                              before
 (``slew``)                                                                  repair
+ECO on the routed    working tree      routed block -188 ps     -19.2 ns    not      not run   not run not recorded
+block, delay cells   after 1da17ec     ECO, stopped routed,     routed,     recorded
+taken off, on                          in detailed  before      before
+``base``                               route        routing     routing
+hold rebalance,      0e891d5           GDS          -226 ps     -17.96 ns   -23 ps   175       0       52.03%
+narrower macro grid                                 sign-off,   sign-off,   func FF            routed, utilization,
+halo (``halo``)                                     func SS     func SS                        deck    hold cells
+                                                                                               passes  8.85% of
+                                                                                                       cell area
+trunk nets kept free 047959d           clock tree   -18.5 ps    not         -11.1 ps not run   not run not recorded
+of port registers                                   CTS         recorded    CTS
+(``leaf``)
 ==================== ================= ============ =========== =========== ======== ========= ======= =====================
 
 WNS and TNS marked placed or CTS use placement parasitics, and those marked
@@ -115,6 +127,16 @@ of commit 29e930b (Run Record: Hold Repair and Setup Slack). The run
 26bb5fc, whose figures are in ``runs/signoff.csv``. The other two were
 stopped at global route. A fourth, with ``clock_tree_synthesis
 -balance_levels``, gave the same tree as ``base`` and was stopped after it.
+
+The ECO on the routed block ran on the final database of ``base`` and was
+stopped in its detailed route, which routed the whole block again (Run
+Record: Hold Rebalance and Clock Trunk Layers, section 2); its figures are
+the script's own, with parasitics extracted before the change. The run
+``halo`` started from the floorplan with the narrower macro grid halo and
+was read by one whole sign-off run from the working tree of commit
+0e891d5, ``signoff run signoff/l15_icache.toml -D variant=halo --record``,
+whose figures are now in ``runs/signoff.csv``. The run ``leaf`` started
+from the placed database of ``halo``, and only its tree has been read.
 
 The detailed route of the global-route run went on to finish with no
 violation, and sign-off then ran on the routed block in parts (Run Record:
