@@ -121,14 +121,18 @@ mode_repair   = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mode_repair.tcl RUN_LOG_NA
                   MODE_NAME=$(1) MODE_IN=$(CURDIR)/$(RESULTS)/$(2) \
                   MODE_OUT=$(CURDIR)/$(RESULTS)/$(3) MODE_DIR=$(CURDIR)/$(WORK)/mode_libraries
 
-# Hold repair of the test modes with global-route parasitics, away from
-# the nets that the functional mode needs, then detailed routing
+# Hold delay moved off failing functional setup paths, then hold repair
+# of the test modes with global-route parasitics, away from the nets that
+# the functional mode needs, then detailed routing. The test modes come
+# after the rebalance, which reads the functional constraints only: run
+# after them, it left shift hold at -17.1 ps (FF), against -3.0 ps before.
 route: grt
 	$(call stage,route,$(ROUTE_INPUTS),$(RESULTS)/5_route.odb,\
 	  $(call mode_repair,func,5_1_grt.odb,) && \
-	  $(call mode_repair,capture,5_1_grt.odb,5_1_capture.odb) && \
-	  $(call mode_repair,shift,5_1_capture.odb,5_1_modes.odb) && \
 	  $(call orfs_run,hold_rebalance) MODE_DIR=$(CURDIR)/$(WORK)/mode_libraries && \
+	  $(call mode_repair,func,5_1_rebalanced.odb,) && \
+	  $(call mode_repair,capture,5_1_rebalanced.odb,5_1_capture.odb) && \
+	  $(call mode_repair,shift,5_1_capture.odb,5_1_modes.odb) && \
 	  $(call orfs_run,detail_route) NUM_CORES=$(ROUTE_CORES) && \
 	  $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
 

@@ -6,9 +6,9 @@
 # starts from the one that the test-mode hold repair wrote, with the same
 # router settings.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_1_rebalanced.odb 5_1_grt.sdc
+load_design 5_1_modes.odb 5_1_grt.sdc
 if {![grt::have_routes]} {
-  utl::error FLW 962 "5_1_rebalanced.odb holds no global route."
+  utl::error FLW 962 "5_1_modes.odb holds no global route."
 }
 set_propagated_clock [all_clocks]
 

@@ -5,6 +5,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set hold_keep  10.0
 set hold_goal   5.0
+set sram_goal  30.0
 set hold_reach 60.0
 set setup_keep 90.0
 
@@ -12,8 +13,9 @@ set setup_keep 90.0
 # Libraries and design
 # ----------------------------------------------------------------------------
 
-# Sequential libraries from the run-time copies that the test-mode repair
-# writes, in which the ICG clock arc has no when condition.
+# Sequential libraries from the run-time copies that the functional pass of
+# flow/mode_repair.tcl writes, in which the ICG clock arc has no when
+# condition.
 define_corners {*}$::env(CORNERS)
 foreach corner $::env(CORNERS) {
   foreach library $::env([string toupper $corner]_LIB_FILES) {
@@ -28,7 +30,7 @@ foreach corner $::env(CORNERS) {
   }
 }
 
-read_db $::env(RESULTS_DIR)/5_1_modes.odb
+read_db $::env(RESULTS_DIR)/5_1_grt.odb
 set block [ord::get_db_block]
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
@@ -241,12 +243,24 @@ report_tns
 # ----------------------------------------------------------------------------
 
 # Register and macro data pins; the loop leaves out path objects, which
-# OpenSTA can no longer expand once a buffer has been removed.
-set data_pins [all_registers -data_pins]
+# OpenSTA can no longer expand once a buffer has been removed. SRAM pins
+# get sram_goal. The SRAM clock pins hang on leaves of the register tree,
+# and their routed wires run later than the global route estimates: on the
+# hold rebalance run bank 0's tag SRAM write address read +3.6 ps here and
+# -23.1 ps at sign-off.
+set data_pins {}
+foreach pin [all_registers -data_pins] {
+  set goal $hold_goal
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    set goal $sram_goal
+  }
+  lappend data_pins [list $pin $goal]
+}
 for {set round 0} {$round < 6} {incr round} {
   set before $inserted
-  foreach endpoint $data_pins {
-    if {[get_property $endpoint slack_min] >= $hold_goal} {
+  foreach entry $data_pins {
+    lassign $entry endpoint goal
+    if {[get_property $endpoint slack_min] >= $goal} {
       continue
     }
     set pin [short_branch_pin $endpoint]

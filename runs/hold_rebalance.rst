@@ -220,3 +220,22 @@ setup / hold, flow constraints  -24.1 / -18.2 ps   -18.5 / -11.1 ps
 
 Nothing after its tree has been read: it has not been routed to GDS or
 signed off.
+
+7  Changes After the Run
+========================
+
+Two changes to the route stage follow from the sign-off of this run. Both
+have been run on this run's globally routed database up to the rebalanced
+database only.
+
+- The rebalance now runs on the globally routed database, before the
+  functional guard list is written and before the capture and shift hold
+  repairs. It reads the functional constraints only, and after the test
+  mode repairs it left shift hold at -17.1 ps at FF where the hold repair
+  run, without it, read -3.0 ps. The test-mode repairs now see what it
+  removed.
+- SRAM data pins get a hold goal of 30 ps in the rebalance, and registers
+  keep 5 ps. The SRAM clock pins hang on leaves of the register tree, and
+  their routed wires run later than the global-route estimate: bank 0's
+  tag SRAM write address read +3.6 ps of hold on the rebalanced database
+  and -23.1 ps at sign-off, and 311 SRAM input pins read under 20 ps there.

@@ -41,8 +41,11 @@ Record: Hold Rebalance and Clock Trunk Layers.
 
 After that run the port clock step moves a port register only onto a clock
 net that clocks flops already (commit `047959d`), so that the tree's trunk
-nets keep the clock layers. That flow has been run through the clock tree
-only (flow variant `leaf`). `make signoff` builds the current commit.
+nets keep the clock layers; that flow has been run through the clock tree
+only (flow variant `leaf`). The route stage now runs the rebalance before
+the test-mode hold repairs and gives SRAM pins a hold goal of 30 ps; that
+has been run on the hold rebalance run's globally routed database up to the
+rebalanced database only. `make signoff` builds the current commit.
 
 The RTL is frozen at commit `e097528`. The only change since the first
 freeze (commit `8ce8862`) takes the constant bank bits of each bank's
