@@ -138,25 +138,9 @@ proc scan_domains {} {
   }
 }
 
-# A net that clocks a flop routes between M2 and M7 like any signal,
-# since the global router keeps its clock layers for the nets of the tree
-# that drive no register. A trunk net that took a port register ran on M2
-# and M3 and reached one leaf buffer 300 ps late on the hold repair run.
-proc drives_flop {net} {
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {![$iterm isOutputSignal] && [$master isSequential] && ![$master isBlock]
-        && ![string match ICG* [$master getName]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
 # The buffered net of a domain, near a point, whose arrival moves a sink
-# by a shift nearest the wanted one. A register moves only to a net that
-# clocks flops already. Returns the net and the shift left.
-proc nearest_net {domain x y current wanted reach leaf_only} {
+# by a shift nearest the wanted one. Returns the net and the shift left.
+proc nearest_net {domain x y current wanted reach} {
   global domain_nets net_arrival added added_limit
   set best "NULL"
   set best_left $wanted
@@ -171,9 +155,6 @@ proc nearest_net {domain x y current wanted reach leaf_only} {
     }
     set driver [driver_of $candidate]
     if {![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      continue
-    }
-    if {$leaf_only && ![drives_flop $candidate]} {
       continue
     }
     lassign [inst_center [$driver getInst]] driver_x driver_y
@@ -271,7 +252,7 @@ dict for {domain nets} $domain_nets {
     continue
   }
   lassign [inst_center $gate] x y
-  lassign [nearest_net [dict get $net_domain [$current getName]] $x $y $current [expr {-$error}] $gate_reach 0] best left
+  lassign [nearest_net [dict get $net_domain [$current getName]] $x $y $current [expr {-$error}] $gate_reach] best left
   if {$best != "NULL"} {
     move_pin $clock_pin $best
     incr gates_moved
@@ -311,7 +292,7 @@ foreach pass {1 2} {
       continue
     }
     lassign [inst_center $inst] x y
-    lassign [nearest_net [dict get $net_domain [$net getName]] $x $y $net [expr {-$error}] $reach 1] best left
+    lassign [nearest_net [dict get $net_domain [$net getName]] $x $y $net [expr {-$error}] $reach] best left
     if {$best != "NULL"} {
       dict set previous $name [list $net $error]
       move_pin $clock_pin $best
