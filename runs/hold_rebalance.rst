@@ -198,9 +198,9 @@ clock no register, and routes a net with a register on it as a signal.
 That net also clocks ``u_bank_2/u_arbiter/u_reset_pipeline.first_stage`` and
 ``u_binv_queue_5.u_reset_pipeline.first_stage``, two port registers that the
 port clock step (``flow/port_clock.tcl``) had moved onto it for their
-arrival. The step now moves a port register only to a net that clocks
-flops already, so that trunk nets keep M4 and above; clock gates still
-move to any net of their tree.
+arrival. A change that let the step move a port register only to a net
+that clocks flops already, so that trunk nets keep M4 and above, was tried
+and taken back, as below.
 
 The port register arrivals of this run's globally routed database were
 read in the project's own session with global-route parasitics: 3,869 port
@@ -218,15 +218,31 @@ latest port register            +59 ps             +105 ps
 setup / hold, flow constraints  -24.1 / -18.2 ps   -18.5 / -11.1 ps
 =============================== ================== ==================
 
-Nothing after its tree has been read: it has not been routed to GDS or
-signed off.
+Its global route was read the same way. The trunks stayed off the low
+layers, but the late port registers had no earlier net left to move to,
+and the run read worse than this one:
+
+=============================== ================== ==================
+After global route and repair   This run           ``leaf``
+=============================== ================== ==================
+port registers from the mean    -112 to +89 ps     -58 to +268 ps
+port registers over 50 ps       137                264
+setup WNS, TNS                  -258 ps, -58.2 ns  -356 ps, -43.7 ns
+hold WNS                        -9.9 ps            -242 ps
+=============================== ================== ==================
+
+The latest registers are bank 3's LRU and error registers at +268 ps, and
+the hold miss is at bank 3's tag SRAM write mask. The change was taken
+back before any detailed route. The trunks need a fix that keeps both, for
+example a leaf buffer of their own for the registers moved onto a trunk.
 
 7  Changes After the Run
 ========================
 
 Two changes to the route stage follow from the sign-off of this run. Both
 have been run on this run's globally routed database up to the rebalanced
-database only.
+database only (1,228 HB1 cells inserted, setup TNS -58.1 to -25.9 ns with
+global-route parasitics).
 
 - The rebalance now runs on the globally routed database, before the
   functional guard list is written and before the capture and shift hold

@@ -98,8 +98,9 @@ narrower macro grid                                 sign-off,   sign-off,   func
 halo (``halo``)                                     func SS     func SS                        deck    hold cells
                                                                                                passes  8.85% of
                                                                                                        cell area
-trunk nets kept free 047959d           clock tree   -18.5 ps    not         -11.1 ps not run   not run not recorded
-of port registers                                   CTS         recorded    CTS
+trunk nets kept free 047959d           global route -356 ps     -43.7 ns    -242 ps  not       not run not recorded
+of port registers,                     repair,      routed      routed      routed   recorded
+taken back                             stopped
 (``leaf``)
 ==================== ================= ============ =========== =========== ======== ========= ======= =====================
 
@@ -136,7 +137,9 @@ the script's own, with parasitics extracted before the change. The run
 was read by one whole sign-off run from the working tree of commit
 0e891d5, ``signoff run signoff/l15_icache.toml -D variant=halo --record``,
 whose figures are now in ``runs/signoff.csv``. The run ``leaf`` started
-from the placed database of ``halo``, and only its tree has been read.
+from the placed database of ``halo`` and was stopped after its global
+route, whose port skew and hold read worse (Run Record: Hold Rebalance and
+Clock Trunk Layers, section 6).
 
 The detailed route of the global-route run went on to finish with no
 violation, and sign-off then ran on the routed block in parts (Run Record:

@@ -39,13 +39,11 @@ for the IR drop, which this run closed, was still listed; that row is now
 removed. The figures below name their run, and the run is recorded in Run
 Record: Hold Rebalance and Clock Trunk Layers.
 
-After that run the port clock step moves a port register only onto a clock
-net that clocks flops already (commit `047959d`), so that the tree's trunk
-nets keep the clock layers; that flow has been run through the clock tree
-only (flow variant `leaf`). The route stage now runs the rebalance before
-the test-mode hold repairs and gives SRAM pins a hold goal of 30 ps; that
-has been run on the hold rebalance run's globally routed database up to the
-rebalanced database only. `make signoff` builds the current commit.
+After that run the route stage runs the rebalance before the test-mode
+hold repairs and gives SRAM pins a hold goal of 30 ps. This has been run
+on the hold rebalance run's globally routed database up to the rebalanced
+database only. A change to the port clock step was tried at global route
+and taken back. `make signoff` builds the current commit.
 
 The RTL is frozen at commit `e097528`. The only change since the first
 freeze (commit `8ce8862`) takes the constant bank bits of each bank's
@@ -105,9 +103,11 @@ The open items are listed in `signoff/pending` with their figures. In short:
 - Port register skew of 137 ps at SS, 288 port registers beyond 50 ps. With
   global-route parasitics the same block reads -112 to +89 ps, 137 over,
   where the placement estimate that the port clock step uses read 36 over.
-  The port clock step had moved port registers onto trunk nets of the tree,
-  which the global router then routed on M2 and M3 (Run Record: Hold
-  Rebalance and Clock Trunk Layers, section 6); it no longer does.
+  The port clock step moves port registers onto trunk nets of the tree,
+  which the global router then routes on M2 and M3 (Run Record: Hold
+  Rebalance and Clock Trunk Layers, section 6). Keeping the registers off
+  the trunks left late registers with nowhere to go and read worse at
+  global route (264 over), so that change was taken back.
 - Clock slew of 232 ps at TT on 34 clock pins, and 48 pins over the slew
   limit, the worst in the return crossbar.
 - No repair after detailed routing: on the routed block read back, an
