@@ -53,8 +53,10 @@ PLACE_INPUTS  = $(STAMPS)/floorplan flow/config.mk flow/place.mk flow/scan_stitc
                 flow/post_place.tcl
 CTS_INPUTS    = $(STAMPS)/place flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl \
                 flow/port_clock.tcl flow/scan_stitch.tcl
-GRT_INPUTS    = $(STAMPS)/cts flow/route.mk flow/ring_clock.tcl flow/pre_grt.tcl flow/grt.tcl
-ROUTE_INPUTS  = $(STAMPS)/grt flow/route.mk flow/mode_repair.tcl flow/hold_rebalance.tcl \
+GRT_INPUTS    = $(STAMPS)/cts flow/route.mk flow/ring_clock.tcl flow/pre_grt.tcl flow/grt.tcl \
+                flow/clock_balance.tcl
+ROUTE_INPUTS  = $(STAMPS)/grt flow/route.mk flow/clock_leaves.tcl flow/mode_repair.tcl \
+                flow/hold_rebalance.tcl \
                 flow/detail_route.tcl \
                 constraints/l15_icache_func.sdc constraints/l15_icache_capture.sdc \
                 constraints/l15_icache_shift.sdc
@@ -110,7 +112,8 @@ cts: place
 
 grt: cts
 	$(call stage,grt,$(GRT_INPUTS),$(RESULTS)/5_1_grt.odb,\
-	  $(call orfs_run,ring_clock) && $(call orfs_run,grt))
+	  $(call orfs_run,ring_clock) && $(call orfs_run,clock_balance) && \
+	  $(call orfs_run,grt))
 
 # Detailed routing takes most of the run, and runs alone, so it has its own
 # fixed thread count.
@@ -121,14 +124,16 @@ mode_repair   = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mode_repair.tcl RUN_LOG_NA
                   MODE_NAME=$(1) MODE_IN=$(CURDIR)/$(RESULTS)/$(2) \
                   MODE_OUT=$(CURDIR)/$(RESULTS)/$(3) MODE_DIR=$(CURDIR)/$(WORK)/mode_libraries
 
-# Hold delay moved off failing functional setup paths, then hold repair
-# of the test modes with global-route parasitics, away from the nets that
-# the functional mode needs, then detailed routing. The test modes come
-# after the rebalance, which reads the functional constraints only: run
-# after them, it left shift hold at -17.1 ps (FF), against -3.0 ps before.
+# Registers off the tree's upper nets, then hold delay moved off failing
+# functional setup paths, then hold repair of the test modes with
+# global-route parasitics, away from the nets that the functional mode
+# needs, then detailed routing. The test modes come after the rebalance,
+# which reads the functional constraints only: run after them, it left
+# shift hold at -17.1 ps (FF), against -3.0 ps before.
 route: grt
 	$(call stage,route,$(ROUTE_INPUTS),$(RESULTS)/5_route.odb,\
-	  $(call mode_repair,func,5_1_grt.odb,) && \
+	  $(call orfs_run,clock_leaves) && \
+	  $(call mode_repair,func,5_1_clock.odb,) && \
 	  $(call orfs_run,hold_rebalance) MODE_DIR=$(CURDIR)/$(WORK)/mode_libraries && \
 	  $(call mode_repair,func,5_1_rebalanced.odb,) && \
 	  $(call mode_repair,capture,5_1_rebalanced.odb,5_1_capture.odb) && \

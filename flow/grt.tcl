@@ -2,17 +2,16 @@
 # grt.tcl   Global route and repair with its parasitics
 # ============================================================================
 
+# The first global route and the clock balance run in flow/clock_balance.tcl.
 # The stock stage fails in its last incremental route on any overflow,
 # whatever the first route allowed. Here every route allows it and leaves
 # the rest to the detailed router.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 4_2_ring_clock.odb 4_2_ring_clock.sdc
-source $::env(PRE_GLOBAL_ROUTE_TCL)
+load_design 4_3_balanced.odb 4_3_balanced.sdc
 source $::env(FASTROUTE_TCL)
-
-pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
-  {*}$::env(GLOBAL_ROUTE_ARGS)
+if {![grt::have_routes]} {
+  utl::error FLW 964 "4_3_balanced.odb holds no global route."
+}
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing

@@ -30,7 +30,7 @@ foreach corner $::env(CORNERS) {
   }
 }
 
-read_db $::env(RESULTS_DIR)/5_1_grt.odb
+read_db $::env(RESULTS_DIR)/5_1_clock.odb
 set block [ord::get_db_block]
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
