@@ -102,6 +102,11 @@ trunk nets kept free 047959d           global route -356 ps     -43.7 ns    -242
 of port registers,                     repair,      routed      routed      routed   recorded
 taken back                             stopped
 (``leaf``)
+release of 8e68d06   8e68d06           global route -258 ps     -58.2 ns    -10 ps   175       not run not recorded
+(``base``)                             repair,      routed      routed      routed
+                                       failed on
+                                       an edited
+                                       script
 ==================== ================= ============ =========== =========== ======== ========= ======= =====================
 
 WNS and TNS marked placed or CTS use placement parasitics, and those marked
@@ -199,4 +204,10 @@ Balancing                      mean clock arrival after the tree
 Run Record: Hold Repair and    hold buffers keep setup slack, test modes
 Setup Slack                    leave nets with functional setup under 150 ps
                                untouched, slew repaired to 80% of its limit
+Run Record: Hold Rebalance and delay cells taken off failing setup paths
+Clock Trunk Layers             before detailed routing, narrower macro grid
+                               halo
+Run Record: Clock Balance at   port registers balanced with global-route
+Global Route                   parasitics, registers off upper tree nets,
+                               SRAM clock pins on leaf buffers of their own
 ============================== ==============================================

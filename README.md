@@ -40,10 +40,15 @@ removed. The figures below name their run, and the run is recorded in Run
 Record: Hold Rebalance and Clock Trunk Layers.
 
 After that run the route stage runs the rebalance before the test-mode
-hold repairs and gives SRAM pins a hold goal of 30 ps. This has been run
-on the hold rebalance run's globally routed database up to the rebalanced
-database only. A change to the port clock step was tried at global route
-and taken back. `make signoff` builds the current commit.
+hold repairs and gives SRAM pins a hold goal of 30 ps. Two clock steps
+with global-route parasitics were then added (Run Record: Clock Balance at
+Global Route): the global-route stage balances the port registers on the
+mean clock arrival (`flow/clock_balance.tcl`), and the route stage first
+gives the registers of upper tree nets and each SRAM clock pin a leaf
+buffer of their own (`flow/clock_leaves.tcl`). Both were run on the tree
+and globally routed databases of commit `8e68d06`; the block of commit
+`a01b573` (flow variant `bal`) has not yet been routed. `make signoff`
+builds the current commit.
 
 The RTL is frozen at commit `e097528`. The only change since the first
 freeze (commit `8ce8862`) takes the constant bank bits of each bank's
@@ -100,16 +105,17 @@ The open items are listed in `signoff/pending` with their figures. In short:
   address, and -17.1 ps in shift at FF on 8 scan paths of back-invalidation
   queue 4. The rebalance puts delay on the short branch of a hold path only
   where a pin on it has 90 ps of setup slack.
-- Port register skew of 137 ps at SS, 288 port registers beyond 50 ps. With
-  global-route parasitics the same block reads -112 to +89 ps, 137 over,
-  where the placement estimate that the port clock step uses read 36 over.
-  The port clock step moves port registers onto trunk nets of the tree,
-  which the global router then routes on M2 and M3 (Run Record: Hold
-  Rebalance and Clock Trunk Layers, section 6). Keeping the registers off
-  the trunks left late registers with nowhere to go and read worse at
-  global route (264 over), so that change was taken back.
+- Port register skew of 137 ps at SS, 288 port registers beyond 50 ps, on
+  the hold rebalance run. The port clock step after the tree balances them
+  with placement parasitics, and global routing spreads them again (300
+  over 50 ps on the tree database of commit `8e68d06`). The balance at
+  global route brought that database to 4 over, up to 76 ps late, which is
+  not yet measured on a routed block.
 - Clock slew of 232 ps at TT on 34 clock pins, and 48 pins over the slew
-  limit, the worst in the return crossbar.
+  limit, the worst in the return crossbar. With global-route parasitics
+  the leaf step took the register clock pins over 80 ps at SS from 50 to
+  4; bank 2's two `grant_epoch` registers keep 317 ps, since their gating
+  domain has no leaf net near them.
 - No repair after detailed routing: on the routed block read back, an
   incremental global route stops with GRT-0703, a resized cell crashes the
   router's change tracking, and a fresh global route makes the detailed
@@ -145,7 +151,12 @@ reset-four-state`, and the Debian package `rumur` for `make model`.
 | `make ir-estimate` | Static IR drop estimate on the placed database |
 | `VARIANT=name` | With any target above: a flow variant in its own results folder, judged by sign-off through `-D variant=name` |
 
-The route stage repairs hold in capture and in shift from those modes' own
+The global-route stage moves unit clock gates and port registers onto the
+mean clock arrival with the parasitics of its first route, and repairs in
+a session of its own (`flow/clock_balance.tcl`, `flow/grt.tcl`). The route
+stage first gives the registers of upper tree nets and each SRAM clock pin
+a leaf buffer of their own (`flow/clock_leaves.tcl`), and then repairs hold
+in capture and in shift from those modes' own
 constraints with global-route parasitics (`flow/mode_repair.tcl`), because
 the flow constraints leave `test_mode` and `scan_en` free. It first reads
 the functional constraints and leaves every net with less than 150 ps of
