@@ -124,6 +124,15 @@ SRAM inputs (7 ns of TNS) and gives the same amount of hold. The two
 ``grant_epoch`` registers of bank 2 are left at 317 ps, since no leaf net of
 their gating domain lies nearer.
 
+A trial of useful skew on the same database, after the leaf step, gave
+each register that missed setup at its D pin, where the paths that it
+launches had room, a chain of BUFx4 on its clock, sized to leave 15 ps
+of hold on its data pins at FF by an estimate of 7 ps a stage. It moved 90
+registers onto 69 chains of 171 buffers in all. Setup TNS went from -56.8
+to -52.7 ns with the worst path unchanged at -233.8 ps, and hold from
+-12.3 to -26.2 ps, since a stage takes more than 7 ps at FF. It is not in
+the flow.
+
 4  Release Run of Commit 8e68d06
 ================================
 
@@ -133,3 +142,67 @@ figures as the hold rebalance run (setup -258.3 ps, -58.2 ns, hold -9.9 ps),
 but the stage then failed on its last line, because ``flow/grt.tcl`` had been
 edited in the checkout while the run read it. The run went no further, and
 its globally routed database served the trials above.
+
+5  Routed Result
+================
+
+The flow of commit a01b573 ran from the clock tree database of commit
+8e68d06 to GDS (flow variant ``bal``) and was read by one whole sign-off
+run (``signoff run signoff/l15_icache.toml -D variant=bal --record``), the
+shift configuration and the own checks. The global-route stage took 37
+minutes and the route stage 78, with detailed routing on 14 threads ending
+with no violation after 8 rounds. The flow's own figures are below.
+
+=============================== ==================
+Step                            This run
+=============================== ==================
+after the balance, setup        -236.6 ps, -59.5 ns
+after global-route repair       -41.2 ps, -1.24 ns, hold -6.1 ps
+after the leaf step             -45.6 ps, -1.72 ns, hold -6.1 ps
+after the rebalance (func)      -37.5 ps, -0.22 ns, hold -1.6 ps
+capture and shift hold buffers  140 and 0
+=============================== ==================
+
+Sign-off reads the routed block as below, against the hold rebalance run.
+
+=============================== ======================= =======================
+Check                           Hold rebalance run      This run
+=============================== ======================= =======================
+setup, func SS                  -226 ps, 421 endpts,    -136 ps, 246 endpts,
+                                17.96 ns                5.13 ns
+setup, func TT                  -53 ps, 8 endpoints     met
+hold, func FF                   -23.1 ps, 140 endpoints -21.9 ps, 177 endpoints
+hold, func SS                   met                     -19.4 ps, 26 endpoints
+hold, func TT                   -6.7 ps, 1 endpoint     -17.3 ps, 27 endpoints
+hold, shift FF                  -17.1 ps, 8 endpoints   -20.4 ps, 19 endpoints
+port skew, func SS              137 ps, 288 over        76 ps, 3 over
+port skew, TT / FF              111 ps / 97 ps          73 ps / 71 ps
+clock slew, TT                  232 ps, 34 pins         127 ps, 4 pins
+pins over the slew limit, SS    48, worst 802 ps        79, worst 476 ps
+IR drop, functional, VDD / VSS  1.85% / 1.81%           1.85% / 1.81%
+IR drop, shift, VDD / VSS       0.64% / 0.61%           0.64% / 0.61%
+utilization                     52.03%                  52.12%
+SLVT share of instances         15.97%                  15.60%
+hold cells in cell area         8.85%                   9.44%
+=============================== ======================= =======================
+
+Every other check passes. The staggered shift simulation (0 mismatches in
+32 chains), the four-state reset simulation and the group and chain
+balance pass.
+
+The worst setup path now starts at ``axi_rvalid``, whose input path carries
+an HB4 hold cell of 156 ps at SS, and ends at the enable of
+``u_axi_read_master/skid_entry[1]``'s clock gate. The balance moved that gate
+one delay buffer later, from ``delaynet_22_clk`` to ``delaynet_23_clk`` in
+bank 0's arbiter, but that net still clocks it at 484 ps against a mean
+register arrival of 740 ps, so its enable has 256 ps less than a register
+input on the same port would. The port clock step and the balance place
+only the registers behind a gate, and no step yet bounds the clock of a
+gate whose enable comes from a port. The hold misses at FF are mostly the
+AXI read data into bank 1's miss unit.
+
+The four port registers left over 50 ps are the single late registers that
+the balance could not move. Of the 79 slew pins, seven are the inputs of
+leaf buffers of ``u_return_crossbar/bank_output[1]``'s payload clock (400 to
+476 ps), and the rest are signal pins of the return crossbar and bank 3's
+miss unit at 321 to 335 ps. Neither was looked into further in this run.

@@ -107,6 +107,11 @@ release of 8e68d06   8e68d06           global route -258 ps     -58.2 ns    -10 
                                        failed on
                                        an edited
                                        script
+clock balance at     a01b573           GDS          -136 ps     -5.13 ns    -22 ps   175       0       52.12%
+global route,                                       sign-off,   sign-off,   func FF            routed, utilization,
+clock leaves                                        func SS     func SS                        deck    hold cells
+(``bal``)                                                                                      passes  9.44% of
+                                                                                                       cell area
 ==================== ================= ============ =========== =========== ======== ========= ======= =====================
 
 WNS and TNS marked placed or CTS use placement parasitics, and those marked

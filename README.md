@@ -12,8 +12,8 @@ shift clocks.
 
 ![Routed block](doc/images/routed.png)
 
-The picture is the signal routing of the hold rebalance run (commit
-`0e891d5`), written by `make pictures` from its final database: the crossbar
+The picture is the signal routing of the clock balance run (commit
+`a01b573`), written by `make pictures` from its final database: the crossbar
 spine runs east to west on M6 (blue) over the four data SRAMs, with the
 drops to the north and south bands on M5. `doc/images/congestion.png` is
 the global-route congestion map of an earlier placed run.
@@ -24,31 +24,30 @@ implementation runs.
 
 ## Status
 
-The design is not signed off. The flow runs from RTL to GDS, and five runs
-have been routed with no detailed-route violation. The latest, the hold
-rebalance run (flow variant `halo`, commit `0e891d5`, RTL of `e097528`),
-was read by one whole sign-off run (`signoff run signoff/l15_icache.toml -D
-variant=halo --record`) and by the shift configuration and the own checks.
-It passes lock, design, bench, coverage, mutants, gate simulation, size,
-equivalence, RTL comparison, structure, crossings, placement, macros, grid,
-routing, DRC, LVS, corners, parasitics, SDC, constrained, exceptions,
-goals, power with both workloads, and the IR drop of both workloads on
-both rails. It misses setup (-226 ps), hold (-23.1 ps), port skew, clock
-slew and pin slew. Sign-off's IR check also fails because the pending row
-for the IR drop, which this run closed, was still listed; that row is now
-removed. The figures below name their run, and the run is recorded in Run
-Record: Hold Rebalance and Clock Trunk Layers.
+The design is not signed off. The flow runs from RTL to GDS, and six runs
+have been routed with no detailed-route violation. The latest, the clock
+balance run (flow variant `bal`, commit `a01b573`, RTL of `e097528`), ran
+from the clock tree database of commit `8e68d06` and was read by one whole
+sign-off run (`signoff run signoff/l15_icache.toml -D variant=bal
+--record`), the shift configuration and the own checks. Sign-off ends
+SIGNOFF OPEN: 25 checks pass, among them lock, design, bench, coverage,
+mutants, gate simulation, size, equivalence, RTL comparison, structure,
+crossings, placement, macros, grid, routing, DRC, LVS, corners, parasitics,
+SDC, constrained, goals, power with both workloads, and the IR drop of both
+workloads on both rails. Slack, clocks and electrical stay open, as listed
+in `signoff/pending`: setup -136 ps, hold -21.9 ps, port skew 76 ps (3
+port registers over), clock slew 127 ps at TT (4 pins) and 79 pins over the
+slew limit. The figures below name their run, and the run is recorded in
+Run Record: Clock Balance at Global Route.
 
-After that run the route stage runs the rebalance before the test-mode
-hold repairs and gives SRAM pins a hold goal of 30 ps. Two clock steps
-with global-route parasitics were then added (Run Record: Clock Balance at
-Global Route): the global-route stage balances the port registers on the
-mean clock arrival (`flow/clock_balance.tcl`), and the route stage first
-gives the registers of upper tree nets and each SRAM clock pin a leaf
-buffer of their own (`flow/clock_leaves.tcl`). Both were run on the tree
-and globally routed databases of commit `8e68d06`; the block of commit
-`a01b573` (flow variant `bal`) has not yet been routed. `make signoff`
-builds the current commit.
+The global-route stage balances the port registers on the mean clock
+arrival with the parasitics of its first route (`flow/clock_balance.tcl`),
+and the route stage first gives the registers of upper tree nets and each
+SRAM clock pin a leaf buffer of their own (`flow/clock_leaves.tcl`). The
+run took port skew from 137 to 76 ps and setup from -226 to -136 ps against
+the hold rebalance run. `make signoff` builds the current commit; a whole
+rebuild from a clean checkout of this commit, through synthesis, has not
+been run.
 
 The RTL is frozen at commit `e097528`. The only change since the first
 freeze (commit `8ce8862`) takes the constant bank bits of each bank's
@@ -67,59 +66,62 @@ The block is flat, so no timing across a hierarchy applies.
 | Hit latency | at most 8 cycles | 6 cycles | bench `workload` |
 | Fill rate, all cores in random banks | (follows from the depth) | 98.7 B/cycle | bench `workload` |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | `make test` |
-| Coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches | sign-off, hold rebalance run |
-| Instances (synthesis, `RETURN_DEPTH` 2) | about 52,000 | 52,240 | sign-off size, hold rebalance run |
-| Utilization (cells, taps, macros over core) | 47% at the start | 47.27% at the floorplan, 52.03% routed | `make check_final`, hold rebalance run |
-| Setup, all modes, SS and FF, extracted, 5% OCV | closed | func SS -226 ps (421 endpoints, 17.96 ns in all), func TT -53 ps (8); func FF, capture and shift met | sign-off, hold rebalance run (hold repair run: -276 ps, 1,005 endpoints, 84.2 ns) |
-| Hold, all modes | closed | func and capture FF -23.1 ps (140 and 144 endpoints), every mode at TT -6.7 ps (1), shift FF -17.1 ps (8); SS met | sign-off, hold rebalance run (hold repair run: -29.4 ps) |
-| Global-route overflow | none | 175 after 10 rounds, left to the detailed router | `make grt`, hold rebalance run |
-| Detailed-route violations | none | 0 after 9 rounds (route stage 63 minutes on 13 threads) | `make route`, hold rebalance run |
-| Port register skew | within 5% of the period (50 ps) | 137 ps (func, SS), 288 of 3,869 port registers over; 111 ps at TT, 97 ps at FF | sign-off, hold rebalance run (hold repair run: 279 ps, 675 over) |
-| Clock slew at TT | at most 60 ps | 232 ps at bank 2's arbiter grant epoch register, 34 of 13,248 clock pins over | sign-off, hold rebalance run (hold repair run: 157 ps, 32 over) |
-| Slew, capacitance | within Liberty and SDC limits | 48 pins over 320 ps (func, SS), worst 802 ps in the return crossbar | sign-off, hold rebalance run (hold repair run: 76 pins) |
-| Port buffers | a buffer at each port | pass | sign-off, hold rebalance run |
-| DRC, LVS, placement, grid, macros, routing | pass | pass | sign-off, hold rebalance run |
-| Equivalence, RTL comparison, structure, gate simulation | pass | pass | sign-off, hold rebalance run |
-| SLVT share of instances | at most 28% | 15.97% | `make check_final`, hold rebalance run |
-| Hold cells | under 10% of cell area | 8.85% | `make check_final`, hold rebalance run |
-| Shift groups (share of 13,244 scan flops) | 25% +/- 2 points, all four banks | 25.27 / 25.39 / 24.75 / 24.58%, all four banks | `make check_floorplan_final`, hold rebalance run |
-| Scan chains | 32, 8 per group, within one flop | 32 chains of 418-419, 420-421, 409-410 and 407 flops by group | `make check_floorplan_final`, hold rebalance run |
-| Staggered shift simulation | one edge per group in four cycles, every chain intact | passes (0 mismatches in 32 chains) | `make scan-shift`, hold rebalance run |
-| Four-state reset simulation | no control output unknown | passes | `make reset-four-state`, hold rebalance run |
-| Static IR drop, shift workload | at most 2.4% at its power | 0.64% VDD, 0.61% VSS at 38.3 mW | sign-off `l15_icache-shift`, hold rebalance run |
-| Static IR drop, functional workload | at most 2.4% at its power | 1.85% VDD, 1.81% VSS at 86.2 mW | sign-off, hold rebalance run (hold repair run: 1.85% / 2.84%) |
-| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode | written | `make views`, hold rebalance run |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches | sign-off, clock balance run |
+| Instances (synthesis, `RETURN_DEPTH` 2) | about 52,000 | 52,240 | sign-off size, clock balance run |
+| Utilization (cells, taps, macros over core) | 47% at the start | 47.27% at the floorplan, 52.12% routed | `make check_final`, clock balance run |
+| Setup, all modes, SS and FF, extracted, 5% OCV | closed | func SS -136 ps (246 endpoints, 5.13 ns in all); func TT and FF, capture and shift met | sign-off, clock balance run (hold rebalance run: -226 ps, 421 endpoints, 17.96 ns) |
+| Hold, all modes | closed | func and capture FF -21.9 ps (177 endpoints), TT -17.3 ps (27), SS -19.4 ps (26); shift FF -20.4 ps (19), shift TT -4.8 ps (5) | sign-off, clock balance run (hold rebalance run: -23.1 ps) |
+| Global-route overflow | none | 175 after 10 rounds, left to the detailed router | `make grt`, clock balance run |
+| Detailed-route violations | none | 0 after 8 rounds (route stage 78 minutes, detailed routing on 14 threads) | `make route`, clock balance run |
+| Port register skew | within 5% of the period (50 ps) | 76 ps (func, SS), 3 of 3,869 port registers over; 73 ps at TT (2), 71 ps at FF (1) | sign-off, clock balance run (hold rebalance run: 137 ps, 288 over) |
+| Clock slew at TT | at most 60 ps | 127 ps at bank 3's arbiter grant epoch registers, 4 of 13,248 clock pins over | sign-off, clock balance run (hold rebalance run: 232 ps, 34 over) |
+| Slew, capacitance | within Liberty and SDC limits | 79 pins over 320 ps (func, SS), worst 476 ps at leaf buffers of a return crossbar clock, the rest 335 ps at most | sign-off, clock balance run (hold rebalance run: 48 pins, worst 802 ps) |
+| Port buffers | a buffer at each port | pass | sign-off, clock balance run |
+| DRC, LVS, placement, grid, macros, routing | pass | pass | sign-off, clock balance run |
+| Equivalence, RTL comparison, structure, gate simulation | pass | pass | sign-off, clock balance run |
+| SLVT share of instances | at most 28% | 15.60% | `make check_final`, clock balance run |
+| Hold cells | under 10% of cell area | 9.44% | `make check_final`, clock balance run |
+| Shift groups (share of 13,244 scan flops) | 25% +/- 2 points, all four banks | 25.27 / 25.39 / 24.75 / 24.58%, all four banks | `make check_floorplan_final`, clock balance run |
+| Scan chains | 32, 8 per group, within one flop | 32 chains of 418-419, 420-421, 409-410 and 407 flops by group | `make check_floorplan_final`, clock balance run |
+| Staggered shift simulation | one edge per group in four cycles, every chain intact | passes (0 mismatches in 32 chains) | `make scan-shift`, clock balance run |
+| Four-state reset simulation | no control output unknown | passes | `make reset-four-state`, clock balance run |
+| Static IR drop, shift workload | at most 2.4% at its power | 0.64% VDD, 0.61% VSS at 38.3 mW | sign-off `l15_icache-shift`, clock balance run |
+| Static IR drop, functional workload | at most 2.4% at its power | 1.85% VDD, 1.81% VSS at 86.2 mW | sign-off, clock balance run |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode | written | `make views`, clock balance run |
 
 ## Open items
 
 The open items are listed in `signoff/pending` with their figures. In short:
 
-- Setup: -226 ps at SS in func on 421 endpoints (17.96 ns in all), and
-  -53 ps at TT on 8. The worst path runs from bank 3's arbiter grant to its
-  result registers, launched from group 3's register tree 167 ps after the
-  capture from group 0's. The route stage now takes delay cells off failing
-  setup paths before detailed routing (`flow/hold_rebalance.tcl`), which
-  took the total from 84.2 ns to 17.96 ns. Setup falls from -24 ps after
-  the tree to -282 ps at global route.
-- Hold: -23.1 ps at FF on 140 endpoints, mostly bank 0's tag SRAM write
-  address, and -17.1 ps in shift at FF on 8 scan paths of back-invalidation
-  queue 4. The rebalance puts delay on the short branch of a hold path only
-  where a pin on it has 90 ps of setup slack.
-- Port register skew of 137 ps at SS, 288 port registers beyond 50 ps, on
-  the hold rebalance run. The port clock step after the tree balances them
-  with placement parasitics, and global routing spreads them again (300
-  over 50 ps on the tree database of commit `8e68d06`). The balance at
-  global route brought that database to 4 over, up to 76 ps late, which is
-  not yet measured on a routed block.
-- Clock slew of 232 ps at TT on 34 clock pins, and 48 pins over the slew
-  limit, the worst in the return crossbar. With global-route parasitics
-  the leaf step took the register clock pins over 80 ps at SS from 50 to
-  4; bank 2's two `grant_epoch` registers keep 317 ps, since their gating
-  domain has no leaf net near them.
+- Setup: -136 ps at SS in func on 246 endpoints (5.13 ns in all). The
+  worst paths run from `axi_rvalid`, through an HB4 hold cell of 156 ps on
+  its input, to the enables of the AXI read master's skid clock gates, which
+  sit on a net clocked 256 ps before the mean register arrival. No step
+  bounds the clock of a gate whose enable comes from a port (Run Record:
+  Clock Balance at Global Route, section 5). The rest are bank results and
+  SRAM inputs. Bank 3's compare path from the arbiter grant to the result
+  registers, the worst of the hold rebalance run, has 1.05 ns of logic
+  through OR4x1, OR5x1 and AND3x1 cells.
+- Hold: -21.9 ps at FF on 177 endpoints, mostly the AXI read data into bank
+  1's miss unit, -17.3 ps at TT and -19.4 ps at SS, and -20.4 ps in shift
+  at FF on 19 scan and data paths of back-invalidation queue 4. The flow
+  repairs hold at FF only.
+- Port register skew of 76 ps at SS, 3 port registers beyond 50 ps: single
+  late registers whose leaf nets have no earlier neighbour within 80 um.
+- Clock slew of 127 ps at TT on 4 clock pins, the worst at bank 3's
+  `grant_epoch` registers. On the globally routed database of commit
+  `8e68d06` these sat 98 um from their leaf buffer, with no leaf net of
+  their gating domain nearer.
+- 79 pins over the slew limit at SS: the inputs of seven leaf buffers of
+  the return crossbar's bank 1 payload clock (up to 476 ps), and signal
+  pins of the crossbar and bank 3's miss unit up to 335 ps.
 - No repair after detailed routing: on the routed block read back, an
   incremental global route stops with GRT-0703, a resized cell crashes the
   router's change tracking, and a fresh global route makes the detailed
-  router route the whole block again (section 2 of that record).
+  router route the whole block again (Run Record: Hold Rebalance and Clock
+  Trunk Layers, section 2).
+- The clock steps copy a few small procedures of the port clock step
+  (arrivals, drivers, cell centres) instead of sharing them.
 - The locked size limit is twice the planned instance count
   (`limits_cells` in `signoff/pending`).
 - Three mutants that survive at the second draw (`--seed 2`, 29 of 30 and 18
