@@ -205,4 +205,8 @@ The four port registers left over 50 ps are the single late registers that
 the balance could not move. Of the 79 slew pins, seven are the inputs of
 leaf buffers of ``u_return_crossbar/bank_output[1]``'s payload clock (400 to
 476 ps), and the rest are signal pins of the return crossbar and bank 3's
-miss unit at 321 to 335 ps. Neither was looked into further in this run.
+miss unit at 321 to 335 ps. In the final database the seven leaf buffers
+stand in one column at x = 160.9 um, from y = 55 to 116 um, 47 um east of
+the BUFx8 that drives them, which also drives the tree's dummy load
+``clkload809`` (CKINVDCx10). The single late port registers were not looked
+into further.

@@ -151,6 +151,14 @@ from the placed database of ``halo`` and was stopped after its global
 route, whose port skew and hold read worse (Run Record: Hold Rebalance and
 Clock Trunk Layers, section 6).
 
+The release of commit 8e68d06 ran ``make signoff`` from an empty build
+folder and stopped at the end of its global-route stage, on its own script
+edited during the run; its figures are that stage's own. The run ``bal``
+started from its clock tree database and was read by one whole sign-off run
+from a checkout of commit a01b573, ``signoff run signoff/l15_icache.toml -D
+variant=bal --record``, whose figures are now in ``runs/signoff.csv`` (Run
+Record: Clock Balance at Global Route).
+
 The detailed route of the global-route run went on to finish with no
 violation, and sign-off then ran on the routed block in parts (Run Record:
 First Routed Block). The static IR drop was estimated on
