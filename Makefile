@@ -56,7 +56,7 @@ CTS_INPUTS    = $(STAMPS)/place flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl \
 GRT_INPUTS    = $(STAMPS)/cts flow/route.mk flow/ring_clock.tcl flow/pre_grt.tcl flow/grt.tcl \
                 flow/clock_balance.tcl
 ROUTE_INPUTS  = $(STAMPS)/grt flow/route.mk flow/clock_leaves.tcl flow/mode_repair.tcl \
-                flow/hold_rebalance.tcl \
+                flow/hold_rebalance.tcl flow/extract.tcl \
                 flow/detail_route.tcl \
                 constraints/l15_icache_func.sdc constraints/l15_icache_capture.sdc \
                 constraints/l15_icache_shift.sdc
@@ -130,16 +130,38 @@ mode_repair   = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mode_repair.tcl RUN_LOG_NA
 # needs, then detailed routing. The test modes come after the rebalance,
 # which reads the functional constraints only: run after them, it left
 # shift hold at -17.1 ps (FF), against -3.0 ps before.
+#
+# Each detailed route is then extracted, and the rebalance decides again
+# from those parasitics, on the database that the route started from. Its
+# edits are applied to that database in a session with the global route,
+# and the next detailed route follows the same guides. Two such passes
+# follow the first route.
+# $(1) and $(2) databases or edit file before and after, $(3) log name
+rebalance     = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_rebalance.tcl RUN_LOG_NAME_STEM=$(3) \
+                  MODE_DIR=$(CURDIR)/$(WORK)/mode_libraries REBALANCE_IN=$(1) REBALANCE_OUT=$(2)
+# $(1) database, $(2) log name
+detail_route  = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/detail_route.tcl RUN_LOG_NAME_STEM=$(2) \
+                  NUM_CORES=$(ROUTE_CORES) DETAIL_IN=$(1) && \
+                $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+# $(1) and $(2) databases before and after, $(3) pass name
+routed_pass   = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=extract_$(3) && \
+                $(call rebalance,$(1),$(2:.odb=_edits.tcl),routed_decide_$(3)) \
+                  REBALANCE_SPEF=$(CURDIR)/$(RESULTS)/5_route.spef && \
+                $(call rebalance,$(1),$(2),routed_apply_$(3)) \
+                  REBALANCE_EDITS=$(CURDIR)/$(RESULTS)/$(2:.odb=_edits.tcl) && \
+                $(call detail_route,$(2),detail_route_$(3))
+
 route: grt
 	$(call stage,route,$(ROUTE_INPUTS),$(RESULTS)/5_route.odb,\
 	  $(call orfs_run,clock_leaves) && \
 	  $(call mode_repair,func,5_1_clock.odb,) && \
-	  $(call orfs_run,hold_rebalance) MODE_DIR=$(CURDIR)/$(WORK)/mode_libraries && \
+	  $(call rebalance,5_1_clock.odb,5_1_rebalanced.odb,hold_rebalance) && \
 	  $(call mode_repair,func,5_1_rebalanced.odb,) && \
 	  $(call mode_repair,capture,5_1_rebalanced.odb,5_1_capture.odb) && \
 	  $(call mode_repair,shift,5_1_capture.odb,5_1_modes.odb) && \
-	  $(call orfs_run,detail_route) NUM_CORES=$(ROUTE_CORES) && \
-	  $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
+	  $(call detail_route,5_1_modes.odb,detail_route) && \
+	  $(call routed_pass,5_1_modes.odb,5_1_routed.odb,first) && \
+	  $(call routed_pass,5_1_routed.odb,5_1_routed_2.odb,second))
 
 # Final database, netlist, parasitics and GDS
 final: route

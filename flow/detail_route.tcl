@@ -2,13 +2,14 @@
 # detail_route.tcl   Detailed routing after the test-mode repair
 # ============================================================================
 
-# The stock step starts from the global route stage's database. Here it
-# starts from the one that the test-mode hold repair wrote, with the same
-# router settings.
+# The stock step starts from the global route stage's database. Here the
+# first route starts from the one that the test-mode hold repair wrote,
+# and each later one from the repair with the routed parasitics before it,
+# all with the same router settings. DETAIL_IN names the database.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_1_modes.odb 5_1_grt.sdc
+load_design $::env(DETAIL_IN) 5_1_grt.sdc
 if {![grt::have_routes]} {
-  utl::error FLW 962 "5_1_modes.odb holds no global route."
+  utl::error FLW 962 "$::env(DETAIL_IN) holds no global route."
 }
 set_propagated_clock [all_clocks]
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# hold_rebalance.tcl   Hold delay moved off failing setup paths
+# hold_rebalance.tcl   Hold delay and setup rebalance before each route
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -30,15 +30,40 @@ foreach corner $::env(CORNERS) {
   }
 }
 
-read_db $::env(RESULTS_DIR)/5_1_clock.odb
+read_db $::env(RESULTS_DIR)/$::env(REBALANCE_IN)
 set block [ord::get_db_block]
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
 
+# A routed pass decides from the parasitics extracted from the detailed
+# route before it, whose guides the next route follows, and writes its
+# edits to a file. Changed nets then get placement estimates, since the
+# global route, cleared here, would stop on them with GRT-0703 before the
+# incremental route ends. Another session applies the edits to the
+# globally routed database. The SRAM pins need no extra goal there.
+set routed_spef [expr {[info exists ::env(REBALANCE_SPEF)] ? $::env(REBALANCE_SPEF) : ""}]
+set edits_file  [expr {[info exists ::env(REBALANCE_EDITS)] ? $::env(REBALANCE_EDITS) : ""}]
+if {$routed_spef == ""} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $routed_spef
+  }
+  grt::clear_route_guides
+  set hold_goal 10.0
+  set sram_goal 10.0
+}
+
+# The constraints come after the parasitics, because the port delays refer
+# to the register nearest the mean clock arrival, which is chosen when
+# they are read.
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/l15_icache_func.sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
+foreach key [array names ::clock_arrival::chosen] {
+  utl::info FLW 974 "Port delays refer to $key."
+}
 
 puts "Before the rebalance"
 report_worst_slack -max
@@ -50,13 +75,88 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
+# ----------------------------------------------------------------------------
+# Legalization and global route of the changed nets
+# ----------------------------------------------------------------------------
+
+# Unchanged cells are locked, so that only new cells move.
+proc legalize_new_cells {} {
+  global masters_before
+  set block [ord::get_db_block]
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters_before $name]
+        && [dict get $masters_before $name] == [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] == "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+    } else {
+      incr changed
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] == "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+  utl::info FLW 973 "$changed cells new or put back."
+}
+
+proc write_result {} {
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  puts "After the rebalance"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
+  report_design_area
+  orfs_write_db $::env(RESULTS_DIR)/$::env(REBALANCE_OUT)
+}
+
 # The placer's grid must stand before insert_buffer asks it for a legal
 # site, or it divides by zero. The cells are legal already, so nothing
 # moves.
 detailed_placement
-global_route -start_incremental -allow_congestion
+if {$routed_spef == ""} {
+  global_route -start_incremental -allow_congestion
+}
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+
+# The edits of a routed pass, each followed by a timing update, which
+# routes the nets that it changed.
+if {$edits_file != ""} {
+  set edits_in [open $edits_file]
+  set count 0
+  foreach edit [split [read $edits_in] "\n"] {
+    if {$edit == "" || [string index $edit 0] == "#"} {
+      continue
+    }
+    if {[lindex $edit 0] == "remove_buffers"} {
+      # remove_buffers with an empty list would strip every buffer.
+      set cell [get_cells -quiet [lindex $edit 1]]
+      if {[llength $cell] != 1} {
+        utl::error FLW 976 "No cell [lindex $edit 1] to remove."
+      }
+      remove_buffers $cell
+    } elseif {[lindex $edit 0] == "insert_buffer"} {
+      {*}[lreplace $edit 6 6 [get_pins [lindex $edit 6]]]
+    } else {
+      {*}$edit
+    }
+    sta::worst_slack_cmd min
+    incr count
+  }
+  close $edits_in
+  utl::info FLW 977 "$count edits applied from $edits_file."
+  legalize_new_cells
+  write_result
+  exit
+}
 
 # ----------------------------------------------------------------------------
 # Hold fix on the short branch
@@ -135,14 +235,19 @@ proc short_branch_pin {endpoint} {
 }
 
 set inserted 0
+set edits {}
 proc insert_delay {pin} {
-  global inserted
+  global inserted edits
   set iterm [sta::sta_to_db_pin $pin]
   set xy [$iterm getAvgXY]
   set location [list [ord::dbu_to_microns [lindex $xy 1]] [ord::dbu_to_microns [lindex $xy 2]]]
-  insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -net [get_full_name [get_nets -of_objects $pin]] \
+  set net_name [get_full_name [get_nets -of_objects $pin]]
+  insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -net $net_name \
     -load_pins $pin -location $location -buffer_name eco_hold_$inserted \
     -net_name eco_hold_net_$inserted
+  lappend edits [list insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -net $net_name \
+    -load_pins [get_full_name $pin] -location $location -buffer_name eco_hold_$inserted \
+    -net_name eco_hold_net_$inserted]
   incr inserted
 }
 
@@ -193,12 +298,16 @@ for {set round 0} {$round < 5} {incr round} {
     if {$hold_after < -$hold_reach} {
       continue
     }
+    if {$routed_spef != "" && $hold_after < $hold_keep} {
+      continue
+    }
     set master [get_property $cell ref_name]
     set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
     set iterm [sta::sta_to_db_pin $output]
     set xy [$iterm getAvgXY]
     set location [list [ord::dbu_to_microns [lindex $xy 1]] [ord::dbu_to_microns [lindex $xy 2]]]
     remove_buffers $cell
+    lappend edits [list remove_buffers $name]
     set joined_net [get_full_name [get_nets -of_objects [lindex $loads 0]]]
 
     set targets {}
@@ -239,6 +348,124 @@ report_worst_slack -min
 report_tns
 
 # ----------------------------------------------------------------------------
+# Sizing with the routed parasitics
+# ----------------------------------------------------------------------------
+
+# Only sizing and threshold swaps, which the edit file carries as cell
+# replacements. Paths expanded after remove_buffers can abort OpenSTA, so
+# the worst endpoints are listed from pin slacks.
+proc worst_setup_endpoints {count} {
+  set ends {}
+  foreach pin [all_registers -data_pins] {
+    set slack [get_property $pin slack_max]
+    if {$slack != "INF" && $slack < 0} {
+      lappend ends [list [get_full_name $pin] $slack]
+    }
+  }
+  foreach entry [lrange [lsort -real -index 1 $ends] 0 [expr {$count - 1}]] {
+    puts [format "  %8.1f  %s" [lindex $entry 1] [lindex $entry 0]]
+  }
+}
+
+if {$routed_spef != ""} {
+  puts "Worst setup endpoints before sizing"
+  worst_setup_endpoints 30
+  set masters_sized [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters_sized [$inst getName] [[$inst getMaster] getName]
+  }
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
+    -skip_buffering -skip_buffer_removal -verbose
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $masters_sized $name] && [dict get $masters_sized $name] != $master} {
+      lappend edits [list replace_cell $name $master]
+      incr resized
+    }
+  }
+  utl::info FLW 978 "$resized cells resized for setup."
+  report_worst_slack -max
+  report_tns
+  puts "Worst setup endpoints after sizing"
+  worst_setup_endpoints 30
+}
+
+# ----------------------------------------------------------------------------
+# Slew with the routed parasitics
+# ----------------------------------------------------------------------------
+
+# The routed block of the clock balance run had 72 signal pins up to 335
+# ps against the 320 ps limit at SS, in the return crossbar and bank 3's
+# miss unit. The driver of each signal net with a load over slew_goal
+# moves up one drive strength in its family and threshold voltage, which
+# the edit file carries as a cell replacement.
+proc drive_strength {master} {
+  if {![regexp {x(\d+)(p(\d+))?f?_ASAP7} $master -> whole _ fraction]} {
+    return ""
+  }
+  return [expr {$fraction == "" ? double($whole) : double("$whole.$fraction")}]
+}
+
+proc stronger_master {master} {
+  if {![regexp {^(.*)x[0-9p]+f?(_ASAP7_75t_.*)$} $master -> family suffix]} {
+    return ""
+  }
+  set strength [drive_strength $master]
+  set best ""
+  foreach lib_cell [get_lib_cells -quiet */${family}x*${suffix}] {
+    set name [get_name $lib_cell]
+    if {![regexp "^${family}x\[0-9p\]+f?${suffix}\$" $name]} {
+      continue
+    }
+    set usable 1
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $name]} {
+        set usable 0
+      }
+    }
+    set candidate [drive_strength $name]
+    if {$usable && $candidate > $strength && ($best == "" || $candidate < [drive_strength $best])} {
+      set best $name
+    }
+  }
+  return $best
+}
+
+if {$routed_spef != ""} {
+  set slew_goal 300.0
+  set upsized 0
+  foreach driver [get_pins -hierarchical -filter "direction == output"] {
+    set db_pin [sta::sta_to_db_pin $driver]
+    if {$db_pin == "NULL" || [$db_pin getNet] == "NULL" || [[$db_pin getNet] getSigType] != "SIGNAL"} {
+      continue
+    }
+    set worst 0.0
+    foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+      set slew [get_property $load slew_max]
+      if {$slew != "INF" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$worst <= $slew_goal} {
+      continue
+    }
+    set inst [$db_pin getInst]
+    set master [stronger_master [[$inst getMaster] getName]]
+    if {$master == ""} {
+      continue
+    }
+    replace_cell [$inst getName] $master
+    lappend edits [list replace_cell [$inst getName] $master]
+    incr upsized
+  }
+  utl::info FLW 979 "$upsized drivers of nets over $slew_goal ps of slew upsized."
+  report_worst_slack -max
+  report_tns
+}
+
+# ----------------------------------------------------------------------------
 # Remaining hold misses
 # ----------------------------------------------------------------------------
 
@@ -264,9 +491,10 @@ for {set round 0} {$round < 6} {incr round} {
       continue
     }
     set pin [short_branch_pin $endpoint]
-    if {$pin != ""} {
-      insert_delay $pin
+    if {$pin == ""} {
+      continue
     }
+    insert_delay $pin
   }
   if {$inserted == $before} {
     break
@@ -277,38 +505,16 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# ----------------------------------------------------------------------------
-# Legalization and global route of the changed nets
-# ----------------------------------------------------------------------------
-
-# Unchanged cells are locked, so that only new cells move.
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters_before $name]
-      && [dict get $masters_before $name] == [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] == "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  } else {
-    incr changed
+if {$routed_spef != ""} {
+  set edits_out [open $::env(RESULTS_DIR)/$::env(REBALANCE_OUT) w]
+  puts $edits_out "# Generated by flow/hold_rebalance.tcl from the first detailed route's parasitics"
+  foreach edit $edits {
+    puts $edits_out $edit
   }
+  close $edits_out
+  utl::info FLW 975 "[llength $edits] edits written."
+  exit
 }
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] == "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
-utl::info FLW 973 "$changed cells new or put back."
 
-global_route -end_incremental -allow_congestion
-estimate_parasitics -global_routing
-puts "After the rebalance"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
-report_design_area
-orfs_write_db $::env(RESULTS_DIR)/5_1_rebalanced.odb
+legalize_new_cells
+write_result

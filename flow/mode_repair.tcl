@@ -46,10 +46,13 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # Constraints and parasitics
 # ----------------------------------------------------------------------------
 
+# The constraints come after the parasitics, because the port delays refer
+# to the register nearest the mean clock arrival, which is chosen when
+# they are read.
+estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/l15_icache_$mode.sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
 
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
