@@ -112,6 +112,11 @@ global route,                                       sign-off,   sign-off,   func
 clock leaves                                        func SS     func SS                        deck    hold cells
 (``bal``)                                                                                      passes  9.44% of
                                                                                                        cell area
+routed repair, one    working tree      GDS          -43.6 ps    -1.02 ns    -2.1 ps  175       0       52.20%
+pass (``bal2``)      after a01b573                  sign-off,   sign-off,   func FF            routed, utilization,
+                                                    func SS     func SS                        deck    hold cells
+                                                                                               passes  9.73% of
+                                                                                                       cell area
 ==================== ================= ============ =========== =========== ======== ========= ======= =====================
 
 WNS and TNS marked placed or CTS use placement parasitics, and those marked
@@ -158,6 +163,14 @@ started from its clock tree database and was read by one whole sign-off run
 from a checkout of commit a01b573, ``signoff run signoff/l15_icache.toml -D
 variant=bal --record``, whose figures are now in ``runs/signoff.csv`` (Run
 Record: Clock Balance at Global Route).
+
+The run ``bal2`` started from the routed block of ``bal``: its block was
+extracted, the repair decided from those parasitics on the database before
+its detailed route, and the block routed again (Run Record: Repair with
+Routed Parasitics). It was read by one whole sign-off run, ``signoff run
+signoff/l15_icache.toml -D variant=bal2 --record``, whose figures are now
+in ``runs/signoff.csv``. Its overflow is that of the global route of
+``bal``, which it kept.
 
 The detailed route of the global-route run went on to finish with no
 violation, and sign-off then ran on the routed block in parts (Run Record:
@@ -223,4 +236,7 @@ Clock Trunk Layers             before detailed routing, narrower macro grid
 Run Record: Clock Balance at   port registers balanced with global-route
 Global Route                   parasitics, registers off upper tree nets,
                                SRAM clock pins on leaf buffers of their own
+Run Record: Repair with        each detailed route extracted and the repair
+Routed Parasitics              decided again from it before routing again,
+                               constraints read after the parasitics
 ============================== ==============================================
