@@ -144,3 +144,45 @@ crossbar's ``out_valid[3]`` to the beat stages of return buffers 0 and 4
 (41 endpoints), then bank 0's arbiter route tags and bank 3's result
 registers. Removing delay cells lengthened a few nets: the miss units'
 ``line_beat`` registers of banks 2 and 3 now see 439 ps of slew at SS.
+
+5  Routed Result of Two Passes
+==============================
+
+A second pass ran on the routed block of the first (flow variant ``bal3``,
+with the code of commit 8641ec3): the flow's own extraction of that
+block, the decision on ``5_1_routed.odb``, the edits applied there and a
+third detailed route. The decision session read the block as sign-off
+had (setup -43.6 ps, hold -2.1 ps) and wrote 5 removals, 42 cell
+replacements (19 for setup, 23 for slew) and 98 HB1 cells, for a
+predicted -11.8 ps of setup and +10.0 ps of hold. The third detailed route
+took 64 minutes in 17 rounds and ended with no violation. A first try of
+it was stopped by the kernel for memory, 13 minutes in, while a sign-off
+run shared the machine; it was run again alone. Sign-off reads:
+
+=============================== ================= ================= =================
+Check                           Clock balance run One pass          Two passes
+=============================== ================= ================= =================
+setup, func SS                  -136 ps, 246      -43.6 ps, 75      -24.8 ps, 58
+                                endpts, 5.13 ns   endpts, 1.02 ns   endpts, 0.50 ns
+hold, every mode and corner     -21.9 ps (FF)     -2.1 ps (FF)      met, +5.3 ps (FF)
+port skew, func SS              76 ps, 3 over     78 ps, 3 over     81 ps, 14 over
+clock slew, TT                  127 ps, 4 pins    125 ps, 8 pins    131 ps, 9 pins
+pins over the slew limit, SS    79, worst 476 ps  51, worst 477 ps  32, worst 508 ps
+utilization                     52.12%            52.20%            52.21%
+hold cells in cell area         9.44%             9.73%             9.78%
+=============================== ================= ================= =================
+
+The third route moved setup by 13 ps and hold by 5 ps from the
+prediction (the worst hold slack is +5.3 ps at FF), less than the second,
+which had eight times the edits. The
+worst setup paths are bank 0's arbiter route tags from request queue 7,
+the beat stages of return buffers 0 and 4 from the crossbar's
+``out_valid[3]``, and bank 3's error counts and result registers. The
+slew step upsized the drivers it found, but the worst nets are long: the
+AXI read data bit 13 runs from a BUFx6f at x = 73 um to the miss units of
+banks 2 and 3 at x = 204 to 240 um, and reads 508 ps at SS. Such a net
+needs a repeater, which the decision session does not yet place.
+
+Nothing else was changed between the passes, and the global-route stage
+and the first route were not run again with the committed scripts, whose
+repair sessions now read their constraints after the parasitics.

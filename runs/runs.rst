@@ -117,6 +117,11 @@ pass (``bal2``)      after a01b573                  sign-off,   sign-off,   func
                                                     func SS     func SS                        deck    hold cells
                                                                                                passes  9.73% of
                                                                                                        cell area
+routed repair, two    8641ec3 on        GDS          -24.8 ps    -0.50 ns    met      175       0       52.21%
+passes (``bal3``)    ``bal2``                       sign-off,   sign-off,                      routed, utilization,
+                                                    func SS     func SS                        deck    hold cells
+                                                                                               passes  9.78% of
+                                                                                                       cell area
 ==================== ================= ============ =========== =========== ======== ========= ======= =====================
 
 WNS and TNS marked placed or CTS use placement parasitics, and those marked
@@ -168,9 +173,12 @@ The run ``bal2`` started from the routed block of ``bal``: its block was
 extracted, the repair decided from those parasitics on the database before
 its detailed route, and the block routed again (Run Record: Repair with
 Routed Parasitics). It was read by one whole sign-off run, ``signoff run
-signoff/l15_icache.toml -D variant=bal2 --record``, whose figures are now
-in ``runs/signoff.csv``. Its overflow is that of the global route of
-``bal``, which it kept.
+signoff/l15_icache.toml -D variant=bal2 --record``. Its overflow is that
+of the global route of ``bal``, which it kept. The run ``bal3`` made a
+second such pass on the routed block of ``bal2``, with the code of commit
+8641ec3, and was read by one whole sign-off run, ``signoff run
+signoff/l15_icache.toml -D variant=bal3 --record``, whose figures are now
+in ``runs/signoff.csv``.
 
 The detailed route of the global-route run went on to finish with no
 violation, and sign-off then ran on the routed block in parts (Run Record:

@@ -12,8 +12,8 @@ shift clocks.
 
 ![Routed block](doc/images/routed.png)
 
-The picture is the signal routing of the routed repair run (variant
-`bal2`), written by `make pictures` from its final database: the crossbar
+The picture is the signal routing of the routed repair run of two passes
+(variant `bal3`), written by `make pictures` from its final database: the crossbar
 spine runs east to west on M6 (blue) over the four data SRAMs, with the
 drops to the north and south bands on M5. `doc/images/congestion.png` is
 the global-route congestion map of an earlier placed run.
@@ -24,35 +24,37 @@ implementation runs.
 
 ## Status
 
-The design is not signed off. The flow runs from RTL to GDS, and seven runs
+The design is not signed off. The flow runs from RTL to GDS, and eight runs
 have been routed with no detailed-route violation. The latest, the routed
-repair run (flow variant `bal2`, from a working tree after commit
-`a01b573`, RTL of `e097528`), started from the routed clock balance run,
-extracted its block, repaired it before routing again with those
-parasitics and routed it a second time. One whole sign-off run (`signoff
-run signoff/l15_icache.toml -D variant=bal2 --record`), the shift
+repair run of two passes (flow variant `bal3`, RTL of `e097528`), started
+from the routed clock balance run and, twice, extracted the routed block,
+repaired it with those parasitics on the database that the route had
+started from and routed it again: the first pass with a working tree after
+commit `a01b573`, which had no slew step yet, the second with the code of
+commit `8641ec3`. One whole sign-off run (`signoff run
+signoff/l15_icache.toml -D variant=bal3 --record`), the shift
 configuration and the own checks read it. Sign-off ends SIGNOFF OPEN: 25
 checks pass, among them lock, design, bench, coverage, mutants, gate
 simulation, size, equivalence, RTL comparison, structure, crossings,
 placement, macros, grid, routing, DRC, LVS, corners, parasitics, SDC,
 constrained, goals, power with both workloads, and the IR drop of both
-workloads on both rails. Slack, clocks and electrical stay open, as listed
-in `signoff/pending`: setup -43.6 ps at SS, hold -2.1 ps at FF on one
-endpoint, port skew 78 ps (3 port registers over), clock slew 125 ps at TT
-(8 pins) and 51 pins over the slew limit. The figures below name their
-run, and the run is recorded in Run Record: Repair with Routed Parasitics.
+workloads on both rails. Hold is met in every mode and corner. Slack,
+clocks and electrical stay open, as listed in `signoff/pending`: setup
+-24.8 ps at SS on 58 endpoints, port skew 81 ps (14 port registers over),
+clock slew 131 ps at TT (9 pins) and 32 pins over the slew limit. The
+figures below name their run, and the runs are recorded in Run Record:
+Repair with Routed Parasitics.
 
 Global routing predicts the routed clock arrivals to about 25 ps only, so
 the route stage now extracts each detailed route, decides the repairs
 again from those parasitics on the database that the route started from
 (`flow/hold_rebalance.tcl`: delay cells off failing setup paths, sizing,
 slew, hold cells), applies them with the global route, and routes again
-along the same guides. The run took setup from -136 to -43.6 ps and hold
-from -21.9 to -2.1 ps against the clock balance run. The committed route
-stage makes two such passes, and its decision step also repairs slew; the
-routed repair run had one pass without the slew step. `make signoff` builds
-the current commit; a whole rebuild from a clean checkout of this commit,
-through synthesis, has not been run.
+along the same guides. The two passes took setup from -136 to -24.8 ps and
+hold from -21.9 ps to met against the clock balance run; port skew rose
+from 76 to 81 ps. The committed route stage makes both passes after the
+first route. `make signoff` builds the current commit; a whole rebuild from
+a clean checkout of this commit, through synthesis, has not been run.
 
 The RTL is frozen at commit `e097528`. The only change since the first
 freeze (commit `8ce8862`) takes the constant bank bits of each bank's
@@ -71,59 +73,60 @@ The block is flat, so no timing across a hierarchy applies.
 | Hit latency | at most 8 cycles | 6 cycles | bench `workload` |
 | Fill rate, all cores in random banks | (follows from the depth) | 98.7 B/cycle | bench `workload` |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | `make test` |
-| Coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches | sign-off, routed repair run |
-| Instances (synthesis, `RETURN_DEPTH` 2) | about 52,000 | 52,240 | sign-off size, routed repair run |
-| Utilization (cells, taps, macros over core) | 47% at the start | 47.27% at the floorplan, 52.20% routed | `make check_final`, routed repair run |
-| Setup, all modes, SS and FF, extracted, 5% OCV | closed | func SS -43.6 ps (75 endpoints, 1.02 ns in all); func TT and FF, capture and shift met | sign-off, routed repair run (clock balance run: -136 ps, 246 endpoints, 5.13 ns) |
-| Hold, all modes | closed | func and capture FF -2.1 ps (1 endpoint); func and capture SS and TT, shift met | sign-off, routed repair run (clock balance run: -21.9 ps, 177 endpoints) |
-| Global-route overflow | none | 175 after 10 rounds, left to the detailed router | `make grt`, clock balance run (the routed repair run starts from it) |
-| Detailed-route violations | none | 0 after 28 rounds of the second route (72 minutes on 14 threads) | routed repair run |
-| Port register skew | within 5% of the period (50 ps) | 78 ps (func, SS), 3 of 3,869 port registers over; 75 ps at TT (2), 74 ps at FF (1) | sign-off, routed repair run (clock balance run: 76 ps, 3 over) |
-| Clock slew at TT | at most 60 ps | 125 ps at bank 3's arbiter grant epoch registers, 8 of 13,248 clock pins over | sign-off, routed repair run (clock balance run: 127 ps, 4 over) |
-| Slew, capacitance | within Liberty and SDC limits | 51 pins over 320 ps (func, SS), worst 477 ps at leaf buffers of a return crossbar clock, then 439 ps at miss unit registers | sign-off, routed repair run (clock balance run: 79 pins, worst 476 ps) |
-| Port buffers | a buffer at each port | pass | sign-off, routed repair run |
-| DRC, LVS, placement, grid, macros, routing | pass | pass | sign-off, routed repair run |
-| Equivalence, RTL comparison, structure, gate simulation | pass | pass | sign-off, routed repair run |
-| SLVT share of instances | at most 28% | 15.56% | `make check_final`, routed repair run |
-| Hold cells | under 10% of cell area | 9.73% | `make check_final`, routed repair run |
-| Shift groups (share of 13,244 scan flops) | 25% +/- 2 points, all four banks | 25.27 / 25.39 / 24.75 / 24.58%, all four banks | `make check_floorplan_final`, routed repair run |
-| Scan chains | 32, 8 per group, within one flop | 32 chains of 418-419, 420-421, 409-410 and 407 flops by group | `make check_floorplan_final`, routed repair run |
-| Staggered shift simulation | one edge per group in four cycles, every chain intact | passes (0 mismatches in 32 chains) | `make scan-shift`, routed repair run |
-| Four-state reset simulation | no control output unknown | passes | `make reset-four-state`, routed repair run |
-| Static IR drop, shift workload | at most 2.4% at its power | 0.64% VDD, 0.61% VSS at 38.3 mW | sign-off `l15_icache-shift`, routed repair run |
-| Static IR drop, functional workload | at most 2.4% at its power | 1.85% VDD, 1.81% VSS at 86.2 mW | sign-off, routed repair run |
-| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode | written | `make views`, routed repair run |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches | sign-off, routed repair run of two passes |
+| Instances (synthesis, `RETURN_DEPTH` 2) | about 52,000 | 52,240 | sign-off size, routed repair run of two passes |
+| Utilization (cells, taps, macros over core) | 47% at the start | 47.27% at the floorplan, 52.21% routed | `make check_final`, routed repair run of two passes |
+| Setup, all modes, SS and FF, extracted, 5% OCV | closed | func SS -24.8 ps (58 endpoints, 0.50 ns in all); func TT and FF, capture and shift met | sign-off, routed repair run of two passes (one pass: -43.6 ps, 75 endpoints; clock balance run: -136 ps, 246 endpoints) |
+| Hold, all modes | closed | met in every mode at SS, TT and FF | sign-off, routed repair run of two passes (one pass: -2.1 ps, 1 endpoint; clock balance run: -21.9 ps, 177 endpoints) |
+| Global-route overflow | none | 175 after 10 rounds, left to the detailed router | `make grt`, clock balance run (the routed repair runs start from it) |
+| Detailed-route violations | none | 0 after 17 rounds of the third route (64 minutes on 14 threads; the second took 72 minutes in 28 rounds) | routed repair run of two passes |
+| Port register skew | within 5% of the period (50 ps) | 81 ps (func, SS), 14 of 3,869 port registers over; 77 ps at TT (2), 75 ps at FF (1) | sign-off, routed repair run of two passes (clock balance run: 76 ps, 3 over) |
+| Clock slew at TT | at most 60 ps | 131 ps at bank 3's arbiter grant epoch registers, 9 of 13,248 clock pins over | sign-off, routed repair run of two passes (clock balance run: 127 ps, 4 over) |
+| Slew, capacitance | within Liberty and SDC limits | 32 pins over 320 ps (func, SS), worst 508 ps at miss unit registers on long AXI read data nets, then 472 ps at leaf buffers of a return crossbar clock | sign-off, routed repair run of two passes (one pass: 51 pins; clock balance run: 79 pins) |
+| Port buffers | a buffer at each port | pass | sign-off, routed repair run of two passes |
+| DRC, LVS, placement, grid, macros, routing | pass | pass | sign-off, routed repair run of two passes |
+| Equivalence, RTL comparison, structure, gate simulation | pass | pass | sign-off, routed repair run of two passes |
+| SLVT share of instances | at most 28% | 15.55% | `make check_final`, routed repair run of two passes |
+| Hold cells | under 10% of cell area | 9.78% | `make check_final`, routed repair run of two passes |
+| Shift groups (share of 13,244 scan flops) | 25% +/- 2 points, all four banks | 25.27 / 25.39 / 24.75 / 24.58%, all four banks | `make check_floorplan_final`, routed repair run of two passes |
+| Scan chains | 32, 8 per group, within one flop | 32 chains of 418-419, 420-421, 409-410 and 407 flops by group | `make check_floorplan_final`, routed repair run of two passes |
+| Staggered shift simulation | one edge per group in four cycles, every chain intact | passes (0 mismatches in 32 chains) | `make scan-shift`, routed repair run of two passes |
+| Four-state reset simulation | no control output unknown | passes | `make reset-four-state`, routed repair run of two passes |
+| Static IR drop, shift workload | at most 2.4% at its power | 0.64% VDD, 0.61% VSS at 38.3 mW | sign-off `l15_icache-shift`, routed repair run of two passes |
+| Static IR drop, functional workload | at most 2.4% at its power | 1.85% VDD, 1.81% VSS at 86.3 mW | sign-off, routed repair run of two passes |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode | written | `make views`, routed repair run of two passes |
 
 ## Open items
 
 The open items are listed in `signoff/pending` with their figures. In short:
 
-- Setup: -43.6 ps at SS in func on 75 endpoints (1.02 ns in all). The
-  worst paths run from the return crossbar's `out_valid[3]` to the beat
-  stages of return buffers 0 and 4 (41 endpoints), then bank 0's arbiter
-  route tags and bank 3's result registers, whose compare path has 1.05 ns
-  of logic through OR4x1, OR5x1 and AND3x1 cells. The routed block read
-  22 ps worse than the repair session had predicted (Run Record: Repair
-  with Routed Parasitics, section 4).
-- Hold: -2.1 ps at FF on one endpoint, from bank 1's back-invalidation
-  line to back-invalidation queue 3. The routed repair aims at 10 ps, and
-  the second route moved the changed nets by about 12 ps.
-- Port register skew of 78 ps at SS, 3 port registers beyond 50 ps: single
-  late registers whose leaf nets have no earlier neighbour within 80 um.
-- Clock slew of 125 ps at TT on 8 clock pins, the worst at bank 3's
+- Setup: -24.8 ps at SS in func on 58 endpoints (0.50 ns in all): bank
+  0's arbiter route tags from request queue 7, the beat stages of return
+  buffers 0 and 4 from the return crossbar's `out_valid[3]`, and bank 3's
+  error counts and result registers, whose compare path has 1.05 ns of
+  logic through OR4x1, OR5x1 and AND3x1 cells. Each routed pass predicts
+  its result to within 13 to 22 ps of setup (Run Record: Repair with Routed
+  Parasitics, sections 4 and 5).
+- Port register skew of 81 ps at SS, 14 port registers beyond 50 ps (3 in
+  the clock balance run): the later routes moved the clock wires near the
+  changed cells, and no routed pass edits the clock tree.
+- Clock slew of 131 ps at TT on 9 clock pins, the worst at bank 3's
   `grant_epoch` registers, which sit about 98 um from their leaf buffer
   with no leaf net of their gating domain nearer.
-- 51 pins over the slew limit at SS: the inputs of seven leaf buffers of
-  the return crossbar's bank 1 payload clock (up to 477 ps), on a net of
-  6.4 kohm and 49 fF from one BUFx8, and signal pins of the miss units of
-  banks 2 and 3 up to 439 ps, on nets that the removal of delay cells
-  lengthened. The slew step of the committed route stage was not in the
-  routed repair run.
+- 32 pins over the slew limit at SS: the miss units' `line_beat` registers
+  of banks 2 and 3 on AXI read data nets that run about 170 um from one
+  BUFx6f (up to 508 ps), which need a repeater that the routed pass does
+  not place, and the inputs of seven leaf buffers of the return crossbar's
+  bank 1 payload clock (up to 472 ps), on a clock net of 6.4 kohm and 49 fF
+  from one BUFx8.
+- Hold cells stand at 9.78% of cell area, 0.22 points under the limit.
+  The routed passes added 767 HB1 cells and took 46 delay cells out.
 - The route stage repairs with extracted parasitics before routing again,
   not on the routed block itself: on the routed block read back, an
   incremental global route stops with GRT-0703 (Run Record: Hold
   Rebalance and Clock Trunk Layers, section 2). Each pass costs a full
-  detailed route (72 minutes on 14 threads).
+  detailed route (64 to 72 minutes on 14 threads, about 37 GB), so the
+  route stage takes about four hours.
 - The global-route stage's scripts read the stage constraints, whose port
   delays refer to the register that the clock tree step chose, 14 ps
   before sign-off's reference at SS.
