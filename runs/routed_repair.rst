@@ -49,10 +49,11 @@ without wires.
 2  Fix
 ======
 
-The route stage now routes twice. After the first detailed route, its
-block is extracted (``flow/extract.tcl``, OpenRCX with the platform's rules
-and via resistances), and ``flow/hold_rebalance.tcl`` runs again on the
-database before that route, with the extracted parasitics:
+The route stage now routes three times. After each detailed route but the
+last, the block is extracted (``flow/extract.tcl``, OpenRCX with the
+platform's rules and via resistances), and ``flow/hold_rebalance.tcl``
+runs again on the database that the route started from, with the
+extracted parasitics:
 
 - A delay cell on a failing setup path is removed when the hold slack
   behind it, less its own fast delay, stays at 10 ps or more.
@@ -75,9 +76,9 @@ after an edit stopped in the global router:
 The session therefore writes its edits to a file
 (``5_1_routed_edits.tcl``), and a third session applies them to the same
 database with its global route, legalizes the new cells with every other
-cell locked, and routes the changed nets globally (``5_1_routed.odb``).
-The second detailed route starts from there and follows the first route's
-guides for every unchanged net.
+cell locked, and routes the changed nets globally (``5_1_routed.odb``,
+then ``5_1_routed_2.odb``). The next detailed route starts from there and
+follows the same guides for every unchanged net.
 
 The repair scripts of the route stage now read their constraints after the
 parasitics, so that the port delays refer to a register near the mean
@@ -87,9 +88,9 @@ constraints of the clock tree step.
 3  Trials on the Clock Balance Database
 =======================================
 
-The second pass was run on the database before detailed routing of the
-clock balance run, with sign-off's extracted parasitics of that run. Its
-session reads the routed block as sign-off did (setup -134.4 ps against
+The decision session was run on the database before detailed routing of
+the clock balance run, with sign-off's extracted parasitics of that run.
+It reads the routed block as sign-off did (setup -134.4 ps against
 -136.2 ps, hold -21.91 ps against -21.91 ps):
 
 =============================== ============== ============== ==============
@@ -142,8 +143,9 @@ figures by about 22 ps of setup and 12 ps of hold: the session predicted
 their neighbours. The worst setup paths now run from the return
 crossbar's ``out_valid[3]`` to the beat stages of return buffers 0 and 4
 (41 endpoints), then bank 0's arbiter route tags and bank 3's result
-registers. Removing delay cells lengthened a few nets: the miss units'
-``line_beat`` registers of banks 2 and 3 now see 439 ps of slew at SS.
+registers. The miss units' ``line_beat`` registers of banks 2 and 3 see
+439 ps of slew at SS, on AXI read data nets that cross the block
+(section 5).
 
 5  Routed Result of Two Passes
 ==============================
@@ -174,14 +176,17 @@ hold cells in cell area         9.44%             9.73%             9.78%
 
 The third route moved setup by 13 ps and hold by 5 ps from the
 prediction (the worst hold slack is +5.3 ps at FF), less than the second,
-which had eight times the edits. The
-worst setup paths are bank 0's arbiter route tags from request queue 7,
+which had eight times the edits. The worst setup paths are bank 0's
+arbiter route tags from request queue 7,
 the beat stages of return buffers 0 and 4 from the crossbar's
 ``out_valid[3]``, and bank 3's error counts and result registers. The
 slew step upsized the drivers it found, but the worst nets are long: the
 AXI read data bit 13 runs from a BUFx6f at x = 73 um to the miss units of
-banks 2 and 3 at x = 204 to 240 um, and reads 508 ps at SS. Such a net
-needs a repeater, which the decision session does not yet place.
+banks 2 and 3 at x = 204 to 240 um, and reads 508 ps at SS (439 ps after
+one pass). Such a net needs a repeater, which the decision session does
+not yet place. The port registers over 50 ps rose from 3 to 14, since the
+third route also changed the wiring of clock nets or beside them; no pass
+edits the clock tree.
 
 Nothing else was changed between the passes, and the global-route stage
 and the first route were not run again with the committed scripts, whose

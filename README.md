@@ -13,9 +13,9 @@ shift clocks.
 ![Routed block](doc/images/routed.png)
 
 The picture is the signal routing of the routed repair run of two passes
-(variant `bal3`), written by `make pictures` from its final database: the crossbar
-spine runs east to west on M6 (blue) over the four data SRAMs, with the
-drops to the north and south bands on M5. `doc/images/congestion.png` is
+(variant `bal3`), written by `make pictures` from its final database: the
+crossbar spine runs east to west on M6 (blue) over the four data SRAMs,
+with the drops to the north and south bands on M5. `doc/images/congestion.png` is
 the global-route congestion map of an earlier placed run.
 
 The specification, the port and register description, the integration notes
@@ -108,8 +108,8 @@ The open items are listed in `signoff/pending` with their figures. In short:
   its result to within 13 to 22 ps of setup (Run Record: Repair with Routed
   Parasitics, sections 4 and 5).
 - Port register skew of 81 ps at SS, 14 port registers beyond 50 ps (3 in
-  the clock balance run): the later routes moved the clock wires near the
-  changed cells, and no routed pass edits the clock tree.
+  the clock balance run): the later routes changed the wiring of clock nets
+  or beside them, and no routed pass edits the clock tree.
 - Clock slew of 131 ps at TT on 9 clock pins, the worst at bank 3's
   `grant_epoch` registers, which sit about 98 um from their leaf buffer
   with no leaf net of their gating domain nearer.
