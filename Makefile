@@ -60,7 +60,7 @@ ROUTE_INPUTS  = $(STAMPS)/grt flow/route.mk flow/clock_leaves.tcl flow/mode_repa
                 flow/detail_route.tcl \
                 constraints/l15_icache_func.sdc constraints/l15_icache_capture.sdc \
                 constraints/l15_icache_shift.sdc
-FINAL_INPUTS  = $(STAMPS)/route flow/route.mk flow/pre_final.tcl
+FINAL_INPUTS  = $(STAMPS)/eco flow/route.mk flow/pre_final.tcl
 CONGEST_INPUTS = $(STAMPS)/place flow/global_route.tcl
 
 # $(1) stage, $(2) inputs, $(3) result that must exist, $(4) command
@@ -82,7 +82,7 @@ endef
 # Implementation
 # ============================================================================
 
-.PHONY: synth floorplan place cts grt route final report-synth report-place \
+.PHONY: synth floorplan place cts grt route eco final report-synth report-place \
         power-sources congestion pictures checks check_floorplan ci-flow clean-flow
 
 synth:
@@ -163,8 +163,48 @@ route: grt
 	  $(call routed_pass,5_1_modes.odb,5_1_routed.odb,first) && \
 	  $(call routed_pass,5_1_routed.odb,5_1_routed_2.odb,second))
 
+# Change on the routed block, in two passes. Each pass extracts the routed
+# block, decides the edits from those parasitics on that database with the
+# rebalance, and applies them there with the wiring of every untouched net
+# kept; then the changed nets are routed. The route stage's result is kept
+# as 5_4_route_base, which each run of this stage starts from.
+ECO_INPUTS    = $(STAMPS)/route flow/hold_rebalance.tcl flow/extract.tcl flow/detail_route.tcl \
+                flow/eco_unroute.tcl
+
+# The detailed route of the changed block runs again, up to three times,
+# after the nets of pins that it found without access point (DRT-1231)
+# have been unrouted. $(1) database stem, $(2) log name
+eco_route     = ( for attempt in 1 2 3 4; do \
+                    $(call detail_route,$(1).odb,$(2)) && exit 0; \
+                    sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
+                      $(LOGS)/$(2).log > $(RESULTS)/$(1)_unroute.txt; \
+                    [ -s $(RESULTS)/$(1)_unroute.txt ] || exit 1; \
+                    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_unroute.tcl RUN_LOG_NAME_STEM=unroute_$(2)_$$attempt \
+                      DETAIL_IN=$(1).odb UNROUTE_FILE=$(CURDIR)/$(RESULTS)/$(1)_unroute.txt || exit 1; \
+                  done; exit 1 )
+
+# $(1) database stem, $(2) pass name
+eco_pass      = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=extract_$(2) && \
+                $(call rebalance,5_route.odb,$(1)_edits.tcl,decide_$(2)) \
+                  REBALANCE_SPEF=$(CURDIR)/$(RESULTS)/5_route.spef && \
+                $(call rebalance,5_route.odb,$(1).odb,apply_$(2)) \
+                  REBALANCE_EDITS=$(CURDIR)/$(RESULTS)/$(1)_edits.tcl REBALANCE_ROUTED=1 && \
+                $(call eco_route,$(1),route_$(2))
+
+eco_steps     = cp $(RESULTS)/5_4_route_base.odb $(RESULTS)/5_route.odb && \
+                cp $(RESULTS)/5_4_route_base.sdc $(RESULTS)/5_route.sdc && \
+                $(call eco_pass,5_4_eco,eco_first) && \
+                $(call eco_pass,5_4_eco_2,eco_second)
+
+$(RESULTS)/5_4_route_base.odb: $(STAMPS)/route
+	cp $(RESULTS)/5_route.odb $@
+	cp $(RESULTS)/5_route.sdc $(@:.odb=.sdc)
+
+eco: route $(RESULTS)/5_4_route_base.odb
+	$(call stage,eco,$(ECO_INPUTS),$(RESULTS)/5_4_eco_2.odb,$(eco_steps))
+
 # Final database, netlist, parasitics and GDS
-final: route
+final: eco
 	$(call stage,final,$(FINAL_INPUTS),$(RESULTS)/6_final.gds,\
 	  $(ORFS) do-finish && $(ORFS) do-gds)
 

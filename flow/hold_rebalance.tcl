@@ -32,6 +32,14 @@ foreach corner $::env(CORNERS) {
 
 read_db $::env(RESULTS_DIR)/$::env(REBALANCE_IN)
 set block [ord::get_db_block]
+
+# An edit file applied to a routed database (REBALANCE_ROUTED = 1) keeps
+# the wiring of every net that the edits leave alone. The filler cells go
+# first, to make room for new cells.
+set routed_input [expr {[info exists ::env(REBALANCE_ROUTED)] && $::env(REBALANCE_ROUTED) == 1}]
+if {$routed_input} {
+  remove_fillers
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
 
@@ -71,8 +79,10 @@ report_worst_slack -min
 report_tns
 
 set masters_before [dict create]
+set origins_before [dict create]
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  dict set origins_before [$inst getName] [$inst getOrigin]
 }
 
 # ----------------------------------------------------------------------------
@@ -105,9 +115,61 @@ proc legalize_new_cells {} {
   utl::info FLW 973 "$changed cells new or put back."
 }
 
+# On a routed database, the wires of every net on a new, resized or moved
+# cell, and of the nets that a removed buffer joined, are taken off, so
+# that the detailed router routes them again along their new guides.
+set joined_nets {}
+proc unroute_changed_nets {} {
+  global masters_before origins_before joined_nets
+  set block [ord::get_db_block]
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters_before $name]
+        && [dict get $masters_before $name] == [[$inst getMaster] getName]
+        && [dict get $origins_before $name] == [$inst getOrigin]} {
+      continue
+    }
+    lappend changed $inst
+  }
+
+  set nets [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && [lsearch -exact {SIGNAL CLOCK} [$net getSigType]] >= 0} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach name $joined_nets {
+    set net [$block findNet $name]
+    if {$net != "NULL"} {
+      dict set nets $name $net
+    }
+  }
+  set unrouted 0
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire != "NULL"} {
+      odb::dbWire_destroy $wire
+      incr unrouted
+    }
+  }
+  utl::info FLW 980 "[llength $changed] cells changed, $unrouted nets unrouted for the detailed router."
+}
+
 proc write_result {} {
+  global routed_input
+  if {$routed_input} {
+    unroute_changed_nets
+  }
   global_route -end_incremental -allow_congestion
-  estimate_parasitics -global_routing
+  if {$routed_input} {
+    estimate_parasitics -placement
+  } else {
+    estimate_parasitics -global_routing
+  }
   puts "After the rebalance"
   report_worst_slack -max
   report_worst_slack -min
@@ -127,6 +189,42 @@ if {$routed_spef == ""} {
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 
+# On a routed database remove_buffers stops with GRT-0703, as it joins the
+# global routes of the two nets, and the routes read from the guides do
+# not reach the buffer's pins. The loads move to the input net instead,
+# which the global route then routes again as a whole.
+proc remove_routed_buffer {cell} {
+  global joined_nets
+  set input [get_pins -of_objects $cell -filter "direction == input"]
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  set input_net [get_nets -of_objects $input]
+  set output_net [get_nets -of_objects $output]
+  if {[get_ports -quiet -of_objects $output_net] != ""} {
+    utl::error FLW 983 "[get_full_name $cell] drives a port."
+  }
+  set loads [get_pins -of_objects $output_net -filter "direction == input"]
+  foreach load $loads {
+    disconnect_pin $output_net $load
+    connect_pin $input_net $load
+  }
+  disconnect_pin $input_net $input
+  disconnect_pin $output_net $output
+  delete_instance $cell
+  delete_net $output_net
+  lappend joined_nets [[sta::sta_to_db_net $input_net] getName]
+}
+
+# A register's clock pin moves to another leaf net of the same source.
+proc move_clock_pin {pin net} {
+  global joined_nets
+  set pin [get_pins $pin]
+  set net [get_nets $net]
+  set old_net [get_nets -of_objects $pin]
+  disconnect_pin $old_net $pin
+  connect_pin $net $pin
+  lappend joined_nets [[sta::sta_to_db_net $old_net] getName] [[sta::sta_to_db_net $net] getName]
+}
+
 # The edits of a routed pass, each followed by a timing update, which
 # routes the nets that it changed.
 if {$edits_file != ""} {
@@ -142,13 +240,22 @@ if {$edits_file != ""} {
       if {[llength $cell] != 1} {
         utl::error FLW 976 "No cell [lindex $edit 1] to remove."
       }
-      remove_buffers $cell
+      if {$routed_input} {
+        remove_routed_buffer $cell
+      } else {
+        remove_buffers $cell
+      }
     } elseif {[lindex $edit 0] == "insert_buffer"} {
       {*}[lreplace $edit 6 6 [get_pins [lindex $edit 6]]]
     } else {
       {*}$edit
     }
-    sta::worst_slack_cmd min
+    # On a routed database a timing update after a removal stops on the
+    # joined net with GRT-0703, since its route no longer reaches the
+    # pins, so the nets are routed only at the end there.
+    if {!$routed_input} {
+      sta::worst_slack_cmd min
+    }
     incr count
   }
   close $edits_in
@@ -249,6 +356,366 @@ proc insert_delay {pin} {
     -load_pins [get_full_name $pin] -location $location -buffer_name eco_hold_$inserted \
     -net_name eco_hold_net_$inserted]
   incr inserted
+}
+
+# ----------------------------------------------------------------------------
+# Long clock nets
+# ----------------------------------------------------------------------------
+
+proc pin_location {pin} {
+  set xy [[sta::sta_to_db_pin $pin] getAvgXY]
+  return [list [ord::dbu_to_microns [lindex $xy 1]] [ord::dbu_to_microns [lindex $xy 2]]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc centroid {points} {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  set count [llength $points]
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+# The loads split in two groups by location (two-means, seeded with the
+# loads nearest to and farthest from the driver). Returns the pins of the
+# group whose centre lies farther from the driver, and that centre, or
+# every load where they do not split.
+proc far_loads {driver_location loads} {
+  set near_seed ""
+  set far_seed ""
+  foreach load $loads {
+    set d [distance $driver_location [lindex $load 1]]
+    if {$near_seed == "" || $d < [lindex $near_seed 0]} {
+      set near_seed [list $d [lindex $load 1]]
+    }
+    if {$far_seed == "" || $d > [lindex $far_seed 0]} {
+      set far_seed [list $d [lindex $load 1]]
+    }
+  }
+  set near_centre [lindex $near_seed 1]
+  set far_centre [lindex $far_seed 1]
+  for {set round 0} {$round < 8} {incr round} {
+    set near {}
+    set far {}
+    foreach load $loads {
+      lassign $load pin location
+      if {[distance $location $far_centre] < [distance $location $near_centre]} {
+        lappend far $load
+      } else {
+        lappend near $load
+      }
+    }
+    if {$far == {} || $near == {}} {
+      break
+    }
+    set near_centre [centroid [lmap load $near {lindex $load 1}]]
+    set far_centre [centroid [lmap load $far {lindex $load 1}]]
+  }
+  if {$far == {}} {
+    return [list [lmap load $loads {lindex $load 0}] [centroid [lmap load $loads {lindex $load 1}]]]
+  }
+  if {[distance $driver_location $near_centre] > [distance $driver_location $far_centre]} {
+    set far $near
+    set far_centre $near_centre
+  }
+  return [list [lmap load $far {lindex $load 0}] $far_centre]
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    lappend loads [list $load [pin_location $load]]
+  }
+  return $loads
+}
+
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    set slew [get_property $load slew_max]
+    if {$slew != "INF" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+proc is_flop_clock {pin} {
+  set cell [get_cells -of_objects $pin]
+  set master [[sta::sta_to_db_inst $cell] getMaster]
+  return [expr {![$master isBlock] && ![string match ICG* [$master getName]]
+                && ![get_property $cell is_buffer] && ![get_property $cell is_inverter]}]
+}
+
+# The block of the two-pass routed repair run had flop clock pins up to 131
+# ps at TT (limit 60), where one leaf net reached registers 98 um from the
+# buffer, and leaf buffer inputs up to 472 ps at SS behind a branch net of
+# 6.4 kohm. Such a net gets a second buffer of the driver's master at the
+# centre of its far group of sinks, which then hangs on it. Flop clock pins
+# count from 65 ps at SS (139 ps there read 131 ps at TT, whose limit is
+# 60 ps), and buffer inputs from 290 ps (limit 320).
+set clock_buffers 0
+proc split_clock_net {net driver} {
+  global clock_buffers edits
+  set master [get_property [get_cells -of_objects $driver] ref_name]
+  if {![string match BUF* $master]} {
+    set master BUFx12_ASAP7_75t_L
+  }
+  lassign [far_loads [pin_location $driver] [net_loads $net]] far centre
+  if {[distance [pin_location $driver] $centre] < 40.0} {
+    return
+  }
+  set names [lmap pin $far {get_full_name $pin}]
+  set edit [list insert_buffer -buffer_cell $master -net [get_full_name $net] \
+    -load_pins $names -location $centre -buffer_name eco_clock_$clock_buffers \
+    -net_name eco_clock_net_$clock_buffers]
+  {*}[lreplace $edit 6 6 $far]
+  lappend edits $edit
+  incr clock_buffers
+}
+
+if {$routed_spef != ""} {
+  foreach net [get_nets *] {
+    set db_net [sta::sta_to_db_net $net]
+    if {$db_net == "NULL" || [$db_net getSigType] != "CLOCK"} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $driver] != 1 || [llength $loads] < 2} {
+      continue
+    }
+    set over 0
+    foreach load $loads {
+      set slew [get_property $load slew_max]
+      if {$slew == "INF"} {
+        continue
+      }
+      if {[is_flop_clock $load]} {
+        set over [expr {$over || $slew > 65.0}]
+      } elseif {[get_property [get_cells -of_objects $load] is_buffer]} {
+        set over [expr {$over || $slew > 290.0}]
+      }
+    }
+    if {$over} {
+      split_clock_net $net $driver
+    }
+  }
+  utl::info FLW 981 "$clock_buffers clock buffers added at far sinks."
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
+
+# ----------------------------------------------------------------------------
+# Port register clocks
+# ----------------------------------------------------------------------------
+
+# Sign-off holds the clock arrival at each register on a port path within
+# 50 ps of the mean over the clock's registers. Arrivals here carry the
+# late derate, so that bar reads about 53 ps. A register later than
+# port_goal moves to a nearby leaf net of the same clock source nearer the
+# mean, or else its clock gate does; one earlier than that gets a buffer
+# in front of its clock pin.
+set port_goal 48.0
+
+proc clock_source {net} {
+  for {set depth 0} {$depth < 30} {incr depth} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      return [get_full_name [lindex [get_ports -quiet -of_objects $net] 0]]
+    }
+    set cell [get_cells -of_objects $driver]
+    if {![get_property $cell is_buffer]} {
+      return [get_full_name $driver]
+    }
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+  }
+  return ""
+}
+
+proc port_registers {} {
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[lsearch -exact {clk ring_clk} [get_full_name $port]] < 0} {
+      lappend inputs $port
+    }
+  }
+  set registers {}
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {![$pin is_top_level_port] && [get_name [get_property $path endpoint_clock]] == "clk"} {
+      lappend registers [get_full_name [get_cells -of_objects $pin]]
+    }
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [get_property $path startpoint]
+    if {![$pin is_top_level_port] && [get_name [get_property $path startpoint_clock]] == "clk"} {
+      lappend registers [get_full_name [get_cells -of_objects $pin]]
+    }
+  }
+  return [lsort -unique $registers]
+}
+
+proc clock_arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+if {$routed_spef != ""} {
+  set arrivals {}
+  set flop_clocks [dict create]
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    if {[is_flop_clock $pin]} {
+      lappend arrivals [clock_arrival $pin]
+      dict set flop_clocks [get_full_name $pin] 1
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set registers {}
+  foreach register [port_registers] {
+    if {[dict exists $flop_clocks $register/CLK]} {
+      lappend registers $register
+    }
+  }
+
+  proc report_port_clocks {registers mean} {
+    set over 0
+    set worst 0.0
+    foreach register $registers {
+      set pin [get_pins -quiet $register/CLK]
+      if {[llength $pin] == 1} {
+        set offset [expr {[clock_arrival $pin] - $mean}]
+        if {abs($offset) > 50.0} {
+          incr over
+        }
+        if {abs($offset) > abs($worst)} {
+          set worst $offset
+        }
+      }
+    }
+    utl::info FLW 985 "[llength $registers] port registers, $over over 50 ps from the mean, worst [format %+.1f $worst] ps."
+  }
+  report_port_clocks $registers $mean
+
+  # Leaf nets by clock source, with the mean arrival of their registers,
+  # and every buffered clock net by source, with its driver's arrival
+  set leaves [dict create]
+  set branches [dict create]
+  foreach net [get_nets *] {
+    set db_net [sta::sta_to_db_net $net]
+    if {$db_net == "NULL" || [$db_net getSigType] != "CLOCK"} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1 || ![get_property [get_cells -of_objects $driver] is_buffer]} {
+      continue
+    }
+    dict lappend branches [clock_source $net] [list [get_full_name $net] [clock_arrival $driver] [pin_location $driver]]
+    set arrivals {}
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      if {[is_flop_clock $load]} {
+        lappend arrivals [clock_arrival $load]
+      }
+    }
+    if {[llength $arrivals] == 0} {
+      continue
+    }
+    set average [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    dict lappend leaves [clock_source $net] [list [get_full_name $net] $average [pin_location $driver] [llength $arrivals]]
+  }
+
+  set moved 0
+  set delayed 0
+  set gates_moved [dict create]
+  foreach register $registers {
+    set pin [get_pins -quiet $register/CLK]
+    if {[llength $pin] != 1} {
+      continue
+    }
+    set offset [expr {[clock_arrival $pin] - $mean}]
+    if {$offset > $port_goal} {
+      set net [get_nets -of_objects $pin]
+      set source [clock_source $net]
+      # The leaf whose registers lie nearest the mean wins, counting 1 ps
+      # for every 5 um of wire to it, if that brings the register at
+      # least 10 ps nearer.
+      set best ""
+      if {[dict exists $leaves $source]} {
+        foreach leaf [dict get $leaves $source] {
+          lassign $leaf name average location count
+          set reach [distance $location [pin_location $pin]]
+          set score [expr {abs($average - $mean) + 0.2 * $reach}]
+          if {$name != [get_full_name $net] && $reach < 120.0 && $score < $offset - 10.0
+              && ($best == "" || $score < [lindex $best 1])} {
+            set best [list $name $score]
+          }
+        }
+      }
+      if {$best != ""} {
+        puts [format "  late  %+6.1f ps  %s  to %s" $offset [get_full_name $pin] [lindex $best 0]]
+        move_clock_pin [get_full_name $pin] [lindex $best 0]
+        lappend edits [list move_clock_pin [get_full_name $pin] [lindex $best 0]]
+        incr moved
+        continue
+      }
+
+      # Where every leaf of its gate is late, the gate itself moves to an
+      # earlier net of its own source, once. Gates of more than eight
+      # leaves, such as the root gates, stay.
+      set gate [get_cells -quiet -of_objects [get_pins -quiet $source]]
+      if {[llength $gate] != 1 || ![string match ICG* [get_property $gate ref_name]]
+          || ([dict exists $leaves $source] && [llength [dict get $leaves $source]] > 8)
+          || [dict exists $gates_moved [get_full_name $gate]]} {
+        puts [format "  late  %+6.1f ps  %s  left" $offset [get_full_name $pin]]
+        continue
+      }
+      dict set gates_moved [get_full_name $gate] 1
+      set gate_clock [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+      set gate_net [get_nets -of_objects $gate_clock]
+      set upper [clock_source $gate_net]
+      set here [clock_arrival $gate_clock]
+      if {[dict exists $branches $upper]} {
+        foreach branch [dict get $branches $upper] {
+          lassign $branch name arrival location
+          set reach [distance $location [pin_location $gate_clock]]
+          set after [expr {$offset - ($here - $arrival - 0.2 * $reach)}]
+          if {$name != [get_full_name $gate_net] && $reach < 120.0 && abs($after) < $offset - 10.0
+              && ($best == "" || abs($after) < [lindex $best 1])} {
+            set best [list $name [expr {abs($after)}]]
+          }
+        }
+      }
+      puts [format "  late  %+6.1f ps  %s  gate %s to %s" $offset [get_full_name $pin] \
+        [get_full_name $gate] [lindex $best 0]]
+      if {$best != ""} {
+        move_clock_pin [get_full_name $gate_clock] [lindex $best 0]
+        lappend edits [list move_clock_pin [get_full_name $gate_clock] [lindex $best 0]]
+        incr moved
+      }
+    } elseif {$offset < -$port_goal} {
+      puts [format "  early %+6.1f ps  %s" $offset [get_full_name $pin]]
+      for {set count 0} {$count < 3 && [clock_arrival $pin] - $mean < -$port_goal} {incr count} {
+        set net [get_full_name [get_nets -of_objects $pin]]
+        set edit [list insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $net \
+          -load_pins [get_full_name $pin] -location [pin_location $pin] \
+          -buffer_name eco_port_clock_$delayed -net_name eco_port_clock_net_$delayed]
+        {*}[lreplace $edit 6 6 $pin]
+        lappend edits $edit
+        incr delayed
+      }
+    }
+  }
+  utl::info FLW 984 "Port register clocks: mean [format %.1f $mean] ps, $moved moved to earlier leaf nets, $delayed buffers ahead of early ones."
+  report_port_clocks $registers $mean
+  report_worst_slack -max
+  report_worst_slack -min
 }
 
 # ----------------------------------------------------------------------------
@@ -434,7 +901,7 @@ proc stronger_master {master} {
 }
 
 if {$routed_spef != ""} {
-  set slew_goal 300.0
+  set slew_goal 290.0
   set upsized 0
   foreach driver [get_pins -hierarchical -filter "direction == output"] {
     set db_pin [sta::sta_to_db_pin $driver]
@@ -461,6 +928,53 @@ if {$routed_spef != ""} {
     incr upsized
   }
   utl::info FLW 979 "$upsized drivers of nets over $slew_goal ps of slew upsized."
+  report_worst_slack -max
+  report_tns
+}
+
+# ----------------------------------------------------------------------------
+# Repeaters on long signal nets
+# ----------------------------------------------------------------------------
+
+# After the drive step, the AXI read data nets of the two-pass routed
+# repair run still read 508 ps at banks 2 and 3, 170 um from one BUFx6f.
+# The far group of loads of a net that stays over slew_goal gets a
+# repeater, halfway along when the group lies over 100 um off, else at
+# its centre. A near group takes one only when it has eight loads or more
+# (a BUFx10 with 44 loads in the crossbar read 326 ps at FF).
+if {$routed_spef != ""} {
+  set repeaters 0
+  foreach driver [get_pins -hierarchical -filter "direction == output"] {
+    set db_pin [sta::sta_to_db_pin $driver]
+    if {$db_pin == "NULL" || [$db_pin getNet] == "NULL" || [[$db_pin getNet] getSigType] != "SIGNAL"} {
+      continue
+    }
+    set net [get_nets -of_objects $driver]
+    if {[worst_load_slew $net] <= $slew_goal} {
+      continue
+    }
+    set loads [net_loads $net]
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set start [pin_location $driver]
+    lassign [far_loads $start $loads] far centre
+    set reach [distance $start $centre]
+    if {$reach < 40.0 && [llength $far] < 8} {
+      continue
+    }
+    if {$reach > 100.0} {
+      set centre [centroid [list $start $centre]]
+    }
+    set names [lmap pin $far {get_full_name $pin}]
+    set edit [list insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [get_full_name $net] \
+      -load_pins $names -location $centre -buffer_name eco_repeater_$repeaters \
+      -net_name eco_repeater_net_$repeaters]
+    {*}[lreplace $edit 6 6 $far]
+    lappend edits $edit
+    incr repeaters
+  }
+  utl::info FLW 982 "$repeaters repeaters on long signal nets."
   report_worst_slack -max
   report_tns
 }
@@ -507,7 +1021,7 @@ report_tns
 
 if {$routed_spef != ""} {
   set edits_out [open $::env(RESULTS_DIR)/$::env(REBALANCE_OUT) w]
-  puts $edits_out "# Generated by flow/hold_rebalance.tcl from the first detailed route's parasitics"
+  puts $edits_out "# Generated by flow/hold_rebalance.tcl from the parasitics of a detailed route"
   foreach edit $edits {
     puts $edits_out $edit
   }
