@@ -40,15 +40,17 @@ itself, so that every net that the edits leave alone keeps its wiring.
 The decision session gained three steps, which the routed passes of the
 route stage make too:
 
-- A clock net with a flop clock pin over 80 ps at SS, or a buffer input
+- A clock net with a flop clock pin over 65 ps at SS, or a buffer input
   over 290 ps, gets a second buffer of its driver's master at the centre
   of its far group of sinks (two-means by location), which then hangs on
   it.
-- A register on a port path more than 48 ps (with the late derate) from
-  the mean arrival moves to a nearby leaf net of the same clock source
-  whose registers sit near the mean, or, when early, gets a BUFx2 ahead of
-  its clock pin.
-- A signal net still over 300 ps after the drive step gets a BUFx6f for
+- A register on a port path more than 48 ps (with the late derate) later
+  than the mean arrival moves to a leaf net of the same clock source
+  within 120 um that brings it at least 10 ps nearer the mean. Where no
+  such leaf exists and the register sits behind a clock gate of eight
+  leaves or fewer, the gate moves to an earlier net of its own source. An
+  early register gets BUFx2 cells ahead of its clock pin.
+- A signal net still over 290 ps after the drive step gets a BUFx6f for
   its far group of loads, halfway along when the group lies over 100 um
   away.
 
@@ -77,3 +79,120 @@ Unrouting every net within 2 um of each changed cell (10,495 nets) did not
 help. Unrouting that pin's own net (``flow/eco_unroute.tcl``) did, so the
 stage runs the detailed route up to four times, each time after
 unrouting the nets of the pins that the router reported.
+
+3  First Trial
+==============
+
+The stage's first pass was tried on the routed database of the two-pass
+run (``5_route.odb`` of ``bal3``), from a working tree after commit
+56959b9 whose clock step counted flop clock pins from 80 ps and had no
+port register step yet (flow variant ``eco4``). The decision session read
+the routed block as sign-off had (setup -24.8 ps, hold +5.4 ps) and wrote
+173 edits: 4 clock buffers, 30 delay cells removed, 18 cells sized for
+setup, 18 drivers upsized, 16 repeaters and 87 HB1 cells, for a predicted
+-11.5 ps of setup and +10.0 ps of hold. The detailed route of the changed
+block took 14 minutes on 14 threads in five rounds (2,642 violations after
+the first, then 253, 154, 12 and none), with a peak of 37.3 GB. One whole
+sign-off run without ``--record`` read:
+
+=============================== ===================== =====================
+Check                           Two routed passes     First trial
+=============================== ===================== =====================
+setup, func SS                  -24.8 ps, 58 endpts,  -18.6 ps, 24 endpts,
+                                0.50 ns               0.12 ns
+hold, every mode and corner     met, +5.3 ps (FF)     met, +0.6 ps (FF)
+port skew, func SS              81 ps, 14 over        63 ps, 18 over
+port skew, func TT              77 ps, 2 over         52 ps, 1 over
+clock slew, TT                  131 ps, 9 pins        62 ps, 5 pins
+pins over the slew limit, SS    32, worst 508 ps      2, worst 324 ps
+pins over the slew limit, FF    23                    13, worst 326 ps
+=============================== ===================== =====================
+
+DRC, LVS, routing and the other 23 checks passed. The two pins left at SS
+sit behind HB4 delay cells whose far group of two loads the repeater step
+had missed, because the two loads lay at one point and the grouping
+returned no far group; it now returns every load in that case. The 13
+pins at FF are the loads of one BUFx10 with 44 loads in the return
+crossbar, within 40 um of it, where the step placed no repeater; a near
+group of eight loads or more now takes one, and the slew goal is 290 ps.
+The clock slew left is at bank 3's arbiter ``grant_tag`` registers, 62 ps
+at TT under a flop clock pin threshold of 80 ps at SS, which is now 65 ps.
+The port registers over 50 ps sit on whole late leaves and gates, such as
+request queue 2's entry gates, for which the port register step now moves
+the gate.
+
+4  Routed Result of Two Passes
+==============================
+
+The committed stage (commit c0b3595) ran on the routed block of ``bal3``
+as flow variant ``eco6``: ``make VARIANT=eco6 eco``, with the earlier
+stages stamped from ``bal3``, then ``make final``. The first pass wrote 218
+edits: 6 clock buffers at far sinks, 6 port registers or gates moved (the
+register ``u_bank_3/u_miss/line_beat1[70]`` and
+``u_return_crossbar/bank_output[2].data[15]`` to earlier leaves, and four
+entry gates of request queue 2 to earlier nets), 2 BUFx2 cells ahead of
+``u_clock_control/count_reset_n_stage1``, 30 delay cells removed, 18 cells
+sized, 32 drivers upsized, 26 repeaters and 98 HB1 cells. Its detailed
+route stopped once with DRT-1231 on the same scan enable pin, and ran
+again after that net was unrouted: 19.5 minutes in eight rounds (3,934
+violations after the first). The second pass read setup -19.7 ps and hold
++0.7 ps with the flow's own extraction, wrote 58 edits (1 clock buffer, 7
+removals, 8 sized, 6 upsized, 10 repeaters, 26 HB1 cells) for a predicted
+-10.6 ps, and routed in 16 minutes in five rounds. The stage took 59
+minutes, with a peak of 38.2 GB. One whole sign-off run (``signoff run
+signoff/l15_icache.toml -D variant=eco6 --record``) reads:
+
+=============================== ================= ================= =================
+Check                           Two routed passes First trial       ECO stage, two
+                                (``bal3``)        (``eco4``)        passes (``eco6``)
+=============================== ================= ================= =================
+setup, func SS                  -24.8 ps, 58      -18.6 ps, 24      -20.8 ps, 14
+                                endpts, 0.50 ns   endpts, 0.12 ns   endpts, 0.076 ns
+hold, every mode and corner     met, +5.3 ps      met, +0.6 ps      met, +7.6 ps
+port skew, func SS              81 ps, 14 over    63 ps, 18 over    51.6 ps, 1 over
+port skew, func TT / FF         77 / 75 ps        52 / under 50 ps  under 50 ps
+clock slew, TT                  131 ps, 9 pins    62 ps, 5 pins     62 ps, 5 pins
+pins over the slew limit        32 SS, 23 FF      2 SS, 13 FF       none
+=============================== ================= ================= =================
+
+Electrical is clean for the first time: the whole run read it FAIL only
+because ``signoff/pending`` still held its row, and a run of that check
+alone after the row was removed (``--only electrical``) passed, 19 of 19
+items. Every other check but slack and clocks passes, DRC and LVS among
+them. Utilization is 52.24%, the SLVT share 15.54% and the hold cells
+9.80% of cell area (``make check_final``); the staggered shift simulation
+passes with no mismatch in 32 chains, and the IR drop reads 1.85% and
+1.81% with the functional workload (86.2 mW), 0.64% and 0.61% with the
+shift workload. The worst setup path is the
+one that the decision sessions could not size away, from request queue
+7's ``issue[0]`` to bank 0's arbiter ``route[7].tag[11]``, which crosses
+the block from core 7's band in the south-east to bank 0's column; the
+others are the enables of request queue 7's entry 3 gate from
+``fetch_valid[7]`` and of bank 1's miss entry gates from the tag SRAM, by
+12 ps or less. The one port register over is
+``u_return_crossbar/bank_output[2].data[15]``, at 51.6 ps, 1.6 ps over;
+the first pass moved it to an earlier leaf, and the second found none
+nearer. The clock slew left is at five of bank 3's arbiter ``grant_tag``
+registers, which read 62 ps at TT and less than the 65 ps threshold at
+SS, so the clock step did not split their net.
+
+5  Not Run and Left Open
+========================
+
+The stage ran on the routed block of ``bal3``, whose global-route stage
+and route stage came from earlier code (Run Record: Repair with Routed
+Parasitics, section 5). The routed passes of the route stage now make the
+clock, port register and repeater steps too; that has not been routed
+yet, and neither has a whole rebuild of commit c0b3595 from a clean
+checkout. Each pass moved the routed result from its prediction by about
+10 ps of setup, as the routed passes did, because the detailed router
+reroutes the neighbours of every changed net.
+
+Three causes stay open. The path into bank 0's ``route[7].tag[11]`` needs
+more than sizing: a repeater on its crossing or a later clock at that
+register, which no step makes yet. The clock step splits a net by the
+slew at SS, where the ``grant_tag`` registers read under 65 ps, while the
+limit holds at TT, where wire-bound slews read almost as high. And the
+port register step moves only registers and small gates, so
+``bank_output[2].data[15]``, on a leaf of the return crossbar's payload
+clock with no earlier leaf within 120 um, stays 1.6 ps over.

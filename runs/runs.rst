@@ -122,6 +122,20 @@ passes (``bal3``)    ``bal2``                       sign-off,   sign-off,       
                                                     func SS     func SS                        deck    hold cells
                                                                                                passes  9.78% of
                                                                                                        cell area
+release of 56959b9   56959b9           global route -41.2 ps    -1.24 ns    -6.1 ps  not       not run not recorded
+(``base``)                             repair,      routed      routed      routed   recorded
+                                       stopped at
+                                       the route
+                                       stage
+ECO stage, first     working tree      GDS          -18.6 ps    -0.12 ns    met      175       0       not recorded
+pass only, on        after 56959b9                  sign-off,   sign-off,                      routed,
+``bal3`` (``eco4``)                                 func SS     func SS                        deck
+                                                                                               passes
+ECO stage, two       c0b3595 on        GDS          -20.8 ps    -0.076 ns   met      175       0       52.24%
+passes, on ``bal3``  ``bal3``                       sign-off,   sign-off,                      routed, utilization,
+(``eco6``)                                          func SS     func SS                        deck    hold cells
+                                                                                               passes  9.80% of
+                                                                                                       cell area
 ==================== ================= ============ =========== =========== ======== ========= ======= =====================
 
 WNS and TNS marked placed or CTS use placement parasitics, and those marked
@@ -179,6 +193,21 @@ second such pass on the routed block of ``bal2``, with the code of commit
 8641ec3, and was read by one whole sign-off run, ``signoff run
 signoff/l15_icache.toml -D variant=bal3 --record``, whose figures are now
 in ``runs/signoff.csv``.
+
+The release of commit 56959b9 ran ``make signoff`` from an empty build
+folder through synthesis, floorplan, placement, the clock tree and the
+global-route stage (85 s, 60 s, 5, 6 and 26 minutes), whose repair
+ended at -41.23 ps of setup, -6.10 ps of hold and -1.24 ns of TNS, the
+same figures to the hundredth as the clock balance run ``bal`` gave from
+the same scripts. It was stopped at the start of the route stage, before
+its first detailed route, to give the machine's memory to the detailed
+routes of the ECO stage, since two detailed routes do not fit side by side
+(about 37 GB each). The run ``eco4`` tried the first pass of the ECO stage
+on the routed block of ``bal3`` (Run Record: Change on the Routed Block)
+and was read by one whole sign-off run without ``--record``. The run
+``eco6`` made both passes of the committed stage on that block, and was
+read by one whole sign-off run, ``signoff run signoff/l15_icache.toml -D
+variant=eco6 --record``, whose figures are now in ``runs/signoff.csv``.
 
 The detailed route of the global-route run went on to finish with no
 violation, and sign-off then ran on the routed block in parts (Run Record:
@@ -247,4 +276,7 @@ Global Route                   parasitics, registers off upper tree nets,
 Run Record: Repair with        each detailed route extracted and the repair
 Routed Parasitics              decided again from it before routing again,
                                constraints read after the parasitics
+Run Record: Change on the      ECO stage on the routed database, clock
+Routed Block                   buffers at far sinks, port registers and gates
+                               moved onto earlier clock nets, repeaters
 ============================== ==============================================

@@ -12,11 +12,11 @@ shift clocks.
 
 ![Routed block](doc/images/routed.png)
 
-The picture is the signal routing of the routed repair run of two passes
-(variant `bal3`), written by `make pictures` from its final database: the
-crossbar spine runs east to west on M6 (blue) over the four data SRAMs,
-with the drops to the north and south bands on M5. `doc/images/congestion.png` is
-the global-route congestion map of an earlier placed run.
+The picture is the signal routing of the ECO stage run (variant `eco6`),
+written by `make pictures` from its final database: the crossbar spine runs
+east to west on M6 (blue) over the four data SRAMs, with the drops to the
+north and south bands on M5. `doc/images/congestion.png` is the
+global-route congestion map of an earlier placed run.
 
 The specification, the port and register description, the integration notes
 and the review table are in `doc/` (reStructuredText). `runs/` records the
@@ -24,37 +24,42 @@ implementation runs.
 
 ## Status
 
-The design is not signed off. The flow runs from RTL to GDS, and eight runs
-have been routed with no detailed-route violation. The latest, the routed
-repair run of two passes (flow variant `bal3`, RTL of `e097528`), started
-from the routed clock balance run and, twice, extracted the routed block,
-repaired it with those parasitics on the database that the route had
-started from and routed it again: the first pass with a working tree after
-commit `a01b573`, which had no slew step yet, the second with the code of
-commit `8641ec3`. One whole sign-off run (`signoff run
-signoff/l15_icache.toml -D variant=bal3 --record`), the shift
-configuration and the own checks read it. Sign-off ends SIGNOFF OPEN: 25
-checks pass, among them lock, design, bench, coverage, mutants, gate
-simulation, size, equivalence, RTL comparison, structure, crossings,
-placement, macros, grid, routing, DRC, LVS, corners, parasitics, SDC,
-constrained, goals, power with both workloads, and the IR drop of both
-workloads on both rails. Hold is met in every mode and corner. Slack,
-clocks and electrical stay open, as listed in `signoff/pending`: setup
--24.8 ps at SS on 58 endpoints, port skew 81 ps (14 port registers over),
-clock slew 131 ps at TT (9 pins) and 32 pins over the slew limit. The
-figures below name their run, and the runs are recorded in Run Record:
-Repair with Routed Parasitics.
+The design is not signed off. The flow runs from RTL to GDS, and nine runs
+have been routed with no detailed-route violation. The latest (flow
+variant `eco6`, commit `c0b3595`, RTL of `e097528`) is the new ECO stage,
+`make eco`, on the routed block of the routed repair run of two passes
+(`bal3`): two passes that each extract the routed block, decide repairs
+from those parasitics and apply them to the routed database itself, then
+route the changed nets. It ran as `make VARIANT=eco6 eco` and `make
+final`, with the earlier stages stamped from `bal3`. One whole sign-off
+run (`signoff run signoff/l15_icache.toml -D variant=eco6 --record`), the
+shift configuration and the own checks read it. Electrical is clean for
+the first time (32 pins over the slew limit in `bal3`); that whole run
+reads SIGNOFF FAIL only because `signoff/pending` still held the
+electrical row, which has since been removed; a run of that check alone
+with the row removed (`--only electrical`) passes, 19 of 19 items. 25
+further checks pass,
+among them lock, design, bench, coverage, mutants, gate simulation, size,
+equivalence, RTL comparison, structure, crossings, placement, macros,
+grid, routing, DRC, LVS, corners, parasitics, SDC, constrained,
+exceptions, goals, power with both workloads and the IR drop of both
+workloads on both rails. Hold is met in every mode and corner. Slack and
+clocks stay open, as listed in `signoff/pending`: setup -20.8 ps at SS on
+14 endpoints (76 ps in all), one port register 1.6 ps beyond the 50 ps port
+skew, and clock slew of 62.1 ps at TT on five clock pins. The figures
+below name their run, and the runs are recorded in Run Record: Change on
+the Routed Block.
 
-Global routing predicts the routed clock arrivals to about 25 ps only, so
-the route stage now extracts each detailed route, decides the repairs
-again from those parasitics on the database that the route started from
-(`flow/hold_rebalance.tcl`: delay cells off failing setup paths, sizing,
-slew, hold cells), applies them with the global route, and routes again
-along the same guides. The two passes took setup from -136 to -24.8 ps and
-hold from -21.9 ps to met against the clock balance run; port skew rose
-from 76 to 81 ps. The committed route stage makes both passes after the
-first route. `make signoff` builds the current commit; a whole rebuild from
-a clean checkout of this commit, through synthesis, has not been run.
+A release of commit `56959b9` from an empty build folder rebuilt
+synthesis, floorplan, placement, the clock tree and the global-route stage,
+whose repair ended on the clock balance run's figures to the hundredth of
+a picosecond (-41.23 ps setup, -6.10 ps hold). It was stopped at the start
+of the route stage, because two detailed routes (about 37 GB each) do not
+fit the machine side by side and the ECO stage needed them. A whole
+rebuild of the current commit from a clean checkout to GDS and sign-off
+has not been run. Since `bal3`, the routed passes of the route stage also
+make the new clock, port register and repeater steps, so such a rebuild
+will not repeat these figures exactly.
 
 The RTL is frozen at commit `e097528`. The only change since the first
 freeze (commit `8ce8862`) takes the constant bank bits of each bank's
@@ -73,60 +78,54 @@ The block is flat, so no timing across a hierarchy applies.
 | Hit latency | at most 8 cycles | 6 cycles | bench `workload` |
 | Fill rate, all cores in random banks | (follows from the depth) | 98.7 B/cycle | bench `workload` |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | `make test` |
-| Coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches | sign-off, routed repair run of two passes |
-| Instances (synthesis, `RETURN_DEPTH` 2) | about 52,000 | 52,240 | sign-off size, routed repair run of two passes |
-| Utilization (cells, taps, macros over core) | 47% at the start | 47.27% at the floorplan, 52.21% routed | `make check_final`, routed repair run of two passes |
-| Setup, all modes, SS and FF, extracted, 5% OCV | closed | func SS -24.8 ps (58 endpoints, 0.50 ns in all); func TT and FF, capture and shift met | sign-off, routed repair run of two passes (one pass: -43.6 ps, 75 endpoints; clock balance run: -136 ps, 246 endpoints) |
-| Hold, all modes | closed | met in every mode at SS, TT and FF | sign-off, routed repair run of two passes (one pass: -2.1 ps, 1 endpoint; clock balance run: -21.9 ps, 177 endpoints) |
-| Global-route overflow | none | 175 after 10 rounds, left to the detailed router | `make grt`, clock balance run (the routed repair runs start from it) |
-| Detailed-route violations | none | 0 after 17 rounds of the third route (64 minutes on 14 threads; the second took 72 minutes in 28 rounds) | routed repair run of two passes |
-| Port register skew | within 5% of the period (50 ps) | 81 ps (func, SS), 14 of 3,869 port registers over; 77 ps at TT (2), 75 ps at FF (1) | sign-off, routed repair run of two passes (clock balance run: 76 ps, 3 over) |
-| Clock slew at TT | at most 60 ps | 131 ps at bank 3's arbiter grant epoch registers, 9 of 13,248 clock pins over | sign-off, routed repair run of two passes (clock balance run: 127 ps, 4 over) |
-| Slew, capacitance | within Liberty and SDC limits | 32 pins over 320 ps (func, SS), worst 508 ps at miss unit registers on long AXI read data nets, then 472 ps at leaf buffers of a return crossbar clock | sign-off, routed repair run of two passes (one pass: 51 pins; clock balance run: 79 pins) |
-| Port buffers | a buffer at each port | pass | sign-off, routed repair run of two passes |
-| DRC, LVS, placement, grid, macros, routing | pass | pass | sign-off, routed repair run of two passes |
-| Equivalence, RTL comparison, structure, gate simulation | pass | pass | sign-off, routed repair run of two passes |
-| SLVT share of instances | at most 28% | 15.55% | `make check_final`, routed repair run of two passes |
-| Hold cells | under 10% of cell area | 9.78% | `make check_final`, routed repair run of two passes |
-| Shift groups (share of 13,244 scan flops) | 25% +/- 2 points, all four banks | 25.27 / 25.39 / 24.75 / 24.58%, all four banks | `make check_floorplan_final`, routed repair run of two passes |
-| Scan chains | 32, 8 per group, within one flop | 32 chains of 418-419, 420-421, 409-410 and 407 flops by group | `make check_floorplan_final`, routed repair run of two passes |
-| Staggered shift simulation | one edge per group in four cycles, every chain intact | passes (0 mismatches in 32 chains) | `make scan-shift`, routed repair run of two passes |
-| Four-state reset simulation | no control output unknown | passes | `make reset-four-state`, routed repair run of two passes |
-| Static IR drop, shift workload | at most 2.4% at its power | 0.64% VDD, 0.61% VSS at 38.3 mW | sign-off `l15_icache-shift`, routed repair run of two passes |
-| Static IR drop, functional workload | at most 2.4% at its power | 1.85% VDD, 1.81% VSS at 86.3 mW | sign-off, routed repair run of two passes |
-| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode | written | `make views`, routed repair run of two passes |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches | sign-off, ECO stage run |
+| Instances (synthesis, `RETURN_DEPTH` 2) | about 52,000 | 52,240 | sign-off size, ECO stage run |
+| Utilization (cells, taps, macros over core) | 47% at the start | 47.27% at the floorplan, 52.24% routed | `make check_final`, ECO stage run |
+| Setup, all modes, SS and FF, extracted, 5% OCV | closed | func SS -20.8 ps (14 endpoints, 76 ps in all); func TT and FF, capture and shift met | sign-off, ECO stage run (routed repair run of two passes: -24.8 ps, 58 endpoints; clock balance run: -136 ps, 246 endpoints) |
+| Hold, all modes | closed | met in every mode at SS, TT and FF (worst +7.6 ps, shift FF) | sign-off, ECO stage run (clock balance run: -21.9 ps, 177 endpoints) |
+| Global-route overflow | none | 175 after 10 rounds, left to the detailed router | `make grt`, clock balance run (the routed repair and ECO stage runs start from it) |
+| Detailed-route violations | none | 0 after each ECO pass (8 rounds in 19.5 minutes, then 5 in 16 minutes, on 14 threads) | ECO stage run (the route of `bal3` it started from: 0 after 17 rounds) |
+| Port register skew | within 5% of the period (50 ps) | 51.6 ps (func, SS), 1 of 3,869 port registers over; TT and FF within 50 ps | sign-off, ECO stage run (routed repair run of two passes: 81 ps, 14 over) |
+| Clock slew at TT | at most 60 ps | 62.1 ps at bank 3's arbiter grant tag registers, 5 of 13,248 clock pins over | sign-off, ECO stage run (routed repair run of two passes: 131 ps, 9 over) |
+| Slew, capacitance | within Liberty and SDC limits | pass (no pin over) | sign-off, ECO stage run (routed repair run of two passes: 32 pins at SS, 23 at FF) |
+| Port buffers | a buffer at each port | pass | sign-off, ECO stage run |
+| DRC, LVS, placement, grid, macros, routing | pass | pass | sign-off, ECO stage run |
+| Equivalence, RTL comparison, structure, gate simulation | pass | pass | sign-off, ECO stage run |
+| SLVT share of instances | at most 28% | 15.54% | `make check_final`, ECO stage run |
+| Hold cells | under 10% of cell area | 9.80% | `make check_final`, ECO stage run |
+| Shift groups (share of 13,244 scan flops) | 25% +/- 2 points, all four banks | 25.27 / 25.39 / 24.75 / 24.58%, all four banks | `make check_floorplan_final`, ECO stage run |
+| Scan chains | 32, 8 per group, within one flop | 32 chains of 418-419, 420-421, 409-410 and 407 flops by group | `make check_floorplan_final`, ECO stage run |
+| Staggered shift simulation | one edge per group in four cycles, every chain intact | passes (0 mismatches in 32 chains) | `make scan-shift`, ECO stage run |
+| Four-state reset simulation | no control output unknown | passes | `make reset-four-state`, ECO stage run |
+| Static IR drop, shift workload | at most 2.4% at its power | 0.64% VDD, 0.61% VSS at 38.3 mW | sign-off `l15_icache-shift`, ECO stage run |
+| Static IR drop, functional workload | at most 2.4% at its power | 1.85% VDD, 1.81% VSS at 86.2 mW | sign-off, ECO stage run |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode | written | `make views`, ECO stage run |
 
 ## Open items
 
 The open items are listed in `signoff/pending` with their figures. In short:
 
-- Setup: -24.8 ps at SS in func on 58 endpoints (0.50 ns in all): bank
-  0's arbiter route tags from request queue 7, the beat stages of return
-  buffers 0 and 4 from the return crossbar's `out_valid[3]`, and bank 3's
-  error counts and result registers, whose compare path has 1.05 ns of
-  logic through OR4x1, OR5x1 and AND3x1 cells. Each routed pass predicts
-  its result to within 13 to 22 ps of setup (Run Record: Repair with Routed
-  Parasitics, sections 4 and 5).
-- Port register skew of 81 ps at SS, 14 port registers beyond 50 ps (3 in
-  the clock balance run): the later routes changed the wiring of clock nets
-  or beside them, and no routed pass edits the clock tree.
-- Clock slew of 131 ps at TT on 9 clock pins, the worst at bank 3's
-  `grant_epoch` registers, which sit about 98 um from their leaf buffer
-  with no leaf net of their gating domain nearer.
-- 32 pins over the slew limit at SS: the miss units' `line_beat` registers
-  of banks 2 and 3 on AXI read data nets that run about 170 um from one
-  BUFx6f (up to 508 ps), which need a repeater that the routed pass does
-  not place, and the inputs of seven leaf buffers of the return crossbar's
-  bank 1 payload clock (up to 472 ps), on a clock net of 6.4 kohm and 49 fF
-  from one BUFx8.
-- Hold cells stand at 9.78% of cell area, 0.22 points under the limit.
-  The routed passes added 767 HB1 cells and took 46 delay cells out.
-- The route stage repairs with extracted parasitics before routing again,
-  not on the routed block itself: on the routed block read back, an
-  incremental global route stops with GRT-0703 (Run Record: Hold
-  Rebalance and Clock Trunk Layers, section 2). Each pass costs a full
-  detailed route (64 to 72 minutes on 14 threads, about 37 GB), so the
-  route stage takes about four hours.
+- Setup: -20.8 ps at SS in func on 14 endpoints (76 ps in all). The worst
+  path runs from request queue 7's `issue[0]` to bank 0's arbiter
+  `route[7].tag[11]`, across the block from core 7's band in the
+  south-east to bank 0's column, and sizing alone does not close it; the
+  others are gate enables of request queue 7 and of bank 1's miss entries,
+  by 12 ps or less. It needs a repeater on the crossing or a later clock
+  at that register, which no step makes yet. Each pass predicts its routed
+  result to within about 10 ps (Run Record: Change on the Routed Block).
+- Port register skew: `u_return_crossbar/bank_output[2].data[15]` sits
+  1.6 ps beyond the 50 ps at SS, on a leaf of the crossbar's payload clock
+  with no earlier leaf within 120 um.
+- Clock slew of 62.1 ps at TT on five of bank 3's arbiter `grant_tag`
+  clock pins: the clock step judges the slew at SS, where these read under
+  its 65 ps threshold, while the limit holds at TT.
+- A whole rebuild of the current commit from a clean checkout, through the
+  route stage (whose routed passes now make the new steps too) and the ECO
+  stage, has not been run; the release of `56959b9` was stopped after its
+  global-route stage.
+- Hold cells stand at 9.80% of cell area, 0.20 points under the limit.
+- Each detailed route, full or after an ECO pass, takes about 37 GB, so
+  routes run one at a time and the route stage takes about four hours.
 - The global-route stage's scripts read the stage constraints, whose port
   delays refer to the register that the clock tree step chose, 14 ps
   before sign-off's reference at SS.
@@ -152,7 +151,7 @@ reset-four-state`, and the Debian package `rumur` for `make model`.
 |---|---|
 | `make test` | The test command: sign-off's lock, design, bench, coverage and mutants checks |
 | `make ci` | `make test`, the flow through placement with its checks (`make ci-flow`), and sign-off's early run on the placed database |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | Flow stages to GDS; each is redone only when its inputs' content changes |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | Flow stages to GDS; each is redone only when its inputs' content changes |
 | `make signoff` | Every stage to GDS, `signoff run` on both configurations (the second gives power and IR drop with the shift workload), the own checks and the views |
 | `make scan-shift` | Staggered shift simulation of the final netlist through every chain |
 | `make check_floorplan_final`, `make check_final` | Groups, chains, utilization, SLVT share and hold-cell share of the final block |
@@ -182,6 +181,14 @@ the same repairs, with sizing and slew, from those parasitics on the
 database that the route started from, writes them to an edit file, applies
 them with the global route in another session and routes again. Two such
 passes follow the first route.
+
+The stage `make eco` then changes the routed block itself, in two passes:
+each extracts the routed block, decides the same repairs from those
+parasitics, with a second buffer on long clock nets, port registers moved
+onto clock nets nearer the mean arrival and repeaters on long signal nets,
+applies them to the routed database with the wiring of every untouched net
+kept, and routes the changed nets (`flow/hold_rebalance.tcl`,
+`flow/eco_unroute.tcl`).
 
 Each own check has a target that runs it on a broken input and passes only
 if the check fails there: `make scan-shift-bad`, `check_chains_bad`,
