@@ -33,10 +33,11 @@ changes, so the last route always brings its own small misses.
 2  Fix
 ======
 
-A stage of its own (``make eco``) now follows the route stage. It extracts
-the routed block, runs ``flow/hold_rebalance.tcl`` on it with those
-parasitics to decide the edits, and applies them to the routed database
-itself, so that every net that the edits leave alone keeps its wiring.
+A stage of its own (``make eco``) now follows the route stage, in two
+passes. Each pass extracts the routed block, runs
+``flow/hold_rebalance.tcl`` on it with those parasitics to decide the
+edits, applies them to the routed database itself, so that every net that
+the edits leave alone keeps its wiring, and routes the changed nets.
 The decision session gained three steps, which the routed passes of the
 route stage make too:
 
@@ -173,8 +174,9 @@ others are the enables of request queue 7's entry 3 gate from
 ``u_return_crossbar/bank_output[2].data[15]``, at 51.6 ps, 1.6 ps over;
 the first pass moved it to an earlier leaf, and the second found none
 nearer. The clock slew left is at five of bank 3's arbiter ``grant_tag``
-registers, which read 62 ps at TT and less than the 65 ps threshold at
-SS, so the clock step did not split their net.
+registers (62 ps at TT), whose net the clock step did not split: either
+they read under its 65 ps threshold at SS, or their far group lies within
+40 um of the leaf buffer. The run's logs do not say which.
 
 5  Not Run and Left Open
 ========================
@@ -190,9 +192,10 @@ reroutes the neighbours of every changed net.
 
 Three causes stay open. The path into bank 0's ``route[7].tag[11]`` needs
 more than sizing: a repeater on its crossing or a later clock at that
-register, which no step makes yet. The clock step splits a net by the
-slew at SS, where the ``grant_tag`` registers read under 65 ps, while the
-limit holds at TT, where wire-bound slews read almost as high. And the
-port register step moves only registers and small gates, so
-``bank_output[2].data[15]``, on a leaf of the return crossbar's payload
-clock with no earlier leaf within 120 um, stays 1.6 ps over.
+register, which no step makes yet. The clock step judges slew at SS,
+while the limit holds at TT, where wire-bound slews read almost as high,
+and it leaves a far group within 40 um of its buffer alone; the
+``grant_tag`` net fell under one of the two. And the port register step
+moves only registers and small gates, so ``bank_output[2].data[15]``, on
+a leaf of the return crossbar's payload clock with no leaf within 120 um
+that would bring it 10 ps nearer the mean, stays 1.6 ps over.

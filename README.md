@@ -117,8 +117,9 @@ The open items are listed in `signoff/pending` with their figures. In short:
   1.6 ps beyond the 50 ps at SS, on a leaf of the crossbar's payload clock
   with no earlier leaf within 120 um.
 - Clock slew of 62.1 ps at TT on five of bank 3's arbiter `grant_tag`
-  clock pins: the clock step judges the slew at SS, where these read under
-  its 65 ps threshold, while the limit holds at TT.
+  clock pins, whose net the clock step left alone: it judges slew at SS
+  (from 65 ps) and skips far groups within 40 um of their buffer, while
+  the limit holds at TT.
 - A whole rebuild of the current commit from a clean checkout, through the
   route stage (whose routed passes now make the new steps too) and the ECO
   stage, has not been run; the release of `56959b9` was stopped after its
