@@ -56,8 +56,7 @@ CTS_INPUTS    = $(STAMPS)/place flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl \
 GRT_INPUTS    = $(STAMPS)/cts flow/route.mk flow/ring_clock.tcl flow/pre_grt.tcl flow/grt.tcl \
                 flow/clock_balance.tcl
 ROUTE_INPUTS  = $(STAMPS)/grt flow/route.mk flow/clock_leaves.tcl flow/mode_repair.tcl \
-                flow/hold_rebalance.tcl flow/extract.tcl \
-                flow/detail_route.tcl \
+                flow/hold_rebalance.tcl flow/detail_route.tcl \
                 constraints/l15_icache_func.sdc constraints/l15_icache_capture.sdc \
                 constraints/l15_icache_shift.sdc
 FINAL_INPUTS  = $(STAMPS)/eco flow/route.mk flow/pre_final.tcl
@@ -129,13 +128,8 @@ mode_repair   = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mode_repair.tcl RUN_LOG_NA
 # global-route parasitics, away from the nets that the functional mode
 # needs, then detailed routing. The test modes come after the rebalance,
 # which reads the functional constraints only: run after them, it left
-# shift hold at -17.1 ps (FF), against -3.0 ps before.
-#
-# Each detailed route is then extracted, and the rebalance decides again
-# from those parasitics, on the database that the route started from. Its
-# edits are applied to that database in a session with the global route,
-# and the next detailed route follows the same guides. Two such passes
-# follow the first route.
+# shift hold at -17.1 ps (FF), against -3.0 ps before. The repair with
+# routed parasitics follows in the ECO stage.
 # $(1) and $(2) databases or edit file before and after, $(3) log name
 rebalance     = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_rebalance.tcl RUN_LOG_NAME_STEM=$(3) \
                   MODE_DIR=$(CURDIR)/$(WORK)/mode_libraries REBALANCE_IN=$(1) REBALANCE_OUT=$(2)
@@ -143,14 +137,6 @@ rebalance     = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_rebalance.tcl RUN_LOG
 detail_route  = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/detail_route.tcl RUN_LOG_NAME_STEM=$(2) \
                   NUM_CORES=$(ROUTE_CORES) DETAIL_IN=$(1) && \
                 $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
-# $(1) and $(2) databases before and after, $(3) pass name
-routed_pass   = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=extract_$(3) && \
-                $(call rebalance,$(1),$(2:.odb=_edits.tcl),routed_decide_$(3)) \
-                  REBALANCE_SPEF=$(CURDIR)/$(RESULTS)/5_route.spef && \
-                $(call rebalance,$(1),$(2),routed_apply_$(3)) \
-                  REBALANCE_EDITS=$(CURDIR)/$(RESULTS)/$(2:.odb=_edits.tcl) && \
-                $(call detail_route,$(2),detail_route_$(3))
-
 route: grt
 	$(call stage,route,$(ROUTE_INPUTS),$(RESULTS)/5_route.odb,\
 	  $(call orfs_run,clock_leaves) && \
@@ -159,11 +145,9 @@ route: grt
 	  $(call mode_repair,func,5_1_rebalanced.odb,) && \
 	  $(call mode_repair,capture,5_1_rebalanced.odb,5_1_capture.odb) && \
 	  $(call mode_repair,shift,5_1_capture.odb,5_1_modes.odb) && \
-	  $(call detail_route,5_1_modes.odb,detail_route) && \
-	  $(call routed_pass,5_1_modes.odb,5_1_routed.odb,first) && \
-	  $(call routed_pass,5_1_routed.odb,5_1_routed_2.odb,second))
+	  $(call detail_route,5_1_modes.odb,detail_route))
 
-# Change on the routed block, in two passes. Each pass extracts the routed
+# Change on the routed block, in three passes. Each pass extracts the routed
 # block, decides the edits from those parasitics on that database with the
 # rebalance, and applies them there with the wiring of every untouched net
 # kept; then the changed nets are routed. The route stage's result is kept
@@ -191,17 +175,18 @@ eco_pass      = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_S
                   REBALANCE_EDITS=$(CURDIR)/$(RESULTS)/$(1)_edits.tcl REBALANCE_ROUTED=1 && \
                 $(call eco_route,$(1),route_$(2))
 
+ECO_PASSES    := first second third
+
 eco_steps     = cp $(RESULTS)/5_4_route_base.odb $(RESULTS)/5_route.odb && \
                 cp $(RESULTS)/5_4_route_base.sdc $(RESULTS)/5_route.sdc && \
-                $(call eco_pass,5_4_eco,eco_first) && \
-                $(call eco_pass,5_4_eco_2,eco_second)
+                $(foreach pass,$(ECO_PASSES),$(call eco_pass,5_4_eco_$(pass),eco_$(pass)) &&) true
 
 $(RESULTS)/5_4_route_base.odb: $(STAMPS)/route
 	cp $(RESULTS)/5_route.odb $@
 	cp $(RESULTS)/5_route.sdc $(@:.odb=.sdc)
 
 eco: route $(RESULTS)/5_4_route_base.odb
-	$(call stage,eco,$(ECO_INPUTS),$(RESULTS)/5_4_eco_2.odb,$(eco_steps))
+	$(call stage,eco,$(ECO_INPUTS),$(RESULTS)/5_4_eco_$(lastword $(ECO_PASSES)).odb,$(eco_steps))
 
 # Final database, netlist, parasitics and GDS
 final: eco

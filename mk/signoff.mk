@@ -18,11 +18,8 @@ own-checks: final
 	done; \
 	exit $$status
 
-# Every stage to GDS, both sign-off configurations, the own scripts and the
-# hand-off views. Each part runs even when one before it fails.
+# Every stage to GDS, then both sign-off configurations, the own scripts
+# and the hand-off views side by side. Each part runs even when another
+# fails, and any failure fails the target.
 signoff: final
-	@status=0; \
-	for target in signoff-run signoff-shift own-checks views; do \
-	  $(MAKE) --no-print-directory $$target || { echo "make $$target failed"; status=1; }; \
-	done; \
-	exit $$status
+	$(MAKE) --no-print-directory -k -j 4 signoff-run signoff-shift own-checks views
