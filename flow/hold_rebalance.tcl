@@ -118,6 +118,20 @@ proc legalize_new_cells {} {
 # On a routed database, the wires of every net on a new, resized or moved
 # cell, and of the nets that a removed buffer joined, are taken off, so
 # that the detailed router routes them again along their new guides.
+#
+# The incremental global route also takes the wires off every net of a
+# cell swapped while it runs. A threshold swap needs no new wiring, since
+# the three flavours of a cell share one layout, so it is made after the
+# global route ends. Routed again, a swapped driver's net of 40 loads lost
+# the 10 ps that the decision had counted on its extracted wiring.
+proc threshold_swap {old_master new_master} {
+  set old_family [regsub {_ASAP7_75t_[A-Z]+$} $old_master ""]
+  set new_family [regsub {_ASAP7_75t_[A-Z]+$} $new_master ""]
+  set old_width [[[ord::get_db] findMaster $old_master] getWidth]
+  set new_width [[[ord::get_db] findMaster $new_master] getWidth]
+  return [expr {$old_family == $new_family && $old_width == $new_width}]
+}
+
 set joined_nets {}
 proc unroute_changed_nets {} {
   global masters_before origins_before joined_nets
@@ -159,12 +173,19 @@ proc unroute_changed_nets {} {
   utl::info FLW 980 "[llength $changed] cells changed, $unrouted nets unrouted for the detailed router."
 }
 
+set threshold_swaps {}
 proc write_result {} {
-  global routed_input
+  global routed_input threshold_swaps
   if {$routed_input} {
     unroute_changed_nets
   }
   global_route -end_incremental -allow_congestion
+  foreach swap $threshold_swaps {
+    replace_cell {*}$swap
+  }
+  if {$routed_input} {
+    utl::info FLW 990 "[llength $threshold_swaps] threshold swaps made after the global route, keeping their wires."
+  }
   if {$routed_input} {
     estimate_parasitics -placement
   } else {
@@ -234,6 +255,8 @@ if {$edits_file != ""} {
     if {$edit == "" || [string index $edit 0] == "#"} {
       continue
     }
+    # A later edit of a cell replaces its pending threshold swap.
+    set threshold_swaps [lsearch -all -inline -not -exact -index 0 $threshold_swaps [lindex $edit 1]]
     if {[lindex $edit 0] == "remove_buffers"} {
       # remove_buffers with an empty list would strip every buffer.
       set cell [get_cells -quiet [lindex $edit 1]]
@@ -247,6 +270,9 @@ if {$edits_file != ""} {
       }
     } elseif {[lindex $edit 0] == "insert_buffer"} {
       {*}[lreplace $edit 6 6 [get_pins [lindex $edit 6]]]
+    } elseif {$routed_input && [lindex $edit 0] == "replace_cell"
+              && [threshold_swap [get_property [get_cells [lindex $edit 1]] ref_name] [lindex $edit 2]]} {
+      lappend threshold_swaps [lrange $edit 1 2]
     } else {
       {*}$edit
     }
@@ -362,6 +388,39 @@ proc insert_delay {pin} {
 # Long clock nets
 # ----------------------------------------------------------------------------
 
+# The next stronger master of a cell's family and threshold voltage
+proc drive_strength {master} {
+  if {![regexp {x(\d+)(p(\d+))?f?_ASAP7} $master -> whole _ fraction]} {
+    return ""
+  }
+  return [expr {$fraction == "" ? double($whole) : double("$whole.$fraction")}]
+}
+
+proc stronger_master {master} {
+  if {![regexp {^(.*)x[0-9p]+f?(_ASAP7_75t_.*)$} $master -> family suffix]} {
+    return ""
+  }
+  set strength [drive_strength $master]
+  set best ""
+  foreach lib_cell [get_lib_cells -quiet */${family}x*${suffix}] {
+    set name [get_name $lib_cell]
+    if {![regexp "^${family}x\[0-9p\]+f?${suffix}\$" $name]} {
+      continue
+    }
+    set usable 1
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $name]} {
+        set usable 0
+      }
+    }
+    set candidate [drive_strength $name]
+    if {$usable && $candidate > $strength && ($best == "" || $candidate < [drive_strength $best])} {
+      set best $name
+    }
+  }
+  return $best
+}
+
 proc pin_location {pin} {
   set xy [[sta::sta_to_db_pin $pin] getAvgXY]
   return [list [ord::dbu_to_microns [lindex $xy 1]] [ord::dbu_to_microns [lindex $xy 2]]]
@@ -457,18 +516,33 @@ proc is_flop_clock {pin} {
 # ps at TT (limit 60), where one leaf net reached registers 98 um from the
 # buffer, and leaf buffer inputs up to 472 ps at SS behind a branch net of
 # 6.4 kohm. Such a net gets a second buffer of the driver's master at the
-# centre of its far group of sinks, which then hangs on it. Flop clock pins
-# count from 65 ps at SS (139 ps there read 131 ps at TT, whose limit is
-# 60 ps), and buffer inputs from 290 ps (limit 320).
+# centre of its far group of sinks, which then hangs on it. Where that
+# group lies within 40 um of the driver, the load rather than the wire sets
+# the slew, and the driver moves up one drive strength instead. Flop clock
+# pins count from 62 ps at SS: wire-bound slews read about 6% less at TT,
+# whose limit is 60 ps (139 ps read 131 ps, and 66.4 ps read 62.1 ps at
+# bank 3's arbiter grant payload leaf). Buffer inputs count from 290 ps
+# (limit 320).
 set clock_buffers 0
+set clock_drivers 0
+set clock_upsizes {}
 proc split_clock_net {net driver} {
-  global clock_buffers edits
+  global clock_buffers clock_drivers clock_upsizes edits
   set master [get_property [get_cells -of_objects $driver] ref_name]
   if {![string match BUF* $master]} {
     set master BUFx12_ASAP7_75t_L
   }
   lassign [far_loads [pin_location $driver] [net_loads $net]] far centre
   if {[distance [pin_location $driver] $centre] < 40.0} {
+    set cell [get_cells -of_objects $driver]
+    set stronger [stronger_master [get_property $cell ref_name]]
+    if {[get_property $cell is_buffer] && $stronger != ""} {
+      # A cell swapped on the read parasitics stops the next timing update
+      # with EST-0104 until repair_timing has run, so the sizing step
+      # makes this swap.
+      lappend clock_upsizes [list [get_full_name $cell] $stronger]
+      incr clock_drivers
+    }
     return
   }
   set names [lmap pin $far {get_full_name $pin}]
@@ -498,7 +572,7 @@ if {$routed_spef != ""} {
         continue
       }
       if {[is_flop_clock $load]} {
-        set over [expr {$over || $slew > 65.0}]
+        set over [expr {$over || $slew > 62.0}]
       } elseif {[get_property [get_cells -of_objects $load] is_buffer]} {
         set over [expr {$over || $slew > 290.0}]
       }
@@ -507,7 +581,7 @@ if {$routed_spef != ""} {
       split_clock_net $net $driver
     }
   }
-  utl::info FLW 981 "$clock_buffers clock buffers added at far sinks."
+  utl::info FLW 981 "$clock_buffers clock buffers added at far sinks, $clock_drivers drivers to upsize."
   report_worst_slack -max
   report_worst_slack -min
   report_tns
@@ -633,6 +707,7 @@ if {$routed_spef != ""} {
 
   set moved 0
   set delayed 0
+  set leaf_buffers 0
   set gates_moved [dict create]
   foreach register $registers {
     set pin [get_pins -quiet $register/CLK]
@@ -668,12 +743,38 @@ if {$routed_spef != ""} {
 
       # Where every leaf of its gate is late, the gate itself moves to an
       # earlier net of its own source, once. Gates of more than eight
-      # leaves, such as the root gates, stay.
+      # leaves, such as the root gates, stay, and the register gets a leaf
+      # buffer of its own on an upper net of the same source instead. That
+      # buffer (BUFx4) is counted at 20 ps, and its wire at 1 ps for every
+      # 5 um.
       set gate [get_cells -quiet -of_objects [get_pins -quiet $source]]
       if {[llength $gate] != 1 || ![string match ICG* [get_property $gate ref_name]]
           || ([dict exists $leaves $source] && [llength [dict get $leaves $source]] > 8)
           || [dict exists $gates_moved [get_full_name $gate]]} {
-        puts [format "  late  %+6.1f ps  %s  left" $offset [get_full_name $pin]]
+        if {[dict exists $branches $source]} {
+          foreach branch [dict get $branches $source] {
+            lassign $branch name arrival location
+            set reach [distance $location [pin_location $pin]]
+            set after [expr {$arrival + 20.0 + 0.2 * $reach - $mean}]
+            if {$name != [get_full_name $net] && $reach < 120.0 && abs($after) < $offset - 10.0
+                && abs($after) < $port_goal && ($best == "" || abs($after) < [lindex $best 1])} {
+              set best [list $name [expr {abs($after)}]]
+            }
+          }
+        }
+        if {$best == ""} {
+          puts [format "  late  %+6.1f ps  %s  left" $offset [get_full_name $pin]]
+          continue
+        }
+        puts [format "  late  %+6.1f ps  %s  leaf buffer on %s" $offset [get_full_name $pin] [lindex $best 0]]
+        move_clock_pin [get_full_name $pin] [lindex $best 0]
+        lappend edits [list move_clock_pin [get_full_name $pin] [lindex $best 0]]
+        set edit [list insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [lindex $best 0] \
+          -load_pins [get_full_name $pin] -location [pin_location $pin] \
+          -buffer_name eco_port_leaf_$leaf_buffers -net_name eco_port_leaf_net_$leaf_buffers]
+        {*}[lreplace $edit 6 6 $pin]
+        lappend edits $edit
+        incr leaf_buffers
         continue
       }
       dict set gates_moved [get_full_name $gate] 1
@@ -712,7 +813,7 @@ if {$routed_spef != ""} {
       }
     }
   }
-  utl::info FLW 984 "Port register clocks: mean [format %.1f $mean] ps, $moved moved to earlier leaf nets, $delayed buffers ahead of early ones."
+  utl::info FLW 984 "Port register clocks: mean [format %.1f $mean] ps, $moved moved to earlier leaf nets, $leaf_buffers leaf buffers of their own, $delayed buffers ahead of early ones."
   report_port_clocks $registers $mean
   report_worst_slack -max
   report_worst_slack -min
@@ -853,10 +954,153 @@ if {$routed_spef != ""} {
     }
   }
   utl::info FLW 978 "$resized cells resized for setup."
+  foreach upsize $clock_upsizes {
+    replace_cell {*}$upsize
+    lappend edits [list replace_cell {*}$upsize]
+  }
   report_worst_slack -max
   report_tns
   puts "Worst setup endpoints after sizing"
   worst_setup_endpoints 30
+}
+
+# ----------------------------------------------------------------------------
+# Later clock at failing endpoints
+# ----------------------------------------------------------------------------
+
+# After sizing, the ECO run's worst path still missed by 20.8 ps, from
+# request queue 7 across the block to bank 0's arbiter, and the enables of
+# queue and miss entry gates by up to 11.6 ps, while the registers behind
+# them launch paths with over 160 ps to spare. Such a register, or such a
+# gate, gets up to three buffers ahead of its clock pin, if every register
+# that they delay keeps skew_keep of setup on the paths it launches and
+# hold_keep of hold on its data pins. A BUFx2 at a flop or gate clock pin
+# moved it 17 ps later at SS with the early derate (the setup gain), 19.5
+# ps with the late one (the loss on launched paths), and 11 ps at FF (the
+# hold loss). Port registers, and gates with port registers below them,
+# are left to the port clock step.
+set skew_keep   20.0
+set skew_master BUFx2_ASAP7_75t_L
+set skew_gain   17.0
+set skew_loss   19.5
+set skew_hold   11.0
+set skew_buffers 0
+
+# Register cells below a gate's output, through buffers and nested gates
+proc gate_registers {gate} {
+  set registers {}
+  set nets [list [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      if {[get_property $cell is_buffer] || [string match ICG* [get_property $cell ref_name]]} {
+        lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      } else {
+        lappend registers $cell
+      }
+    }
+  }
+  return $registers
+}
+
+# Least slack at the registers' output pins (setup of the paths that they
+# launch) or data input pins (hold)
+proc least_slack {registers direction property} {
+  set worst 1e9
+  foreach cell $registers {
+    foreach pin [get_pins -of_objects $cell -filter "direction == $direction"] {
+      if {[get_property $pin is_clock]} {
+        continue
+      }
+      set slack [get_property $pin $property]
+      if {$slack != "INF" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+if {$routed_spef != ""} {
+  set port_cells [dict create]
+  foreach register $registers {
+    dict set port_cells $register 1
+  }
+  set ends {}
+  foreach pin [all_registers -data_pins] {
+    set slack [get_property $pin slack_max]
+    if {$slack != "INF" && $slack < 0} {
+      lappend ends [list [get_full_name $pin] $slack]
+    }
+  }
+  foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    set pin [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
+    set slack [get_property $pin slack_max]
+    if {$slack != "INF" && $slack < 0} {
+      lappend ends [list [get_full_name $pin] $slack]
+    }
+  }
+
+  set done [dict create]
+  foreach entry [lrange [lsort -real -index 1 $ends] 0 29] {
+    set pin [get_pins [lindex $entry 0]]
+    set slack [get_property $pin slack_max]
+    set cell [get_cells -of_objects $pin]
+    set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    if {$slack >= 0 || [llength $clock_pin] != 1 || [dict exists $done [get_full_name $cell]]} {
+      continue
+    }
+    dict set done [get_full_name $cell] 1
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      set delayed [gate_registers $cell]
+    } else {
+      set delayed [list $cell]
+    }
+    set blocked 0
+    foreach register $delayed {
+      if {[dict exists $port_cells [get_full_name $register]]
+          || [[[sta::sta_to_db_inst $register] getMaster] isBlock]} {
+        set blocked 1
+      }
+    }
+    if {$blocked} {
+      puts [format "  %+6.1f ps  %s  left, port register or macro below" $slack [get_full_name $pin]]
+      continue
+    }
+
+    # The buffers go in only where the prediction allows all of them.
+    set count [expr {int(ceil((2.0 - $slack) / $skew_gain))}]
+    set launch [least_slack $delayed output slack_max]
+    set hold [least_slack $delayed input slack_min]
+    if {$count > 3 || $launch - $count * $skew_loss < $skew_keep
+        || $hold - $count * $skew_hold < $hold_keep} {
+      puts [format "  %+6.1f ps  %s  left, %d buffers wanted, launch %.1f ps, hold %.1f ps" \
+        $slack [get_full_name $pin] $count $launch $hold]
+      continue
+    }
+
+    # With one load pin insert_buffer ignores -net and splits the pin's
+    # own net, so each further buffer goes between the last one and the
+    # clock pin, and the edit file replays the chain by the pin's name.
+    for {set index 0} {$index < $count} {incr index} {
+      set net [get_full_name [get_nets -of_objects $clock_pin]]
+      set edit [list insert_buffer -buffer_cell $skew_master -net $net \
+        -load_pins [get_full_name $clock_pin] -location [pin_location $clock_pin] \
+        -buffer_name eco_skew_$skew_buffers -net_name eco_skew_net_$skew_buffers]
+      {*}[lreplace $edit 6 6 $clock_pin]
+      lappend edits $edit
+      incr skew_buffers
+    }
+    puts [format "  %+6.1f ps  %s  %d buffers, now %+6.1f ps, launch %.1f ps, hold %.1f ps" \
+      $slack [get_full_name $pin] $count [get_property $pin slack_max] \
+      [least_slack $delayed output slack_max] [least_slack $delayed input slack_min]]
+  }
+  utl::info FLW 991 "$skew_buffers buffers ahead of the clock pins of failing registers and gates."
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
 }
 
 # ----------------------------------------------------------------------------
@@ -868,38 +1112,6 @@ if {$routed_spef != ""} {
 # miss unit. The driver of each signal net with a load over slew_goal
 # moves up one drive strength in its family and threshold voltage, which
 # the edit file carries as a cell replacement.
-proc drive_strength {master} {
-  if {![regexp {x(\d+)(p(\d+))?f?_ASAP7} $master -> whole _ fraction]} {
-    return ""
-  }
-  return [expr {$fraction == "" ? double($whole) : double("$whole.$fraction")}]
-}
-
-proc stronger_master {master} {
-  if {![regexp {^(.*)x[0-9p]+f?(_ASAP7_75t_.*)$} $master -> family suffix]} {
-    return ""
-  }
-  set strength [drive_strength $master]
-  set best ""
-  foreach lib_cell [get_lib_cells -quiet */${family}x*${suffix}] {
-    set name [get_name $lib_cell]
-    if {![regexp "^${family}x\[0-9p\]+f?${suffix}\$" $name]} {
-      continue
-    }
-    set usable 1
-    foreach pattern $::env(DONT_USE_CELLS) {
-      if {[string match $pattern $name]} {
-        set usable 0
-      }
-    }
-    set candidate [drive_strength $name]
-    if {$usable && $candidate > $strength && ($best == "" || $candidate < [drive_strength $best])} {
-      set best $name
-    }
-  }
-  return $best
-}
-
 if {$routed_spef != ""} {
   set slew_goal 290.0
   set upsized 0
