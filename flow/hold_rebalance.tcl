@@ -210,6 +210,23 @@ if {$routed_spef == ""} {
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 
+# The parasitics estimator records every net that a netlist edit touches
+# from its first estimate on, until a resizer command has run once, and
+# the first resizer command after a direct edit (connect_pin,
+# disconnect_pin) then stops with EST-0104 (inconsistent parasitics
+# state): the release of commit 65c4c5a stopped so in its second ECO pass,
+# where a clock pin move came before any buffer insertion. A resizer
+# command that changes nothing, remove_buffers on a register (RSZ-0097,
+# not a buffer), runs first, so that the steps below may come in any
+# order. Nets edited directly afterwards are estimated by the steps that
+# edit them.
+set first_register [lindex [all_registers -edge_triggered] 0]
+set cells_before [llength [get_cells *]]
+remove_buffers $first_register
+if {[llength [get_cells *]] != $cells_before} {
+  utl::error FLW 992 "remove_buffers on [get_full_name $first_register] changed the netlist."
+}
+
 # On a routed database remove_buffers stops with GRT-0703, as it joins the
 # global routes of the two nets, and the routes read from the guides do
 # not reach the buffer's pins. The loads move to the input net instead,
@@ -243,6 +260,13 @@ proc move_clock_pin {pin net} {
   set old_net [get_nets -of_objects $pin]
   disconnect_pin $old_net $pin
   connect_pin $net $pin
+  # In a decision session both nets get placement estimates in place of
+  # their extracted parasitics, as the resizer's own edits get them.
+  global routed_spef
+  if {$routed_spef != ""} {
+    est::estimate_parasitic_net $old_net
+    est::estimate_parasitic_net $net
+  }
   lappend joined_nets [[sta::sta_to_db_net $old_net] getName] [[sta::sta_to_db_net $net] getName]
 }
 
