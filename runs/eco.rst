@@ -199,3 +199,78 @@ and it leaves a far group within 40 um of its buffer alone; the
 moves only registers and small gates, so ``bank_output[2].data[15]``, on
 a leaf of the return crossbar's payload clock with no leaf within 120 um
 that would bring it 10 ps nearer the mean, stays 1.6 ps over.
+
+6  Decisions Read Again on the Routed Result
+============================================
+
+The decision session ran once more on the final block of ``eco6``, with
+extraction and decision only, to find where the 10 ps between prediction
+and routed result went and to try the steps that section 5 asks for. It
+read the block as sign-off did, with setup at -20.80 ps and a TNS of 73 ps
+(sign-off: -20.8 ps and 76 ps).
+
+The second pass had swapped ``place15377``, the BUFx5 that drives 40
+loads on the worst path, from LVT to SLVT, and predicted -10.6 ps. A probe
+on the same database showed that the swap leaves the cell's wires in
+place, and that ``global_route -end_incremental`` takes the wires off
+every net of a cell swapped while the incremental route runs (1 marks a
+net with wiring, on the pins A, VDD, VSS and Y):
+
+.. code-block:: text
+
+   T1 started            place15377 wires 1 0 0 1
+   T2 after replace_cell place15377 wires 1 0 0 1
+   T3 after end          place15377 wires 0 0 0 0
+
+The 40-load net was therefore routed again, and the gain that the
+decision had counted on its extracted wiring was lost. Threshold swaps
+are now made after the global route ends. Applied to the same block, the
+five swaps of the session kept their wires (FLW-0990), while the nets of
+resized cells lost theirs as before.
+
+The steps below were added or changed, each with what it did on this
+block. The clock slew of section 5 turned out to be the distance rule:
+bank 3's grant payload leaf read 66.4 ps at SS and 62.1 ps at TT, with its
+far group 37.5 um from the BUFx12.
+
+=========================== ============================================ ==============================
+Step                        Rule                                         On the ``eco6`` block
+=========================== ============================================ ==============================
+clock nets                  flop clock pins from 62 ps at SS (was 65);   1 split, grant payload leaf
+                            a far group within 40 um gets a stronger     driver to BUFx16f
+                            driver instead of a second buffer
+port registers              a late register with no nearer leaf, on a    3 over 50 ps (worst +58.0
+                            gate of more than eight leaves, gets a       ps) to none over (worst +47.8
+                            BUFx4 leaf of its own on an upper net of     ps); 1 moved, 2 leaf buffers
+                            the same gate, counted at 20 ps
+sizing                      unchanged                                    -20.80 to -10.79 ps
+later clock                 up to three BUFx2 ahead of the clock pin of  none placed
+                            a failing register or clock gate, when its
+                            registers keep 20 ps of launched setup and
+                            10 ps of hold after 19.5 ps (SS) and 11 ps
+                            (FF) a buffer
+=========================== ============================================ ==============================
+
+After sizing, the misses left are the enables of bank 1's miss entry
+gates (-10.8 to -3.3 ps), whose paths start at the tag SRAM's read clock
+about 240 ps after the gates' own clock and meet the ICG's 70 ps setup
+time. One BUFx2 ahead of each gate would close it, but the registers
+behind them keep only 11 to 18 ps of hold at FF, so the later clock step
+leaves them. A stronger BUFx6f on the tag SRAM's clock leaf, probed by
+hand, moved the read clock 25 ps earlier and took the SRAM's output paths
+from -10.8 to +13.9 ps, but its input setup from 23.6 to 1.7 ps, and the
+gate enables only to -6.6 ps, so it was not made. The session predicted
+setup -10.79 ps, hold +10.05 ps after 69 HB1 cells, and no port register
+over 50 ps. These 91 edits were applied to the routed ``eco6`` block as flow
+variant ``eco7``; the five threshold swaps kept their wires, and the
+detailed route of the changed nets took 20 minutes with no violation. The
+final stage and the own checks then ran on it (``make VARIANT=eco7
+own-checks``): the staggered shift simulation through all 32 chains with
+no mismatch, the reset simulation, shift groups of 25.27, 25.39, 24.75
+and 24.58% of the scan flops, utilization 52.25%, SLVT 15.53% of
+instances and hold cells 9.83% of cell area, all passing; the shift
+configuration's power and IR drop passed at 38.344 mW. The whole sign-off
+run of ``eco7`` had printed only its first checks when the machine was
+stopped, and its build folder was lost with the machine, so ``eco7`` has
+no sign-off figures for setup, port skew or clock slew, and the README's
+figures stay those of ``eco6``.

@@ -136,6 +136,15 @@ passes, on ``bal3``  ``bal3``                       sign-off,   sign-off,       
 (``eco6``)                                          func SS     func SS                        deck    hold cells
                                                                                                passes  9.80% of
                                                                                                        cell area
+release of 65c4c5a   65c4c5a           ECO pass 1,  -43.1 ps    -0.34 ns    -7.6 ps  not       not run not recorded
+(``base``)                             stopped in   flow        flow        flow     recorded
+                                       pass 2 by    extraction  extraction  extr.
+                                       EST-0104
+ECO pass of the new  working tree      GDS          -10.79 ps   not         +10.1 ps not       not run 52.25%
+steps on ``eco6``    after 2670a50                  predicted,  recorded    decision recorded          utilization,
+(``eco7``)                                          sign-off                                           hold cells
+                                                    not run                                            9.83% of
+                                                                                                       cell area
 ==================== ================= ============ =========== =========== ======== ========= ======= =====================
 
 WNS and TNS marked placed or CTS use placement parasitics, and those marked
@@ -209,6 +218,15 @@ and was read by one whole sign-off run without ``--record``. The run
 read by one whole sign-off run, ``signoff run signoff/l15_icache.toml -D
 variant=eco6 --record``, whose figures are now in ``runs/signoff.csv``.
 
+The release of commit 65c4c5a ran ``make signoff`` from an empty build
+folder and stopped in the decision session of its second ECO pass with
+EST-0104 (Run Record: Release of the Three-Pass ECO Flow). The run
+``eco7`` applied one decision session of commit 2670a50's steps to the
+final block of ``eco6`` and routed it (Run Record: Change on the Routed
+Block, section 6); its own checks passed, and its whole sign-off run was
+cut off when the machine stopped, so it has no sign-off figures and no
+row in ``runs/signoff.csv``.
+
 The detailed route of the global-route run went on to finish with no
 violation, and sign-off then ran on the routed block in parts (Run Record:
 First Routed Block). The static IR drop was estimated on
@@ -278,5 +296,10 @@ Routed Parasitics              decided again from it before routing again,
                                constraints read after the parasitics
 Run Record: Change on the      ECO stage on the routed database, clock
 Routed Block                   buffers at far sinks, port registers and gates
-                               moved onto earlier clock nets, repeaters
+                               moved onto earlier clock nets, repeaters;
+                               threshold swaps after the incremental global
+                               route, later clock at failing registers
+Run Record: Release of the     route stage ends with the first detailed
+Three-Pass ECO Flow            route; a resizer command before any direct
+                               edit in the ECO sessions (EST-0104)
 ============================== ==============================================

@@ -1,0 +1,164 @@
+.. ============================================================================
+.. release.rst   Run record of the release of the three-pass ECO flow
+.. ============================================================================
+
+=====================================================
+Run Record: Release of the Three-Pass ECO Flow
+=====================================================
+
+1  Cause
+========
+
+No commit had yet been rebuilt from a clean checkout through routing,
+the ECO stage and sign-off. With the route stage's two routed passes, each
+a full detailed route of about 75 minutes, and the two ECO passes after
+them, such a rebuild took about seven hours, longer than a working
+session.
+
+2  Fix
+======
+
+Commit 65c4c5a ends the route stage with the first detailed route and
+moves the repair with routed parasitics into the ECO stage, now three
+passes that keep the wiring of untouched nets in place of the two full
+reroutes. The parts of ``make signoff`` after the final stage (both
+sign-off configurations, the own checks and the views) run side by side.
+
+3  Run
+======
+
+``make signoff`` ran in a clean clone of commit 65c4c5a with an empty
+build folder (release of 65c4c5a). The stages took the times below.
+
+=============== ============ ==============================================
+Stage           Time         Result
+=============== ============ ==============================================
+synth           123 s        as before
+floorplan       86 s
+place           356 s
+cts             413 s
+grt             1,764 s
+route           3,783 s      first detailed route 51 minutes on 14 threads,
+                             no violation, 37.4 GB peak
+eco, pass 1     60 minutes   1,021 edits; routed at the third attempt
+eco, pass 2     stopped      decision session stopped with EST-0104
+=============== ============ ==============================================
+
+The first ECO pass read the routed block with the flow's own extraction at
+setup -167.4 ps (TNS 4.19 ns), hold -20.8 ps and 73 of 3,869 port
+registers over 50 ps, and wrote 1,021 edits: 6 clock buffers at far
+sinks, 6 port registers moved and one delayed, 85 hold buffers taken off
+failing setup paths, 92 cells sized (78 of them threshold swaps), 26
+drivers upsized, 16 repeaters and 789 HB1 cells, for a predicted setup of
+-21.1 ps and hold of +10.0 ps. Its detailed route stopped twice with
+DRT-1231, on ``u_binv_queue_7.binv_valid`` and on
+``u_request_queue_4.queue_entry[1].line[5]`` (scan enable pins), and
+finished at the third attempt in 30 minutes, with no violation.
+
+The second pass then read the routed result at setup -43.1 ps (TNS 338
+ps), hold -7.6 ps and 26 port registers over 50 ps, the worst at +53.7
+ps. Its port register step moved the clock pin of
+``u_binv_queue_7.u_port_gate`` to an earlier net, and the hold buffer step
+after it stopped the session:
+
+.. code-block:: text
+
+   [INFO FLW-0985] 3869 port registers, 0 over 50 ps from the mean, worst +43.0 ps.
+   worst slack max -43.14
+   worst slack min -31.99
+   [ERROR EST-0104] inconsistent parasitics state
+   Error: hold_rebalance.tcl, 811 EST-0104
+
+The parasitics estimator refuses a resizer command while it holds nets
+whose parasitics were made invalid outside such a command, as the clock
+pin move (``connect_pin`` and ``disconnect_pin``) makes them. In the
+earlier ECO runs the clock step had inserted buffers before the first
+move, and no session stopped. The decision session of commit 2670a50,
+run again on the same routed block and parasitics, inserted three clock
+buffers first and ran to the end. 
+OpenROAD's parasitics estimator explains the order. Its first estimate
+registers a database callback that records every net a netlist edit
+touches; the incremental parasitics guard, which every resizer command
+(``insert_buffer``, ``remove_buffers``, ``repair_timing``) opens, refuses
+to start while such nets are recorded (EST-0104), and it takes the
+callback off when it closes. A direct edit before the first resizer
+command therefore stops the next one; after any resizer command, direct
+edits pass unrecorded. A probe on the flow's own ``gcd`` design, placed
+for ASAP7, showed both: a ``disconnect_pin`` and ``connect_pin`` after
+``estimate_parasitics -placement`` made the following ``insert_buffer``
+stop with EST-0104, and a ``remove_buffers`` on a register first (RSZ-0097,
+not a buffer; no cell removed) let the same edits and the same
+``insert_buffer`` run.
+
+The ECO script now runs that ``remove_buffers`` once, and stops with FLW
+992 if the cell count changes, before any edit, in both the decision and
+the apply session; a clock pin moved in a decision session gives both
+nets placement estimates in place of their extracted parasitics, as the
+resizer's own edits get them. This has not yet run on the block.
+
+4  Result and Not Run
+=====================
+
+The routed result after one pass, as the second decision session read it
+with the flow's extraction, is compared below with the sign-off figures
+of the routed repair run of two passes, which the decision session of the
+first ECO trial read to within 0.1 ps.
+
+=============================== ========================= =========================
+Figure, func                    ``bal3``, sign-off        Release after ECO pass 1,
+                                                          flow extraction
+=============================== ========================= =========================
+setup, func SS                  -24.8 ps                  -43.1 ps, TNS 338 ps
+hold                            +5.3 ps                   -7.6 ps
+port registers over 50 ps       14                        26
+=============================== ========================= =========================
+
+The release did not reach the final stage, so it has no sign-off figures,
+and neither the second and third ECO passes, the views nor the own checks
+ran. One pass of 1,021 edits does not reach what the two full reroutes of
+the route stage reached, and the second pass, which the first two ECO
+runs needed too, did not run. The sign-off figures in the README stay
+those of the ECO runs on ``bal3``.
+
+5  Release of a20e4f9
+=====================
+
+``make signoff`` ran again in a clean clone, from an empty build folder.
+It was started on commit 2670a50, and the clone was brought to commit
+a20e4f9, which changes only the ECO script, while the route stage ran and
+before the ECO stage began, so every stage that ran used a20e4f9's files.
+
+=============== ============ ==============================================
+Stage           Time         Result
+=============== ============ ==============================================
+synth           105 s
+floorplan       69 s
+place           292 s
+cts             365 s
+grt             1,515 s
+route           3,882 s      first detailed route, no violation
+eco, pass 1     stopped      decided and applied; its detailed route
+                             stopped twice with DRT-1231 and was in its
+                             third attempt when the run was stopped
+=============== ============ ==============================================
+
+The decision session of pass 1 read setup -186 ps before its steps and
+wrote 1,062 edits: 85 hold buffers taken off failing setup paths, 118
+cells resized, no later clock buffer (FLW-0991), 26 drivers upsized, 16
+repeaters and 799 delay cells, for a predicted setup of -21.06 ps (TNS 93
+ps) and hold of +10.01 ps. Both sessions ran the new ``remove_buffers`` on
+a register first (RSZ-0097, no cell removed). The apply session made 91
+threshold swaps after the global route, keeping their wires (FLW-0990),
+and counted 878 cells changed but 0 nets unrouted for the detailed router
+(FLW-0980); that count has not been read further, and whether the
+resizer command before the edits changes which nets keep their wires is
+open.
+
+The run was stopped in the third detailed-route attempt of pass 1, about
+six hours into the working session, so that the session could end between
+runs. The decision session's port step moved six clock pins, gave two
+registers leaf buffers of their own and delayed one (FLW-0984), and the
+session ran to the end; whether a buffer insertion came before the first
+move was not read from the log, so it is not shown that the fix met the
+case that stopped the release of 65c4c5a. The second and third ECO
+passes, the final stage and sign-off did not run.

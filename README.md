@@ -50,16 +50,18 @@ skew, and clock slew of 62.1 ps at TT on five clock pins. The figures
 below name their run, and the runs are recorded in Run Record: Change on
 the Routed Block.
 
-A release of commit `56959b9` from an empty build folder rebuilt
-synthesis, floorplan, placement, the clock tree and the global-route stage,
-whose repair ended on the clock balance run's figures to the hundredth of
-a picosecond (-41.23 ps setup, -6.10 ps hold). It was stopped at the start
-of the route stage, because two detailed routes (about 37 GB each) do not
-fit the machine side by side and the ECO stage needed them. A whole
-rebuild of the current commit from a clean checkout to GDS and sign-off
-has not been run. Since `bal3`, the routed passes of the route stage also
-make the new clock, port register and repeater steps, so such a rebuild
-will not repeat these figures exactly.
+No commit has yet been rebuilt from a clean checkout through sign-off
+(Run Record: Release of the Three-Pass ECO Flow). The release of commit
+`65c4c5a` ran from an empty build folder through routing and the first
+ECO pass, and stopped in the second with EST-0104, a resizer command
+refused after a direct clock pin move; commit `a20e4f9` runs a resizer
+command that changes nothing before any edit. Its release reached the
+first ECO pass's detailed route (route stage 65 minutes, no violation;
+pass 1 predicted -21.06 ps setup and +10.01 ps hold) and was stopped there
+to end the working session between runs. The ECO pass of commit
+`2670a50`'s new steps on the `eco6` block (variant `eco7`) routed clean
+and passed the own checks, but its sign-off run was cut off, so it has no
+sign-off figures.
 
 The RTL is frozen at commit `e097528`. The only change since the first
 freeze (commit `8ce8862`) takes the constant bank bits of each bank's
@@ -153,7 +155,7 @@ reset-four-state`, and the Debian package `rumur` for `make model`.
 | `make test` | The test command: sign-off's lock, design, bench, coverage and mutants checks |
 | `make ci` | `make test`, the flow through placement with its checks (`make ci-flow`), and sign-off's early run on the placed database |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | Flow stages to GDS; each is redone only when its inputs' content changes |
-| `make signoff` | Every stage to GDS, `signoff run` on both configurations (the second gives power and IR drop with the shift workload), the own checks and the views |
+| `make signoff` | Every stage to GDS, then side by side `signoff run` on both configurations (the second gives power and IR drop with the shift workload), the own checks and the views |
 | `make scan-shift` | Staggered shift simulation of the final netlist through every chain |
 | `make check_floorplan_final`, `make check_final` | Groups, chains, utilization, SLVT share and hold-cell share of the final block |
 | `make reset-four-state` | Icarus four-state simulation: no control output unknown after reset |
@@ -176,20 +178,21 @@ functional setup slack untouched in the test modes. It reads run-time
 copies of the sequential libraries in which the ICG clock arc has no `when`
 condition, as sign-off reads them. Before detailed routing it takes delay
 cells off failing functional setup paths where hold allows, and puts hold
-delay on short branches instead (`flow/hold_rebalance.tcl`). After the
-first detailed route it extracts the block (`flow/extract.tcl`), decides
-the same repairs, with sizing and slew, from those parasitics on the
-database that the route started from, writes them to an edit file, applies
-them with the global route in another session and routes again. Two such
-passes follow the first route.
+delay on short branches instead (`flow/hold_rebalance.tcl`). The stage
+ends with the first detailed route.
 
-The stage `make eco` then changes the routed block itself, in two passes:
-each extracts the routed block, decides the same repairs from those
-parasitics, with a second buffer on long clock nets, port registers moved
-onto clock nets nearer the mean arrival and repeaters on long signal nets,
-applies them to the routed database with the wiring of every untouched net
-kept, and routes the changed nets (`flow/hold_rebalance.tcl`,
-`flow/eco_unroute.tcl`).
+The stage `make eco` then changes the routed block itself, in three
+passes. Each pass extracts the routed block (`flow/extract.tcl`), decides
+the repairs from those parasitics and applies them to the routed database
+with the wiring of every untouched net kept, then routes the changed nets
+(`flow/hold_rebalance.tcl`, `flow/eco_unroute.tcl`). The repairs are hold
+delay, sizing and threshold swaps for setup, a later clock at failing
+registers and gate enables where their launch and hold slack allow, a
+second buffer or a stronger driver on slow clock nets, port registers
+moved onto clock nets nearer the mean arrival or given a leaf buffer of
+their own, stronger drivers and repeaters on slow signal nets. Threshold
+swaps are made after the incremental global route, which would otherwise
+take the wires off their nets.
 
 Each own check has a target that runs it on a broken input and passes only
 if the check fails there: `make scan-shift-bad`, `check_chains_bad`,
