@@ -15,7 +15,7 @@ set unrouted 0
 foreach name [split [string trim [read $pins_in]] "\n"] {
   set iterm [$block findITerm $name]
   if {$iterm == "NULL" || [$iterm getNet] == "NULL"} {
-    utl::error FLW 986 "No connected pin $name."
+    utl::error FLW 997 "No connected pin $name."
   }
   set wire [[$iterm getNet] getWire]
   if {$wire != "NULL"} {
@@ -24,6 +24,6 @@ foreach name [split [string trim [read $pins_in]] "\n"] {
   }
 }
 close $pins_in
-utl::info FLW 987 "$unrouted nets unrouted for pins without access point."
+utl::info FLW 998 "$unrouted nets unrouted for pins without access point."
 
 orfs_write_db $::env(RESULTS_DIR)/$::env(DETAIL_IN)

@@ -170,7 +170,7 @@ proc unroute_changed_nets {} {
       incr unrouted
     }
   }
-  utl::info FLW 980 "[llength $changed] cells changed, $unrouted nets unrouted for the detailed router."
+  utl::info FLW 993 "[llength $changed] cells changed, $unrouted nets unrouted for the detailed router."
 }
 
 set threshold_swaps {}
@@ -605,7 +605,7 @@ if {$routed_spef != ""} {
       split_clock_net $net $driver
     }
   }
-  utl::info FLW 981 "$clock_buffers clock buffers added at far sinks, $clock_drivers drivers to upsize."
+  utl::info FLW 994 "$clock_buffers clock buffers added at far sinks, $clock_drivers drivers to upsize."
   report_worst_slack -max
   report_worst_slack -min
   report_tns
@@ -698,7 +698,7 @@ if {$routed_spef != ""} {
         }
       }
     }
-    utl::info FLW 985 "[llength $registers] port registers, $over over 50 ps from the mean, worst [format %+.1f $worst] ps."
+    utl::info FLW 996 "[llength $registers] port registers, $over over 50 ps from the mean, worst [format %+.1f $worst] ps."
   }
   report_port_clocks $registers $mean
 
@@ -1210,7 +1210,7 @@ if {$routed_spef != ""} {
     lappend edits $edit
     incr repeaters
   }
-  utl::info FLW 982 "$repeaters repeaters on long signal nets."
+  utl::info FLW 995 "$repeaters repeaters on long signal nets."
   report_worst_slack -max
   report_tns
 }

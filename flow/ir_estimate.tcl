@@ -164,7 +164,7 @@ foreach line [split [read $file] "\n"] {
 close $file
 foreach net_name {VDD VSS} {
   if {[llength [dict get $points $net_name]] == 0} {
-    utl::error FLW 931 "No feed points for $net_name in $bump_file."
+    utl::error FLW 925 "No feed points for $net_name in $bump_file."
   }
 }
 
@@ -247,7 +247,7 @@ proc solve {case net_name net_points voltage feed_size ir_dir} {
   }
   close $file
   if {$worst < 0} {
-    utl::error FLW 930 "No pin voltages for $net_name in case $case."
+    utl::error FLW 924 "No pin voltages for $net_name in case $case."
   }
   return [list $worst $where]
 }

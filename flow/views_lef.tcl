@@ -31,7 +31,7 @@ foreach obstruction [$block getObstructions] {
   }
 }
 if {[llength $tracks] == 0} {
-  utl::error FLW 950 "No reserved M7 tracks in $::env(VIEWS_DB)."
+  utl::error FLW 956 "No reserved M7 tracks in $::env(VIEWS_DB)."
 }
 
 set spacing [$m7 getSpacing]
@@ -61,4 +61,4 @@ regsub {(\n    LAYER M7 ;\n)(     RECT [^\n]*\n)+} $text "\\1$strips" text
 set stream [open $::env(VIEWS_LEF) w]
 puts -nonewline $stream $text
 close $stream
-utl::info FLW 952 "Kept [llength $tracks] M7 tracks free in $::env(VIEWS_LEF)."
+utl::info FLW 957 "Kept [llength $tracks] M7 tracks free in $::env(VIEWS_LEF)."

@@ -150,6 +150,6 @@ views_refused = if $(MAKE) --no-print-directory views-$(1) VIEWS_DIR=$(VIEWS_BAD
 views-bad:
 	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
 	@$(call views_refused,spef,VIEWS_DB=$(RESULTS)/3_place.odb,FLW-0953)
-	@$(call views_refused,lef,VIEWS_DB=$(RESULTS)/2_1_floorplan.odb,FLW-0950)
+	@$(call views_refused,lef,VIEWS_DB=$(RESULTS)/2_1_floorplan.odb,FLW-0956)
 	@$(call views_refused,lib,VIEWS_DB=$(RESULTS)/3_place.odb VIEWS_PARASITICS=wire,FLW-0955)
 	@$(call views_refused,netlist,VIEWS_DB=$(RESULTS)/missing.odb,No rule to make target)
