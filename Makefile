@@ -59,7 +59,7 @@ ROUTE_INPUTS  = $(STAMPS)/grt flow/route.mk flow/clock_leaves.tcl flow/mode_repa
                 flow/hold_rebalance.tcl flow/detail_route.tcl \
                 constraints/l15_icache_func.sdc constraints/l15_icache_capture.sdc \
                 constraints/l15_icache_shift.sdc
-FINAL_INPUTS  = $(STAMPS)/eco flow/route.mk flow/pre_final.tcl
+FINAL_INPUTS  = $(STAMPS)/eco_third flow/route.mk flow/pre_final.tcl
 CONGEST_INPUTS = $(STAMPS)/place flow/global_route.tcl
 
 # $(1) stage, $(2) inputs, $(3) result that must exist, $(4) command
@@ -81,7 +81,7 @@ endef
 # Implementation
 # ============================================================================
 
-.PHONY: synth floorplan place cts grt route eco final report-synth report-place \
+.PHONY: synth floorplan place cts grt route eco-first eco-second eco-third eco final report-synth report-place \
         power-sources congestion pictures checks check_floorplan ci-flow clean-flow
 
 synth:
@@ -151,8 +151,10 @@ route: grt
 # block, decides the edits from those parasitics on that database with the
 # rebalance, and applies them there with the wiring of every untouched net
 # kept; then the changed nets are routed. The route stage's result is kept
-# as 5_4_route_base, which each run of this stage starts from.
-ECO_INPUTS    = $(STAMPS)/route flow/hold_rebalance.tcl flow/extract.tcl flow/detail_route.tcl \
+# as 5_4_route_base, and each pass keeps its routed result as
+# 5_4_eco_PASS_routed, so that an interrupted run starts again at the pass
+# that it did not finish.
+ECO_INPUTS    = flow/hold_rebalance.tcl flow/extract.tcl flow/detail_route.tcl \
                 flow/eco_unroute.tcl
 
 # The detailed route of the changed block runs again, up to three times,
@@ -175,22 +177,34 @@ eco_pass      = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_S
                   REBALANCE_EDITS=$(CURDIR)/$(RESULTS)/$(1)_edits.tcl REBALANCE_ROUTED=1 && \
                 $(call eco_route,$(1),route_$(2))
 
-ECO_PASSES    := first second third
-
-eco_steps     = cp $(RESULTS)/5_4_route_base.odb $(RESULTS)/5_route.odb && \
-                cp $(RESULTS)/5_4_route_base.sdc $(RESULTS)/5_route.sdc && \
-                $(foreach pass,$(ECO_PASSES),$(call eco_pass,5_4_eco_$(pass),eco_$(pass)) &&) true
+# $(1) pass name, $(2) database stem that it starts from, $(3) stamp before it
+eco_stage     = $(call stage,eco_$(1),$(STAMPS)/$(3) $(ECO_INPUTS),$(RESULTS)/5_4_eco_$(1)_routed.odb,\
+                  cp $(RESULTS)/$(2).odb $(RESULTS)/5_route.odb && \
+                  cp $(RESULTS)/$(2).sdc $(RESULTS)/5_route.sdc && \
+                  $(call eco_pass,5_4_eco_$(1),eco_$(1)) && \
+                  cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco_$(1)_routed.odb && \
+                  cp $(RESULTS)/5_route.sdc $(RESULTS)/5_4_eco_$(1)_routed.sdc)
 
 $(RESULTS)/5_4_route_base.odb: $(STAMPS)/route
 	cp $(RESULTS)/5_route.odb $@
 	cp $(RESULTS)/5_route.sdc $(@:.odb=.sdc)
 
-eco: route $(RESULTS)/5_4_route_base.odb
-	$(call stage,eco,$(ECO_INPUTS),$(RESULTS)/5_4_eco_$(lastword $(ECO_PASSES)).odb,$(eco_steps))
+eco-first: route $(RESULTS)/5_4_route_base.odb
+	$(call eco_stage,first,5_4_route_base,route)
+
+eco-second: eco-first
+	$(call eco_stage,second,5_4_eco_first_routed,eco_first)
+
+eco-third: eco-second
+	$(call eco_stage,third,5_4_eco_second_routed,eco_second)
+
+eco: eco-third
 
 # Final database, netlist, parasitics and GDS
 final: eco
 	$(call stage,final,$(FINAL_INPUTS),$(RESULTS)/6_final.gds,\
+	  cp $(RESULTS)/5_4_eco_third_routed.odb $(RESULTS)/5_route.odb && \
+	  cp $(RESULTS)/5_4_eco_third_routed.sdc $(RESULTS)/5_route.sdc && \
 	  $(ORFS) do-finish && $(ORFS) do-gds)
 
 # Bump feed points for sign-off, from the power grid stage
