@@ -117,7 +117,12 @@ proc legalize_new_cells {} {
 
 # On a routed database, the wires of every net on a new, resized or moved
 # cell, and of the nets that a removed buffer joined, are taken off, so
-# that the detailed router routes them again along their new guides.
+# that the detailed router routes them again along their new guides. Most
+# are gone already: with global-route parasitics the resizer runs an
+# incremental global route around each of its commands, and its end takes
+# the wires off every net changed so far (a probe on the routed gcd block
+# lost the wires of an earlier resize with an insert_buffer). So the count
+# here covers only the nets changed after the last resizer command.
 #
 # The incremental global route also takes the wires off every net of a
 # cell swapped while it runs. A threshold swap needs no new wiring, since
@@ -170,7 +175,7 @@ proc unroute_changed_nets {} {
       incr unrouted
     }
   }
-  utl::info FLW 993 "[llength $changed] cells changed, $unrouted nets unrouted for the detailed router."
+  utl::info FLW 993 "[llength $changed] cells changed on [dict size $nets] nets, $unrouted of which still had wires, now taken off."
 }
 
 set threshold_swaps {}
