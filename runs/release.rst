@@ -162,3 +162,89 @@ session ran to the end; whether a buffer insertion came before the first
 move was not read from the log, so it is not shown that the fix met the
 case that stopped the release of 65c4c5a. The second and third ECO
 passes, the final stage and sign-off did not run.
+
+6  Release of 765f0af
+=====================
+
+``make signoff`` ran again in a clean clone, from an empty build folder,
+on a new machine whose flow stages take about 2.4 times as long as before.
+It was started on commit ef7041f, stopped when the clock tree stage had
+ended, and started again on commit c94e3d4, which makes each ECO pass a
+stage of its own. The stages synth to cts then read "up to date", so their
+inputs were the same to the byte. Commit 765f0af, which changes only a
+message of the ECO script, was brought in before the route stage began,
+so every stage from the route stage on ran from the files of 765f0af.
+
+The stages took the times below.
+
+=============== ============ ==============================================
+Stage           Time         Result
+=============== ============ ==============================================
+synth           212 s        as before
+floorplan       154 s
+place           668 s
+cts             822 s
+grt             3,705 s      setup -41.23 ps (TNS 1.244 ns), hold -6.10 ps
+route           11,166 s     first detailed route 2 h 39 min on 14 threads,
+                             18 rounds, no violation, 37.3 GB peak
+eco, pass 1     stopped      extracted, decision session running
+=============== ============ ==============================================
+
+The global-route stage ended with the figures of the release of 56959b9
+to the hundredth of a picosecond, so the flow repeats exactly at its fixed
+thread counts on the new machine.
+
+The first detailed route left 48,532 violations after its first round,
+14,894 after the second and none after the eighteenth, with 1,014,487 um of
+wire and 921,926 vias. The ECO stage's first pass then extracted the routed
+block, and its decision session read it at setup -166.01 ps (TNS 4.53 ns)
+and hold -21.47 ps, close to the release of 65c4c5a (-167.4 ps, 4.19 ns,
+-20.8 ps), whose route stage ran an earlier version of the same scripts. The run was stopped in that session, about five hours
+into the working session, so that the session could end between runs.
+The build folder keeps every stage up to the route stage with its stamp,
+so ``make signoff`` in the same clone starts again at the first ECO pass.
+
+On this machine the stages to the end of the route stage took 4.6 hours,
+about 2.4 to 2.9 times as long as before. At that ratio each ECO pass
+takes about 2.5 hours and sign-off about 3, so a whole release takes
+about 15 hours. Each ECO pass is therefore a stage of its own with its routed
+result kept (``5_4_eco_PASS_routed``), so that a run stopped at the end of
+a working session loses at most one pass.
+
+7  Unrouted Nets in the Apply Session
+=====================================
+
+The apply session of the first ECO pass of the release of a20e4f9 counted
+878 changed cells and 0 nets unrouted (FLW-0980). A probe on the
+platform's routed ``gcd`` block, in the order of the apply session
+(global-route parasitics, incremental global route started, then the
+edits), counted the nets with wiring after each command:
+
+=============================================== ===========================
+Command                                         Nets with wiring
+=============================================== ===========================
+loaded, fillers removed, estimate               431
+``global_route -start_incremental``             431
+``remove_buffers`` on a register (RSZ-0097)     431
+resize of one inverter (INVx1 to INVx2)         431
+``insert_buffer`` on another net                428
+``global_route -end_incremental``               428
+threshold swap of another inverter after it     428
+=============================================== ===========================
+
+With global-route parasitics the resizer runs an incremental global route
+of its own around each command, and its end takes the wiring off every net
+changed since the session's incremental route started: the buffered net
+and both nets of the resized inverter lost theirs at the ``insert_buffer``.
+The apply session's edit file ends with the delay cells, which are
+``insert_buffer`` commands, so every changed net had lost its wiring before
+the count, and the count of 0 was right. No changed net can keep its old
+wire, since ``global_route -end_incremental`` takes the wiring off every
+changed net that still has it. With placement parasitics a first probe
+showed the same end, with the wires kept until ``-end_incremental``. The
+threshold swap after the global route kept its wiring. The message, now
+FLW-0993, also gives the number of nets of the changed cells.
+
+Flow messages now have one id each: FLW 980 to 982 and 985 to 987 had
+been used by the clock balance or clock leaf steps and by the ECO script
+alike.

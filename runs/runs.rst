@@ -145,6 +145,10 @@ steps on ``eco6``    after 2670a50                  predicted,  recorded    deci
 (``eco7``)                                          sign-off                                           hold cells
                                                     not run                                            9.83% of
                                                                                                        cell area
+release of 765f0af   765f0af           ECO pass 1,  -166 ps     -4.53 ns    -21.5 ps not       not run not recorded
+(``base``)                             stopped in   flow        flow        flow     recorded
+                                       its decision extraction  extraction  extr.
+                                       session
 ==================== ================= ============ =========== =========== ======== ========= ======= =====================
 
 WNS and TNS marked placed or CTS use placement parasitics, and those marked
@@ -226,6 +230,13 @@ final block of ``eco6`` and routed it (Run Record: Change on the Routed
 Block, section 6); its own checks passed, and its whole sign-off run was
 cut off when the machine stopped, so it has no sign-off figures and no
 row in ``runs/signoff.csv``.
+
+The release of commit 765f0af ran ``make signoff`` from an empty build
+folder on a slower machine, through the route stage (no detailed-route
+violation), and was stopped in the decision session of its first ECO
+pass to end the working session; its figures are that session's own,
+with the flow's extraction of the routed block (Run Record: Release of
+the Three-Pass ECO Flow, section 6).
 
 The detailed route of the global-route run went on to finish with no
 violation, and sign-off then ran on the routed block in parts (Run Record:

@@ -51,17 +51,19 @@ below name their run, and the runs are recorded in Run Record: Change on
 the Routed Block.
 
 No commit has yet been rebuilt from a clean checkout through sign-off
-(Run Record: Release of the Three-Pass ECO Flow). The release of commit
-`65c4c5a` ran from an empty build folder through routing and the first
-ECO pass, and stopped in the second with EST-0104, a resizer command
-refused after a direct clock pin move; commit `a20e4f9` runs a resizer
-command that changes nothing before any edit. Its release reached the
-first ECO pass's detailed route (route stage 65 minutes, no violation;
-pass 1 predicted -21.06 ps setup and +10.01 ps hold) and was stopped there
-to end the working session between runs. The ECO pass of commit
-`2670a50`'s new steps on the `eco6` block (variant `eco7`) routed clean
-and passed the own checks, but its sign-off run was cut off, so it has no
-sign-off figures.
+(Run Record: Release of the Three-Pass ECO Flow). The latest release, of
+commit `765f0af`, ran from an empty build folder on a new machine whose
+stages take 2.4 to 2.9 times as long as before: 4.6 hours to the end of
+the route stage, whose first detailed route took 2 h 39 min on 14 threads
+and left no violation. The first ECO pass's decision session read that
+block at setup -166 ps and hold -21.5 ps with the flow's extraction, and
+the run was stopped there to end the working session between runs. At
+this pace a whole release takes about 15 hours, so each ECO pass is now a
+stage of its own that a later run resumes from. The earlier releases
+stopped at EST-0104 (`65c4c5a`, fixed in `a20e4f9`) and in the first ECO
+pass's detailed route (`a20e4f9`). The ECO pass of commit `2670a50`'s new
+steps on the `eco6` block (variant `eco7`) routed clean and passed the own
+checks, but its sign-off run was cut off, so it has no sign-off figures.
 
 The RTL is frozen at commit `e097528`. The only change since the first
 freeze (commit `8ce8862`) takes the constant bank bits of each bank's
@@ -122,13 +124,18 @@ The open items are listed in `signoff/pending` with their figures. In short:
   clock pins, whose net the clock step left alone: it judges slew at SS
   (from 65 ps) and skips far groups within 40 um of their buffer, while
   the limit holds at TT.
-- A whole rebuild of the current commit from a clean checkout, through the
-  route stage (whose routed passes now make the new steps too) and the ECO
-  stage, has not been run; the release of `56959b9` was stopped after its
-  global-route stage.
+- A whole rebuild of the current commit from a clean checkout through the
+  ECO stage and sign-off has not been run: the release of `765f0af`
+  reached the first ECO pass. On the present machine it takes about 15
+  hours, longer than a working session, and continues from its stamps.
 - Hold cells stand at 9.80% of cell area, 0.20 points under the limit.
 - Each detailed route, full or after an ECO pass, takes about 37 GB, so
-  routes run one at a time and the route stage takes about four hours.
+  routes run one at a time; the route stage took 3.1 hours in the release
+  of `765f0af`.
+- In the ECO apply session the resizer runs an incremental global route
+  around each of its commands, since the session uses global-route
+  parasitics; whether placement parasitics there would save time has not
+  been measured.
 - The global-route stage's scripts read the stage constraints, whose port
   delays refer to the register that the clock tree step chose, 14 ps
   before sign-off's reference at SS.
@@ -154,7 +161,7 @@ reset-four-state`, and the Debian package `rumur` for `make model`.
 |---|---|
 | `make test` | The test command: sign-off's lock, design, bench, coverage and mutants checks |
 | `make ci` | `make test`, the flow through placement with its checks (`make ci-flow`), and sign-off's early run on the placed database |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | Flow stages to GDS; each is redone only when its inputs' content changes |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | Flow stages to GDS; each is redone only when its inputs' content changes (`eco` is the three passes `eco-first`, `eco-second` and `eco-third`, each a stage of its own) |
 | `make signoff` | Every stage to GDS, then side by side `signoff run` on both configurations (the second gives power and IR drop with the shift workload), the own checks and the views |
 | `make scan-shift` | Staggered shift simulation of the final netlist through every chain |
 | `make check_floorplan_final`, `make check_final` | Groups, chains, utilization, SLVT share and hold-cell share of the final block |
