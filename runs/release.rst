@@ -167,7 +167,7 @@ passes, the final stage and sign-off did not run.
 =====================
 
 ``make signoff`` ran again in a clean clone, from an empty build folder,
-on a new machine whose flow stages take about 2.4 times as long as before.
+on a new machine whose flow stages take 2.4 to 2.9 times as long as before.
 It was started on commit ef7041f, stopped when the clock tree stage had
 ended, and started again on commit c94e3d4, which makes each ECO pass a
 stage of its own. The stages synth to cts then read "up to date", so their
@@ -187,29 +187,63 @@ cts             822 s
 grt             3,705 s      setup -41.23 ps (TNS 1.244 ns), hold -6.10 ps
 route           11,166 s     first detailed route 2 h 39 min on 14 threads,
                              18 rounds, no violation, 37.3 GB peak
-eco, pass 1     stopped      extracted, decision session running
+eco, pass 1     stopped      decided in 6 minutes and applied in 4 (1,057
+                             edits); its detailed route was stopped
 =============== ============ ==============================================
 
 The global-route stage ended with the figures of the release of 56959b9
-to the hundredth of a picosecond, so the flow repeats exactly at its fixed
-thread counts on the new machine.
+(-41.2 ps, 1.24 ns, -6.1 ps), so the flow repeats at its fixed thread
+counts on the new machine.
 
 The first detailed route left 48,532 violations after its first round,
 14,894 after the second and none after the eighteenth, with 1,014,487 um of
 wire and 921,926 vias. The ECO stage's first pass then extracted the routed
 block, and its decision session read it at setup -166.01 ps (TNS 4.53 ns)
 and hold -21.47 ps, close to the release of 65c4c5a (-167.4 ps, 4.19 ns,
--20.8 ps), whose route stage ran an earlier version of the same scripts. The run was stopped in that session, about five hours
-into the working session, so that the session could end between runs.
+-20.8 ps), whose route stage ran an earlier version of the same
+scripts. It wrote 1,057 edits, in the order of the table below, for a
+predicted setup of -16.76 ps (TNS 69 ps) and hold of +10.00 ps.
+
+======================================== ======================================
+Step                                     Result
+======================================== ======================================
+resizer command that changes nothing     RSZ-0097, no cell removed
+clock buffers at far sinks               6 buffers, 1 driver upsized
+port registers                           91 over 50 ps (worst +76.7 ps) to 2
+                                         (+64.0 ps); 7 moved, 2 leaf buffers,
+                                         1 delayed
+hold buffers on failing setup paths      86 taken off; setup -166.01 to
+                                         -138.46 ps
+sizing                                   104 cells; setup to -16.76 ps
+later clock                              none (FLW-0991)
+slew drivers                             34 upsized
+repeaters                                17
+delay cells                              797; hold -33.76 to +10.00 ps
+======================================== ======================================
+
+A clock buffer insertion came ahead of the first clock pin move, and the
+resizer command that changes nothing ahead of both. The apply session
+counted 877 changed cells on 1,554 nets, none of which still had its
+wiring (FLW-0993, section 7), and made 85 threshold swaps after the global
+route. The detailed route of the changed block stopped about 10 minutes
+in with DRT-1231 on the scan enable pin of ``u_binv_queue_7.binv_valid``,
+the pin of the first failure in the release of 65c4c5a and in the ECO run
+``eco6``. The stage unrouted that net (FLW-0998) and routed again, and
+the run was stopped in that second attempt, about 5.5 hours into the
+working session, so that the session could end between runs.
+
 The build folder keeps every stage up to the route stage with its stamp,
 so ``make signoff`` in the same clone starts again at the first ECO pass.
+The decision and apply sessions took 10 minutes together, so the
+incremental global route that the resizer runs around each command in the
+apply session costs little.
 
 On this machine the stages to the end of the route stage took 4.6 hours,
-about 2.4 to 2.9 times as long as before. At that ratio each ECO pass
-takes about 2.5 hours and sign-off about 3, so a whole release takes
-about 15 hours. Each ECO pass is therefore a stage of its own with its routed
-result kept (``5_4_eco_PASS_routed``), so that a run stopped at the end of
-a working session loses at most one pass.
+against 1.7 hours before. At that ratio each ECO pass takes about 2.5
+hours and sign-off about 3, so a whole release takes about 15 hours. Each
+ECO pass is therefore a stage of its own with its routed result kept
+(``5_4_eco_PASS_routed``), so that a run stopped at the end of a working
+session loses at most one pass.
 
 7  Unrouted Nets in the Apply Session
 =====================================

@@ -147,8 +147,8 @@ steps on ``eco6``    after 2670a50                  predicted,  recorded    deci
                                                                                                        cell area
 release of 765f0af   765f0af           ECO pass 1,  -166 ps     -4.53 ns    -21.5 ps not       not run not recorded
 (``base``)                             stopped in   flow        flow        flow     recorded
-                                       its decision extraction  extraction  extr.
-                                       session
+                                       its detailed extraction  extraction  extr.
+                                       route
 ==================== ================= ============ =========== =========== ======== ========= ======= =====================
 
 WNS and TNS marked placed or CTS use placement parasitics, and those marked
@@ -233,9 +233,9 @@ row in ``runs/signoff.csv``.
 
 The release of commit 765f0af ran ``make signoff`` from an empty build
 folder on a slower machine, through the route stage (no detailed-route
-violation), and was stopped in the decision session of its first ECO
-pass to end the working session; its figures are that session's own,
-with the flow's extraction of the routed block (Run Record: Release of
+violation), and was stopped in the detailed route of its first ECO pass
+to end the working session; its figures are those of that pass's
+decision session, with the flow's extraction of the routed block (Run Record: Release of
 the Three-Pass ECO Flow, section 6).
 
 The detailed route of the global-route run went on to finish with no

@@ -55,9 +55,10 @@ No commit has yet been rebuilt from a clean checkout through sign-off
 commit `765f0af`, ran from an empty build folder on a new machine whose
 stages take 2.4 to 2.9 times as long as before: 4.6 hours to the end of
 the route stage, whose first detailed route took 2 h 39 min on 14 threads
-and left no violation. The first ECO pass's decision session read that
-block at setup -166 ps and hold -21.5 ps with the flow's extraction, and
-the run was stopped there to end the working session between runs. At
+and left no violation. The first ECO pass read that block at setup
+-166 ps and hold -21.5 ps with the flow's extraction and wrote 1,057
+edits for a predicted -16.8 ps and +10.0 ps, and the run was stopped in
+that pass's detailed route to end the working session between runs. At
 this pace a whole release takes about 15 hours, so each ECO pass is now a
 stage of its own that a later run resumes from. The earlier releases
 stopped at EST-0104 (`65c4c5a`, fixed in `a20e4f9`) and in the first ECO
@@ -132,10 +133,6 @@ The open items are listed in `signoff/pending` with their figures. In short:
 - Each detailed route, full or after an ECO pass, takes about 37 GB, so
   routes run one at a time; the route stage took 3.1 hours in the release
   of `765f0af`.
-- In the ECO apply session the resizer runs an incremental global route
-  around each of its commands, since the session uses global-route
-  parasitics; whether placement parasitics there would save time has not
-  been measured.
 - The global-route stage's scripts read the stage constraints, whose port
   delays refer to the register that the clock tree step chose, 14 ps
   before sign-off's reference at SS.
