@@ -1002,12 +1002,14 @@ if {$routed_spef != ""} {
 # queue and miss entry gates by up to 11.6 ps, while the registers behind
 # them launch paths with over 160 ps to spare. Such a register, or such a
 # gate, gets up to three buffers ahead of its clock pin, if every register
-# that they delay keeps skew_keep of setup on the paths it launches and
-# hold_keep of hold on its data pins. A BUFx2 at a flop or gate clock pin
-# moved it 17 ps later at SS with the early derate (the setup gain), 19.5
-# ps with the late one (the loss on launched paths), and 11 ps at FF (the
-# hold loss). Port registers, and gates with port registers below them,
-# are left to the port clock step.
+# that they delay keeps skew_keep of setup on the paths it launches. A data
+# pin of the gate or of those registers that would fall under hold_keep
+# must have a pin on its hold path that can take a delay cell, which the
+# last step then adds. A BUFx2 at a flop or gate clock pin moved it 17 ps
+# later at SS with the early derate (the setup gain), 19.5 ps with the
+# late one (the loss on launched paths), and 11 ps at FF (the hold loss).
+# Port registers, and gates with port registers below them, are left to
+# the port clock step.
 set skew_keep   20.0
 set skew_master BUFx2_ASAP7_75t_L
 set skew_gain   17.0
@@ -1050,6 +1052,30 @@ proc least_slack {registers direction property} {
     }
   }
   return $worst
+}
+
+# Data pins of the cells that would fall under hold_keep after a clock
+# delay of loss, and those of them with no pin for a delay cell
+proc hold_after_delay {cells loss} {
+  global hold_keep
+  set short 0
+  set stuck 0
+  foreach cell $cells {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_property $pin is_clock]} {
+        continue
+      }
+      set slack [get_property $pin slack_min]
+      if {$slack == "INF" || $slack - $loss >= $hold_keep} {
+        continue
+      }
+      incr short
+      if {[short_branch_pin $pin] == ""} {
+        incr stuck
+      }
+    }
+  }
+  return [list $short $stuck]
 }
 
 if {$routed_spef != ""} {
@@ -1102,11 +1128,12 @@ if {$routed_spef != ""} {
     # The buffers go in only where the prediction allows all of them.
     set count [expr {int(ceil((2.0 - $slack) / $skew_gain))}]
     set launch [least_slack $delayed output slack_max]
-    set hold [least_slack $delayed input slack_min]
-    if {$count > 3 || $launch - $count * $skew_loss < $skew_keep
-        || $hold - $count * $skew_hold < $hold_keep} {
-      puts [format "  %+6.1f ps  %s  left, %d buffers wanted, launch %.1f ps, hold %.1f ps" \
-        $slack [get_full_name $pin] $count $launch $hold]
+    set held [lsort -unique [concat $delayed [list $cell]]]
+    set hold [least_slack $held input slack_min]
+    lassign [hold_after_delay $held [expr {$count * $skew_hold}]] short stuck
+    if {$count > 3 || $launch - $count * $skew_loss < $skew_keep || $stuck > 0} {
+      puts [format "  %+6.1f ps  %s  left, %d buffers wanted, launch %.1f ps, hold %.1f ps, %d of %d pins under hold_keep with no place for a delay cell" \
+        $slack [get_full_name $pin] $count $launch $hold $stuck $short]
       continue
     }
 
@@ -1122,9 +1149,9 @@ if {$routed_spef != ""} {
       lappend edits $edit
       incr skew_buffers
     }
-    puts [format "  %+6.1f ps  %s  %d buffers, now %+6.1f ps, launch %.1f ps, hold %.1f ps" \
+    puts [format "  %+6.1f ps  %s  %d buffers, now %+6.1f ps, launch %.1f ps, hold %.1f ps, %d pins for delay cells" \
       $slack [get_full_name $pin] $count [get_property $pin slack_max] \
-      [least_slack $delayed output slack_max] [least_slack $delayed input slack_min]]
+      [least_slack $delayed output slack_max] [least_slack $held input slack_min] $short]
   }
   utl::info FLW 991 "$skew_buffers buffers ahead of the clock pins of failing registers and gates."
   report_worst_slack -max
@@ -1237,6 +1264,16 @@ foreach pin [all_registers -data_pins] {
     set goal $sram_goal
   }
   lappend data_pins [list $pin $goal]
+}
+
+# all_registers leaves out the clock gates, whose enables lose hold to a
+# later clock too.
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  foreach pin [get_pins -of_objects $gate -filter "direction == input"] {
+    if {![get_property $pin is_clock]} {
+      lappend data_pins [list $pin $hold_goal]
+    }
+  }
 }
 for {set round 0} {$round < 6} {incr round} {
   set before $inserted

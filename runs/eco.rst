@@ -274,3 +274,67 @@ run of ``eco7`` had printed only its first checks when the machine was
 stopped, and its build folder was lost with the machine, so ``eco7`` has
 no sign-off figures for setup, port skew or clock slew, and the README's
 figures stay those of ``eco6``.
+
+7  Later Clock with Delay Cells behind It
+=========================================
+
+In the release of 765f0af the first ECO pass sized setup from -138.46 to
+-16.76 ps, and the worst endpoints left were the enables of bank 1's miss
+entry gates. The later clock step left every one of them, because the
+registers behind each gate keep only 6 to 18 ps of hold at FF, and the
+step asked for hold_keep (10 ps) after 11 ps a buffer:
+
+.. code-block:: text
+
+   -16.8 ps  u_bank_1/u_miss/miss_entry[2].u_cores_gate/u_icg/ENA  left, 2 buffers wanted, launch 337.3 ps, hold 15.2 ps
+   -13.1 ps  u_bank_1/u_miss/miss_entry[2].u_line_gate/u_icg/ENA  left, 1 buffers wanted, launch 173.2 ps, hold 18.3 ps
+    -8.6 ps  u_bank_1/u_miss/miss_entry[3].u_cores_gate/u_icg/ENA  left, 1 buffers wanted, launch 328.1 ps, hold 6.2 ps
+
+The hold that a later clock takes can be given back by delay cells, as the
+session's last step does for every other miss. The step now takes a
+register or gate when every data pin, the gate's own enable included, that
+would fall under hold_keep has a pin on its hold path with 90 ps of setup
+slack, where the last step can put a delay cell. The last step now also
+covers the enables of the clock gates, which ``all_registers`` leaves out
+(368 pins, none under the goal in this session).
+
+The decision session ran on a copy of the same routed block (the route
+stage's result of that release with its extraction), with the new rule
+and with the old one in the release's own pass:
+
+============================== =================== ===================
+Figure                         Old rule (release)  New rule
+============================== =================== ===================
+later clock buffers (FLW-0991) 0                   6, at five gates
+setup after the step           -16.76 ps           -4.50 ps
+hold at the end                +10.00 ps           +10.00 ps
+delay cells (FLW-0972)         797                 879
+edits                          1,057               1,145
+============================== =================== ===================
+
+The misses left are the enables of the AXI read master's two skid entry
+gates (-4.5 and -3.5 ps), whose registers include port registers, which
+the step leaves to the port clock step. A buffer ahead of a gate's clock
+pin moved the gate by more than the step's model: two BUFx2 took the
+cores gate of entry 2 from -16.8 to +47.3 ps (32 ps a buffer against 17)
+and its registers' hold by 18 ps a buffer at FF (against 11).
+
+A first version also timed the scan inputs of the delayed registers with
+``scan_en`` set high, on the view that the functional constraints leave
+them untimed. They are timed in functional mode as well (the routed block
+read -9.9 ps at ``u_bank_3/u_miss/line_beat1[6]``'s scan input with
+``scan_en`` low), so the last step already covers them and that part was
+dropped. Toggling the case analysis in the session had also changed the
+later repair (60 more delay cells) for a reason that was not found.
+
+The edits were applied to the copy, and the applied block was timed again
+in functional and shift mode with the extracted parasitics and estimates
+for the changed nets. Both read -30.8 ps of hold at the scan input of
+``u_return_crossbar/bank_output[1].data[113]``, whose leaf buffer on the
+bank 1 payload clock read 86.7 ps. The applied block of the release's own
+pass, made by the old rule, reads the same -30.8 ps, so the gap between
+the decision session and the applied block comes from the clock step at
+far sinks or from legalization, not from the later clock, and the next
+pass reads it from the route. The new rule has not been routed. The
+release of 765f0af runs the old one, since the script is an input of the
+route stage as well.
