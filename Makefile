@@ -157,10 +157,10 @@ route: grt
 ECO_INPUTS    = flow/hold_rebalance.tcl flow/extract.tcl flow/detail_route.tcl \
                 flow/eco_unroute.tcl
 
-# The detailed route of the changed block runs again, up to three times,
+# The detailed route of the changed block runs again, up to five times,
 # after the nets of pins that it found without access point (DRT-1231)
 # have been unrouted. $(1) database stem, $(2) log name
-eco_route     = ( for attempt in 1 2 3 4; do \
+eco_route     = ( for attempt in 1 2 3 4 5 6; do \
                     $(call detail_route,$(1).odb,$(2)) && exit 0; \
                     sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
                       $(LOGS)/$(2).log > $(RESULTS)/$(1)_unroute.txt; \
