@@ -282,3 +282,55 @@ FLW-0993, also gives the number of nets of the changed cells.
 Flow messages now have one id each: FLW 980 to 982 and 985 to 987 had
 been used by the clock balance or clock leaf steps and by the ECO script
 alike.
+
+8  Release of 765f0af, Resumed
+==============================
+
+The build folder of section 6 was kept, and commit d62d1e6, which changes
+only documents, was brought into the clone, so that the stages from synth
+to route read "up to date" and ``make signoff`` started again at the first
+ECO pass. Its extraction, decision and apply sessions repeated the
+figures of section 6 to the digit.
+
+The detailed route of the first pass stopped twice with DRT-1231, each
+time about 10 minutes in, and routed at the third attempt:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_binv_queue_7.binv_valid$_SDFFE_PN0P_/SE does not have access point
+   [ERROR DRT-1231] Pin u_bank_1/u_arbiter/route\[0\].tag\[17\]$_DFF_P_/SI does not have access point
+   [INFO DRT-0267] cpu time = 10:10:17, elapsed time = 01:20:35, memory = 32095.81 (MB), peak = 37351.70 (MB)
+
+Neither cell has a new or moved cell within 2 um in its row or the rows
+beside it, so the error does not come from a new neighbour. The third
+attempt went from 6,858 violations after its first round to none after
+thirteen, with 1,013,719 um of wire and 926,714 vias. The pass took
+8,558 s in all. The second pass's decision session read its routed
+result:
+
+========================== ================ ==================== ================
+Figure                     Pass 1 predicted Pass 1 routed        Pass 2 predicted
+========================== ================ ==================== ================
+setup, func SS             -16.76 ps        -37.92 ps            -14.98 ps
+setup TNS                  0.069 ns         0.522 ns             0.051 ns
+hold, func FF              +10.00 ps        -6.01 ps             +10.01 ps
+port registers over 50 ps  2                26 (worst +54.2 ps)  0 (+42.7 ps)
+========================== ================ ==================== ================
+
+The second pass wrote 124 edits: 2 clock buffers at far sinks and one
+driver upsized, one port register moved to an earlier leaf net, 5 hold
+buffers taken off failing setup paths, 14 cells resized, 6 slew drivers
+upsized, 9 repeaters and 86 delay cells. The later clock step again left
+the five miss entry gate enables of bank 1 (-15.0 to -5.3 ps), under the
+rule that section 7 of Run Record: Change on the Routed Block replaces.
+The apply session changed 113 cells on 227 nets and made 5 threshold
+swaps after the global route.
+
+The first pass's decision session could not find one hold buffer of the
+AXI read master in the extracted parasitics (STA-1648 and STA-1650, 16
+warnings), whose instance name repeats its module path three times
+(``u_axi_read_master/u_axi_read_master/u_axi_read_master/hold255462687326888``).
+That session timed the buffer's output net ``u_axi_read_master/net26887``
+without its connection to the driver. The second pass's session printed
+no such warning. Whether sign-off's extraction meets the same name has not
+been read.
