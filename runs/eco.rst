@@ -335,6 +335,15 @@ bank 1 payload clock read 86.7 ps. The applied block of the release's own
 pass, made by the old rule, reads the same -30.8 ps, so the gap between
 the decision session and the applied block comes from the clock step at
 far sinks or from legalization, not from the later clock, and the next
-pass reads it from the route. The new rule has not been routed. The
-release of 765f0af runs the old one, since the script is an input of the
-route stage as well.
+pass reads it from the route.
+
+The decision session ran once more with the new rule on the routed result
+of that release's first pass (its own extraction, setup -37.92 ps, hold
+-6.01 ps), where the release's second pass, under the old rule, had left
+the same five gate enables (-15.0 to -5.3 ps) and predicted -14.98 ps.
+The new rule put one BUFx2 ahead of each of the five gates, and the
+session predicted setup +0.40 ps and hold +10.00 ps after 181 delay cells,
+with 224 edits against the release's 124.
+
+The new rule has not been routed. The release of 765f0af runs the old
+one, since the script is an input of the route stage as well.
