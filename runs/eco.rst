@@ -347,3 +347,41 @@ with 224 edits against the release's 124.
 
 The new rule has not been routed. The release of 765f0af runs the old
 one, since the script is an input of the route stage as well.
+
+8  Placement Estimates in the Decision Session
+==============================================
+
+Every pass of the release of 765f0af has routed 16 to 21 ps worse than
+its decision session predicted, and the worst routed endpoint has each
+time been a ``route[7]`` tag register of bank 0's arbiter, on the path
+from request queue 7 across the block. The decision session reads the
+extraction, but the resizer gives every net of a cell that it resizes a
+placement estimate from then on. The routed result of the first pass was
+timed twice in a scratch session, on that path at SS:
+
+========================== ==================== ====================
+Stage (load, stage delay)  Placement estimates  Extracted
+========================== ==================== ====================
+``place15378``             27.2 fF, 58.4 ps     38.2 fF, 60.4 ps
+``place15377``             33.5 fF, 107.9 ps    35.3 fF, 144.4 ps
+``wire23302``              14.0 fF, 68.9 ps     17.9 fF, 80.9 ps
+``place12266``             9.8 fF, 79.4 ps      11.6 fF, 106.2 ps
+data arrival               1,494.3 ps           1,616.6 ps
+slack                      +73.3 ps             -37.9 ps
+worst setup of the block   -28.63 ps            -37.92 ps
+========================== ==================== ====================
+
+On this path the estimate is 111 ps short, mostly in the resistance of
+the long wires, whose slews and loaded delays grow more than their
+capacitance. A cell that the sizing step resizes on such a path therefore
+gains the difference between the two on its nets, which the route then
+takes back.
+
+A uniform scale of the signal wire model is no cure, since the error
+differs from net to net. With the resistance 1.5 times and the capacitance
+1.2 times the platform's values, the same block read this path at -55.7
+ps, but bank 3's ``result_hit[2]`` at -186.3 ps (extracted -27.7 ps) and
+the block at -206.15 ps. The changed nets need their own extracted
+networks kept where their pins do not move, which the resizer does not do
+as called here. That has not been written, so each pass is still expected
+to route about 20 ps worse than it predicts.

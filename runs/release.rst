@@ -326,6 +326,31 @@ rule that section 7 of Run Record: Change on the Routed Block replaces.
 The apply session changed 113 cells on 227 nets and made 5 threshold
 swaps after the global route.
 
+The detailed route of the second pass needed no second attempt: 53
+minutes on 14 threads, from 1,437 violations after the first round to none
+after the ninth, with 1,013,715 um of wire and 927,384 vias. The pass took
+4,066 s. The third pass read its result, and the later clock step placed
+buffers for the first time in a release, one each at three of bank 3's
+``error_count`` registers and at its ``result_retry[2]``:
+
+========================== ================ ==================== ================
+Figure                     Pass 2 predicted Pass 2 routed        Pass 3 predicted
+========================== ================ ==================== ================
+setup, func SS             -14.98 ps        -31.29 ps            -15.06 ps
+setup TNS                  0.051 ns         0.107 ns             0.065 ns
+hold, func FF              +10.01 ps        +5.06 ps             +10.01 ps
+port registers over 50 ps  0 (+42.7 ps)     0 (+43.0 ps)         0 (+43.0 ps)
+========================== ================ ==================== ================
+
+The third pass wrote 40 edits (2 clock buffers at far sinks, 21 cells
+resized, 4 later clock buffers, 1 slew driver, 4 repeaters and 8 delay
+cells), and its apply session changed 29 cells on 54 nets and made 11
+threshold swaps after the global route. Each pass has routed about 16 to
+21 ps worse than its decision predicted, and the worst routed endpoint was
+each time a ``route[7]`` tag register of bank 0's arbiter (``tag[11]``
+after the first pass, ``tag[4]`` after the second). Run Record: Change on
+the Routed Block, section 8, traces the gap.
+
 The first pass's decision session could not find one hold buffer of the
 AXI read master in the extracted parasitics (STA-1648 and STA-1650, 16
 warnings), whose instance name repeats its module path three times

@@ -52,19 +52,23 @@ the Routed Block.
 
 No commit has yet been rebuilt from a clean checkout through sign-off
 (Run Record: Release of the Three-Pass ECO Flow). The latest release, of
-commit `765f0af`, ran from an empty build folder on a new machine whose
-stages take 2.4 to 2.9 times as long as before: 4.6 hours to the end of
-the route stage, whose first detailed route took 2 h 39 min on 14 threads
-and left no violation. The first ECO pass read that block at setup
--166 ps and hold -21.5 ps with the flow's extraction and wrote 1,057
-edits for a predicted -16.8 ps and +10.0 ps, and the run was stopped in
-that pass's detailed route to end the working session between runs. At
-this pace a whole release takes about 15 hours, so each ECO pass is now a
-stage of its own that a later run resumes from. The earlier releases
-stopped at EST-0104 (`65c4c5a`, fixed in `a20e4f9`) and in the first ECO
-pass's detailed route (`a20e4f9`). The ECO pass of commit `2670a50`'s new
-steps on the `eco6` block (variant `eco7`) routed clean and passed the own
-checks, but its sign-off run was cut off, so it has no sign-off figures.
+commit `765f0af` (with the documents of `d62d1e6`), ran from an empty
+build folder on a machine whose stages take 2.4 to 2.9 times as long as
+before: 4.6 hours to the end of the route stage, whose first detailed
+route took 2 h 39 min on 14 threads and left no violation, and 2.4 hours
+for the first ECO pass, whose detailed route stopped twice with DRT-1231
+and routed clean at the third attempt. That pass took the block from
+setup -166.01 ps and hold -21.47 ps to -37.92 ps and -6.01 ps, and the
+second pass predicted -14.98 ps and +10.01 ps. ECO_STATUS_LINE Each
+ECO pass is a stage of its own that a later run resumes from.
+
+The later clock step of the ECO script now takes a clock gate whose
+registers would lose hold, when each of their short pins has a place for a
+delay cell (commit `db19074`). On the release's first routed pass it put
+one buffer at each of five miss entry gates and predicted setup +0.40 ps
+and hold +10.00 ps, against -14.98 ps under the old rule. It has not been
+routed, and since the script is an input of the route stage too, the
+release goes on with the old rule.
 
 The RTL is frozen at commit `e097528`. The only change since the first
 freeze (commit `8ce8862`) takes the constant bank bits of each bank's
