@@ -359,3 +359,64 @@ That session timed the buffer's output net ``u_axi_read_master/net26887``
 without its connection to the driver. The second pass's session printed
 no such warning. Whether sign-off's extraction meets the same name has not
 been read.
+
+9  Final Stage and Sign-off of the Release
+==========================================
+
+The third pass routed at the first attempt in 36.5 minutes and took
+3,235 s in all, and the final stage wrote the GDS in 404 s. ``make
+signoff`` then ran both sign-off configurations, the own checks and the
+views side by side. The own checks all passed on the final block:
+
+============================== ============================================
+Check                          Result
+============================== ============================================
+staggered shift simulation     32 chains, 0 mismatches, 0 root gate edge
+                               errors in 8,430 clk cycles
+four-state reset simulation    passes (together, short and shift)
+shift groups and chains        418-419, 420-421, 409-410 and 407 flops
+utilization                    52.22% (47.27% at the floorplan)
+SLVT share of instances        15.57%
+hold cell share of cell area   9.74%
+============================== ============================================
+
+The views were written, with the manifest naming commit d62d1e6. The
+sign-off run printed these verdicts before the working session had to
+end:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1058 s
+   PASS  parasitics   3 of 3 items passed, 1201 s
+   FAIL  electrical   16 of 19 items passed, 1202 s
+   OPEN  slack        53 of 54 items passed, 1206 s
+   PASS  corners      14 of 14 items passed, 1206 s
+
+together with passes of lock, size, placement, structure, design, bench,
+grid, coverage, equivalence, mutants, gate simulation, power, crossings,
+macros, RTL comparison, LVS and IR drop, and the shift configuration's
+power and IR drop. The electrical misses are slew at SS on the input
+nets of the third pass's repeaters in bank 2 and their drivers, up to
+345 ps against 320 (``u_bank_2/u_miss/eco_repeater_028021/A``), which no
+later pass could read.
+
+The whole run ended with these lines:
+
+.. code-block:: text
+
+   FAIL  clocks       27 of 28 items passed, 3165 s
+   PASS  routing      6 of 6 items passed, 3435 s
+   figures: ... setup_slack_ns=-0.017708 hold_slack_ns=0.008261 ...
+   SIGNOFF FAIL l15_icache (not signed off): 26 passed; failed: clocks, electrical; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup read -17.7 ps at func SS on 7 of 28,240 endpoints (74 ps in all),
+from ``u_request_queue_7.issue[0]`` to bank 0's ``route[7].tag[11]``,
+against -20.8 ps on 14 endpoints in the ECO stage run ``eco6``; TT, FF and
+the test modes met setup, and hold was met everywhere (worst +8.3 ps).
+The clocks check failed only on its pending row, since port skew (37.2 ps
+at SS) and clock slew (51.8 ps at TT) had come within their limits, and
+the row has been removed. An electrical row now stands in its place. The
+run was not made with ``--record``, so ``runs/signoff.csv`` has no row
+for it. The whole release, from an empty build folder, took about 4.6
+hours to the route stage and 5.1 hours from there to the end of
+sign-off.

@@ -145,10 +145,11 @@ steps on ``eco6``    after 2670a50                  predicted,  recorded    deci
 (``eco7``)                                          sign-off                                           hold cells
                                                     not run                                            9.83% of
                                                                                                        cell area
-release of 765f0af   765f0af           ECO pass 1,  -166 ps     -4.53 ns    -21.5 ps not       not run not recorded
-(``base``)                             stopped in   flow        flow        flow     recorded
-                                       its detailed extraction  extraction  extr.
-                                       route
+release of 765f0af   765f0af           GDS          -17.7 ps    -0.074 ns   +8.3 ps  not       0       52.22%
+(``base``)           (documents of                  sign-off,   sign-off,            recorded  routed, utilization,
+                     d62d1e6)                       func SS     func SS                        deck    hold cells
+                                                                                               passes  9.74% of
+                                                                                                       cell area
 ==================== ================= ============ =========== =========== ======== ========= ======= =====================
 
 WNS and TNS marked placed or CTS use placement parasitics, and those marked
@@ -234,9 +235,11 @@ row in ``runs/signoff.csv``.
 The release of commit 765f0af ran ``make signoff`` from an empty build
 folder on a slower machine, through the route stage (no detailed-route
 violation), and was stopped in the detailed route of its first ECO pass
-to end the working session; its figures are those of that pass's
-decision session, with the flow's extraction of the routed block (Run Record: Release of
-the Three-Pass ECO Flow, section 6).
+to end the working session. The same build folder then resumed at that
+pass and ran to the end of sign-off (SIGNOFF FAIL: setup open, slew at six
+repeater pins failed, clocks failed only on its pending row), and the row
+gives that sign-off run (Run Record: Release of the Three-Pass ECO Flow,
+sections 8 and 9).
 
 The detailed route of the global-route run went on to finish with no
 violation, and sign-off then ran on the routed block in parts (Run Record:

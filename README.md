@@ -24,8 +24,11 @@ implementation runs.
 
 ## Status
 
-The design is not signed off. The flow runs from RTL to GDS, and nine runs
-have been routed with no detailed-route violation. The latest (flow
+The design is not signed off. The flow runs from RTL to GDS, and ten runs
+have been routed with no detailed-route violation. The latest is the
+release of `765f0af`, rebuilt from an empty build folder and read by
+sign-off, whose figures the table below gives (next paragraph). The one
+before it (flow
 variant `eco6`, commit `c0b3595`, RTL of `e097528`) is the new ECO stage,
 `make eco`, on the routed block of the routed repair run of two passes
 (`bal3`): two passes that each extract the routed block, decide repairs
@@ -59,8 +62,14 @@ route took 2 h 39 min on 14 threads and left no violation, and 2.4 hours
 for the first ECO pass, whose detailed route stopped twice with DRT-1231
 and routed clean at the third attempt. That pass took the block from
 setup -166.01 ps and hold -21.47 ps to -37.92 ps and -6.01 ps, and the
-second pass predicted -14.98 ps and +10.01 ps. ECO_STATUS_LINE Each
-ECO pass is a stage of its own that a later run resumes from.
+second pass predicted -14.98 ps and +10.01 ps. The second pass routed at
+the first attempt in 53 minutes (setup -31.29 ps, hold +5.06 ps, no port
+register over 50 ps), and the third decided 40 edits for -15.06 ps. Each
+pass routes 16 to 21 ps worse than it predicts, because the resizer gives
+the nets of every cell it resizes a placement estimate, which reads the
+path across the block to bank 0's arbiter 111 ps short (Run Record:
+Change on the Routed Block, section 8). The third pass routed at the first attempt, the final stage wrote the GDS, and sign-off read the release (`make signoff`, commit `d62d1e6`'s files) as SIGNOFF FAIL with 26 checks passed: setup -17.7 ps at SS on 7 endpoints (open), slew at SS on six pins of the third pass's repeaters in bank 2 (failed), and clocks failing only because its pending row was still listed, with port skew 37.2 ps and clock slew 51.8 ps at TT now within their limits. The own checks and the views passed. Each ECO pass
+is a stage of its own that a later run resumes from.
 
 The later clock step of the ECO script now takes a clock gate whose
 registers would lose hold, when each of their short pins has a place for a
@@ -90,13 +99,13 @@ The block is flat, so no timing across a hierarchy applies.
 | Coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches | sign-off, ECO stage run |
 | Instances (synthesis, `RETURN_DEPTH` 2) | about 52,000 | 52,240 | sign-off size, ECO stage run |
 | Utilization (cells, taps, macros over core) | 47% at the start | 47.27% at the floorplan, 52.24% routed | `make check_final`, ECO stage run |
-| Setup, all modes, SS and FF, extracted, 5% OCV | closed | func SS -20.8 ps (14 endpoints, 76 ps in all); func TT and FF, capture and shift met | sign-off, ECO stage run (routed repair run of two passes: -24.8 ps, 58 endpoints; clock balance run: -136 ps, 246 endpoints) |
-| Hold, all modes | closed | met in every mode at SS, TT and FF (worst +7.6 ps, shift FF) | sign-off, ECO stage run (clock balance run: -21.9 ps, 177 endpoints) |
+| Setup, all modes, SS and FF, extracted, 5% OCV | closed | func SS -17.7 ps (7 endpoints, 74 ps in all); func TT and FF, capture and shift met | sign-off, release of `765f0af` (ECO stage run `eco6`: -20.8 ps, 14 endpoints) |
+| Hold, all modes | closed | met in every mode at SS, TT and FF (worst +8.3 ps) | sign-off, release of `765f0af` (ECO stage run `eco6`: +7.6 ps) |
 | Global-route overflow | none | 175 after 10 rounds, left to the detailed router | `make grt`, clock balance run (the routed repair and ECO stage runs start from it) |
 | Detailed-route violations | none | 0 after each ECO pass (8 rounds in 19.5 minutes, then 5 in 16 minutes, on 14 threads) | ECO stage run (the route of `bal3` it started from: 0 after 17 rounds) |
-| Port register skew | within 5% of the period (50 ps) | 51.6 ps (func, SS), 1 of 3,869 port registers over; TT and FF within 50 ps | sign-off, ECO stage run (routed repair run of two passes: 81 ps, 14 over) |
-| Clock slew at TT | at most 60 ps | 62.1 ps at bank 3's arbiter grant tag registers, 5 of 13,248 clock pins over | sign-off, ECO stage run (routed repair run of two passes: 131 ps, 9 over) |
-| Slew, capacitance | within Liberty and SDC limits | pass (no pin over) | sign-off, ECO stage run (routed repair run of two passes: 32 pins at SS, 23 at FF) |
+| Port register skew | within 5% of the period (50 ps) | 37.2 ps (func, SS), none over | sign-off, release of `765f0af` (ECO stage run `eco6`: 51.6 ps, 1 over) |
+| Clock slew at TT | at most 60 ps | 51.8 ps (bank 2's arbiter grant tag registers), none over | sign-off, release of `765f0af` (ECO stage run `eco6`: 62.1 ps, 5 over) |
+| Slew, capacitance | within Liberty and SDC limits | slew at SS: 6 pins over, worst 345 ps (limit 320) at the third ECO pass's repeaters in bank 2; capacitance passes | sign-off, release of `765f0af` (ECO stage run `eco6`: no pin over) |
 | Port buffers | a buffer at each port | pass | sign-off, ECO stage run |
 | DRC, LVS, placement, grid, macros, routing | pass | pass | sign-off, ECO stage run |
 | Equivalence, RTL comparison, structure, gate simulation | pass | pass | sign-off, ECO stage run |
@@ -114,25 +123,28 @@ The block is flat, so no timing across a hierarchy applies.
 
 The open items are listed in `signoff/pending` with their figures. In short:
 
-- Setup: -20.8 ps at SS in func on 14 endpoints (76 ps in all). The worst
-  path runs from request queue 7's `issue[0]` to bank 0's arbiter
-  `route[7].tag[11]`, across the block from core 7's band in the
-  south-east to bank 0's column, and sizing alone does not close it; the
-  others are gate enables of request queue 7 and of bank 1's miss entries,
-  by 12 ps or less. It needs a repeater on the crossing or a later clock
-  at that register, which no step makes yet. Each pass predicts its routed
-  result to within about 10 ps (Run Record: Change on the Routed Block).
-- Port register skew: `u_return_crossbar/bank_output[2].data[15]` sits
-  1.6 ps beyond the 50 ps at SS, on a leaf of the crossbar's payload clock
-  with no earlier leaf within 120 um.
-- Clock slew of 62.1 ps at TT on five of bank 3's arbiter `grant_tag`
-  clock pins, whose net the clock step left alone: it judges slew at SS
-  (from 65 ps) and skips far groups within 40 um of their buffer, while
-  the limit holds at TT.
+- Setup: -17.7 ps at SS in func on 7 endpoints (74 ps in all) in the
+  release of `765f0af`. The worst path runs from request queue 7's
+  `issue[0]` to bank 0's arbiter `route[7].tag[11]`, across the block,
+  and every ECO pass routes it worse than its decision predicts.
+- Slew at SS on six pins, up to 345 ps against 320 ps, at the repeaters
+  that the release's third ECO pass put in bank 2. A last pass has no
+  later pass to read its own routed result.
+- Port register skew (37.2 ps) and clock slew at TT (51.8 ps) now pass in
+  the release, so their pending row was removed.
 - A whole rebuild of the current commit from a clean checkout through the
   ECO stage and sign-off has not been run: the release of `765f0af`
-  reached the first ECO pass. On the present machine it takes about 15
+  ran through sign-off from an empty build folder, but commit `db19074`'s
+  later clock rule changes the route stage's inputs. On the present machine a release takes about 15
   hours, longer than a working session, and continues from its stamps.
+- Each ECO pass routes 16 to 21 ps worse than its decision predicts: the
+  nets of resized cells get placement estimates, which are short by up to
+  111 ps on the cross-block path, and a uniform wire scale does not
+  correct them. Keeping the extracted networks of nets whose pins do not
+  move has not been written.
+- The later clock rule of commit `db19074` (predicted +0.40 ps on the
+  release's first routed pass) has not been routed. It changes an input
+  of the route stage, so it needs a release of its own.
 - Hold cells stand at 9.80% of cell area, 0.20 points under the limit.
 - Each detailed route, full or after an ECO pass, takes about 37 GB, so
   routes run one at a time; the route stage took 3.1 hours in the release
