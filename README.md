@@ -12,8 +12,8 @@ shift clocks.
 
 ![Routed block](doc/images/routed.png)
 
-The picture is the signal routing of the ECO stage run (variant `eco6`),
-written by `make pictures` from its final database: the crossbar spine runs
+The picture is the signal routing of the release of `765f0af`, written by
+`make pictures PICTURE_DB=6_final.odb PICTURE_WIDTH=1200` from its final database: the crossbar spine runs
 east to west on M6 (blue) over the four data SRAMs, with the drops to the
 north and south bands on M5. `doc/images/congestion.png` is the
 global-route congestion map of an earlier placed run.
