@@ -154,8 +154,8 @@ route: grt
 # as 5_4_route_base, and each pass keeps its routed result as
 # 5_4_eco_PASS_routed, so that an interrupted run starts again at the pass
 # that it did not finish.
-ECO_INPUTS    = flow/hold_rebalance.tcl flow/extract.tcl flow/detail_route.tcl \
-                flow/eco_unroute.tcl
+ECO_INPUTS    = flow/hold_rebalance.tcl flow/eco_parasitics.tcl flow/spef_subset.py \
+                flow/extract.tcl flow/detail_route.tcl flow/eco_unroute.tcl
 
 # The detailed route of the changed block runs again, up to five times,
 # after the nets of pins that it found without access point (DRT-1231)

@@ -5,7 +5,7 @@
 SIGNOFF_CONFIG := signoff/l15_icache.toml
 PLACED         := $(RESULTS)/3_place.odb
 
-.PHONY: test early ci signoff-run
+.PHONY: test early ci signoff-run flow-tests
 
 # The test command: lock, design, bench, coverage and mutants
 test:
@@ -15,7 +15,11 @@ test:
 early: place
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) --early $(PLACED)
 
-ci: test
+# Tests of the flow's own helper scripts, each with bad inputs that must fail
+flow-tests:
+	tests/spef_subset/run
+
+ci: test flow-tests
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory early
 

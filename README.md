@@ -173,7 +173,8 @@ reset-four-state`, and the Debian package `rumur` for `make model`.
 | Command | What it does |
 |---|---|
 | `make test` | The test command: sign-off's lock, design, bench, coverage and mutants checks |
-| `make ci` | `make test`, the flow through placement with its checks (`make ci-flow`), and sign-off's early run on the placed database; `.ci/run` runs the same, with the test command beside the flow and the three checks of the placed block side by side, each logged under `build/ci` |
+| `make flow-tests` | Tests of the flow's helper scripts (`tests/spef_subset/run`: `flow/spef_subset.py` on a hand-written SPEF, and two bad inputs that must fail) |
+| `make ci` | `make test`, `make flow-tests`, the flow through placement with its checks (`make ci-flow`), and sign-off's early run on the placed database; `.ci/run` runs the same, with the test command and the flow tests beside the flow and the three checks of the placed block side by side, each logged under `build/ci` |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | Flow stages to GDS; each is redone only when its inputs' content changes (`eco` is the three passes `eco-first`, `eco-second` and `eco-third`, each a stage of its own) |
 | `make signoff` | Every stage to GDS, then side by side `signoff run` on both configurations (the second gives power and IR drop with the shift workload), the own checks and the views |
 | `make scan-shift` | Staggered shift simulation of the final netlist through every chain |
