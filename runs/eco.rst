@@ -383,5 +383,75 @@ differs from net to net. With the resistance 1.5 times and the capacitance
 ps, but bank 3's ``result_hit[2]`` at -186.3 ps (extracted -27.7 ps) and
 the block at -206.15 ps. The changed nets need their own extracted
 networks kept where their pins do not move, which the resizer does not do
-as called here. That has not been written, so each pass is still expected
-to route about 20 ps worse than it predicts.
+as called here; section 9 adds that.
+
+9  Extracted Networks Kept Through the Decision
+===============================================
+
+A scratch session replayed the 124 edits of the release's second pass on
+a copy of the first pass's routed block, with that block's extraction
+read as the decision session reads it. With the nets of every changed
+cell given placement estimates, as the resizer leaves them, it read the
+second pass's prediction to the hundredth. Then every net whose pins were
+still those of its extracted network read that network back, and the 260
+nets that the edits had split, joined or made kept their estimates. That
+read the routed result within a picosecond:
+
+=================================== ============ =========== ===========
+Second pass of the release of       setup (SS)   hold        setup TNS
+765f0af
+=================================== ============ =========== ===========
+decision session (estimates)        -14.98 ps    +5.00 ps    -50.85 ps
+replay, extracted networks back     -30.29 ps    +10.01 ps   -144.71 ps
+routed and extracted (third pass)   -31.29 ps    +5.06 ps
+=================================== ============ =========== ===========
+
+The worst endpoint of the replay, ``u_bank_0/u_arbiter/route[7].tag[4]``,
+is the one that the third pass's decision session read worst on the
+routed block (-31.3 ps). OpenSTA's ``read_spef`` drops every network that
+it holds before it reads a file (a subset read alone left the block at
++57.7 ps), so the nets left out are estimated again after each read.
+
+``flow/spef_subset.py`` writes the sections of the nets whose connection
+lists still name exactly their pins, with names compared without their
+escapes (OpenDB keeps the backslashes of ``data\[15\]``). ``make
+flow-tests`` runs it on a hand-written SPEF of three nets and sees it fail
+on two bad inputs. ``flow/eco_parasitics.tcl`` reads those networks back
+after each sizing round, after the drive and repeater steps, and before
+the edits are written; the sizing repeats while a round gains a
+picosecond and keeps the masters of its best round. Commit 5a46ece.
+
+The decision session ran on copies of the release's routed blocks (the
+first pass's, as the second pass starts from it, and the second pass's,
+as the third starts from it); the first two sessions below ran before the
+sizing kept its best round, the third is commit 5a46ece:
+
+============================== ================ ================ ================
+Decision session               first pass       first pass       second pass
+                               routed           routed, 5a46ece  routed
+============================== ================ ================ ================
+setup read from the extraction -37.92 ps        -37.92 ps        -31.29 ps
+after sizing round 1           -30.29 ps        -30.29 ps        -17.71 ps
+after sizing round 2           -17.90 ps        -17.90 ps        -20.27 ps
+after sizing round 3           -20.46 ps        -20.46 ps        (stopped)
+kept by the sizing             -20.46 ps        -17.90 ps        -20.27 ps
+after the later clock step     +0.40 ps         -2.37 ps         +0.13 ps
+predicted after all edits      +0.40 ps         -2.37 ps         +0.13 ps
+hold predicted                 +10.00 ps        +10.00 ps        +10.01 ps
+edits                          232              232              143
+============================== ================ ================ ================
+
+Each sizing round's resizer ended at the same estimated figure (-14.98
+and -15.06 ps), and a round could lose once its resized nets had their
+networks back. Keeping the best round (two masters put back) gave a
+better block after sizing but a worse one after the later clock step,
+whose worst endpoint is then request queue 7's entry 3 clock gate enable
+at -2.37 ps; the sizing judges its rounds by the worst slack alone. The
+third pass of the release had read -17.7 ps at sign-off, the figure that
+its first sizing round now reads. On the second block the repeater step
+put its four repeaters, on nets driven by ``SDFHx1`` registers and an
+``HB4`` hold buffer, beside their drivers for all their loads; in the
+release they had gone halfway along and the drivers still drove 61 to 92
+um, which sign-off read at up to 345 ps of slew. The edits of these
+sessions have not been routed; the later clock step's delay cells and
+the repeaters are new nets, and those are still estimated.

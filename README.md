@@ -76,8 +76,20 @@ registers would lose hold, when each of their short pins has a place for a
 delay cell (commit `db19074`). On the release's first routed pass it put
 one buffer at each of five miss entry gates and predicted setup +0.40 ps
 and hold +10.00 ps, against -14.98 ps under the old rule. It has not been
-routed, and since the script is an input of the route stage too, the
-release goes on with the old rule.
+routed; the release of `765f0af` ran the old rule.
+
+Commit `5a46ece` gives the ECO decision session the extracted networks of
+every net whose pins are unchanged after each resizing step, in place of
+the placement estimates that the resizer leaves on them, repeats the
+sizing in rounds keeping the best, and puts the repeater of a net driven
+by a register or hold buffer beside its driver (Run Record: Change on the
+Routed Block, section 9). Replaying the release's second-pass edits, it
+read setup -30.29 ps where the routed result read -31.29 ps and the
+decision had predicted -14.98 ps. On a copy of the release's first routed
+pass, its decision session predicted setup -2.37 ps (one clock gate
+enable) and hold +10.00 ps; on the second, a session before the sizing
+kept its best round predicted +0.13 ps and +10.01 ps. None of this has
+been routed yet.
 
 The RTL is frozen at commit `e097528`. The only change since the first
 freeze (commit `8ce8862`) takes the constant bank bits of each bank's
