@@ -1,24 +1,15 @@
 # ============================================================================
 # eco_parasitics.tcl   Extracted networks kept through the ECO decision
 # ============================================================================
-#
-# Sourced by flow/hold_rebalance.tcl in the decision session of an ECO pass
-# (REBALANCE_SPEF set), after the routed block's extracted parasitics have
-# been read.
-#
-# The resizer gives every net of a cell that it resizes a placement
-# estimate in place of its extracted network, and the estimates of long
-# nets read short. The release of 765f0af predicted setup -14.98 ps for its
-# second ECO pass, which routed at -31.29 ps. Those 124 edits replayed on
-# the same routed block predicted -14.98 ps again with the nets of the
-# changed cells estimated, and -30.29 ps once every net whose pins were
-# still those of its extracted network had that network back (260 nets
-# changed or new kept their estimates). So after each step that resizes,
-# such nets get their extracted networks back, and the sizing repeats
-# while it gains.
 
-# Every signal and clock net with its pins, as flow/spef_subset.py reads
-# them.
+# The resizer leaves a placement estimate on every net of a cell that it
+# resizes, and on long nets the estimate reads short: the release of
+# 765f0af predicted -14.98 ps for its second ECO pass, which routed at
+# -31.29 ps. So in the decision session, after each resizing step, every
+# net whose pins are still those of its extracted network reads that
+# network back.
+
+# Signal and clock nets with their pins
 proc write_net_pins {path} {
   set out [open $path w]
   foreach net [[ord::get_db_block] getNets] {

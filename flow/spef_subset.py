@@ -5,29 +5,16 @@
 #
 # Usage: spef_subset.py SPEF NETS OUT OTHERS
 #
-# NETS has one line per net, with the names as OpenDB holds them: the net
-# name, a tab, and its pins separated by spaces, each an instance pin
-# (instance/pin) or a port name. Names are compared without their escapes
-# (OpenDB keeps the backslashes of names such as data\[15\], the SPEF
-# name map its own). OUT gets the header, name map and ports
-# of SPEF and the D_NET section of each listed net whose connection list
-# (*CONN) names exactly the pins listed for it. A net that a netlist edit
-# split, joined or gave a new pin is left out, since its extracted network
-# no longer fits it; a net that the edits made is not in SPEF. OTHERS gets
-# the names of the listed nets left out, one per line.
+# NETS lists one net per line as OpenDB names it, then a tab and its pins
+# (instance/pin or port). A net whose *CONN list in SPEF names exactly
+# those pins has its D_NET section copied to OUT, after the header, name
+# map and ports. The other nets (split, joined or new) are named in
+# OTHERS. Names are compared without escapes, because OpenDB keeps the
+# backslashes of names such as data\[15\].
 #
-# OpenSTA's read_spef drops every parasitic network that it holds before it
-# reads a file, so the nets in OTHERS need their estimates made again after
-# OUT has been read.
-#
-# The ECO decision session reads OUT after its resizer steps, so that the
-# nets of a cell that changed master in its place get back their extracted
-# networks in place of the placement estimates that the resizer gives
-# them. The cell's pins may sit a little apart in the new master; the
-# network keeps the old pin positions.
-#
-# Prints the counts of nets kept, changed and not in SPEF. Exits with 1,
-# and leaves OUT unwritten, on a line that does not parse.
+# OpenSTA's read_spef drops every network that it holds before it reads a
+# file, so the nets in OTHERS must be estimated again after OUT is read.
+# The network of a resized cell keeps the old master's pin positions.
 
 import re
 import sys

@@ -452,6 +452,13 @@ its first sizing round now reads. On the second block the repeater step
 put its four repeaters, on nets driven by ``SDFHx1`` registers and an
 ``HB4`` hold buffer, beside their drivers for all their loads; in the
 release they had gone halfway along and the drivers still drove 61 to 92
-um, which sign-off read at up to 345 ps of slew. The edits of these
-sessions have not been routed; the later clock step's delay cells and
+um, which sign-off read at up to 345 ps of slew. On a copy of the route stage's block, which the first pass starts from,
+the decision session of 5a46ece read -138.46 ps after its earlier steps.
+Its first sizing round's resizer estimated -16.76 ps, the release's own
+prediction for that pass, and the three rounds read -42.92, -32.93 and
+-29.22 ps with the networks back (the release routed that pass at -37.92
+ps). After all 1,258 edits it predicted setup -1.43 ps, at the clock gate
+enables of the AXI read master's two skid entries, and hold +10.00 ps.
+That session took 34 minutes beside the release's route stage. The edits
+of these sessions have not been routed; the later clock step's delay cells and
 the repeaters are new nets, and those are still estimated.
