@@ -151,11 +151,12 @@ route: grt
 # block, decides the edits from those parasitics on that database with the
 # rebalance, and applies them there with the wiring of every untouched net
 # kept; then the changed nets are routed. The route stage's result is kept
-# as 5_4_route_base, and each pass keeps its routed result as
-# 5_4_eco_PASS_routed, so that an interrupted run starts again at the pass
-# that it did not finish.
-ECO_INPUTS    = flow/hold_rebalance.tcl flow/eco_parasitics.tcl flow/spef_subset.py \
-                flow/extract.tcl flow/detail_route.tcl flow/eco_unroute.tcl
+# as 5_4_route_base, and each pass keeps its changed database as 5_4_eco_PASS
+# and its routed result as 5_4_eco_PASS_routed, so that an interrupted run
+# starts again at the part of the pass that it did not finish.
+ECO_EDIT_INPUTS  = flow/hold_rebalance.tcl flow/eco_parasitics.tcl flow/spef_subset.py \
+                   flow/extract.tcl
+ECO_ROUTE_INPUTS = flow/detail_route.tcl flow/eco_unroute.tcl
 
 # The detailed route of the changed block runs again, up to five times,
 # after the nets of pins that it found without access point (DRT-1231)
@@ -170,20 +171,27 @@ eco_route     = ( for attempt in 1 2 3 4 5 6; do \
                   done; exit 1 )
 
 # $(1) database stem, $(2) pass name
-eco_pass      = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=extract_$(2) && \
+eco_edits     = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=extract_$(2) && \
                 $(call rebalance,5_route.odb,$(1)_edits.tcl,decide_$(2)) \
                   REBALANCE_SPEF=$(CURDIR)/$(RESULTS)/5_route.spef && \
                 $(call rebalance,5_route.odb,$(1).odb,apply_$(2)) \
-                  REBALANCE_EDITS=$(CURDIR)/$(RESULTS)/$(1)_edits.tcl REBALANCE_ROUTED=1 && \
-                $(call eco_route,$(1),route_$(2))
+                  REBALANCE_EDITS=$(CURDIR)/$(RESULTS)/$(1)_edits.tcl REBALANCE_ROUTED=1
 
 # $(1) pass name, $(2) database stem that it starts from, $(3) stamp before it
-eco_stage     = $(call stage,eco_$(1),$(STAMPS)/$(3) $(ECO_INPUTS),$(RESULTS)/5_4_eco_$(1)_routed.odb,\
-                  cp $(RESULTS)/$(2).odb $(RESULTS)/5_route.odb && \
-                  cp $(RESULTS)/$(2).sdc $(RESULTS)/5_route.sdc && \
-                  $(call eco_pass,5_4_eco_$(1),eco_$(1)) && \
-                  cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco_$(1)_routed.odb && \
-                  cp $(RESULTS)/5_route.sdc $(RESULTS)/5_4_eco_$(1)_routed.sdc)
+eco_edit_stage  = $(call stage,eco_$(1)_edits,$(STAMPS)/$(3) $(ECO_EDIT_INPUTS),$(RESULTS)/5_4_eco_$(1).odb,\
+                    cp $(RESULTS)/$(2).odb $(RESULTS)/5_route.odb && \
+                    cp $(RESULTS)/$(2).sdc $(RESULTS)/5_route.sdc && \
+                    $(call eco_edits,5_4_eco_$(1),eco_$(1)))
+eco_route_stage = $(call stage,eco_$(1),$(STAMPS)/eco_$(1)_edits $(ECO_ROUTE_INPUTS),$(RESULTS)/5_4_eco_$(1)_routed.odb,\
+                    cp $(RESULTS)/$(2).sdc $(RESULTS)/5_route.sdc && \
+                    $(call eco_route,5_4_eco_$(1),route_eco_$(1)) && \
+                    cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco_$(1)_routed.odb && \
+                    cp $(RESULTS)/5_route.sdc $(RESULTS)/5_4_eco_$(1)_routed.sdc)
+
+define eco_stage
+$(call eco_edit_stage,$(1),$(2),$(3))
+$(call eco_route_stage,$(1),$(2))
+endef
 
 $(RESULTS)/5_4_route_base.odb: $(STAMPS)/route
 	cp $(RESULTS)/5_route.odb $@

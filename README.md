@@ -69,7 +69,7 @@ pass routes 16 to 21 ps worse than it predicts, because the resizer gives
 the nets of every cell it resizes a placement estimate, which reads the
 path across the block to bank 0's arbiter 111 ps short (Run Record:
 Change on the Routed Block, section 8). The third pass routed at the first attempt, the final stage wrote the GDS, and sign-off read the release (`make signoff`, commit `d62d1e6`'s files) as SIGNOFF FAIL with 26 checks passed: setup -17.7 ps at SS on 7 endpoints (open), slew at SS on six pins of the third pass's repeaters in bank 2 (failed), and clocks failing only because its pending row was still listed, with port skew 37.2 ps and clock slew 51.8 ps at TT now within their limits. The own checks and the views passed. Each ECO pass
-is a stage of its own that a later run resumes from.
+is two stages, its edits and its route, that a later run resumes from.
 
 The later clock step of the ECO script now takes a clock gate whose
 registers would lose hold, when each of their short pins has a place for a
@@ -187,7 +187,7 @@ reset-four-state`, and the Debian package `rumur` for `make model`.
 | `make test` | The test command: sign-off's lock, design, bench, coverage and mutants checks |
 | `make flow-tests` | Tests of the flow's helper scripts (`tests/spef_subset/run`: `flow/spef_subset.py` on a hand-written SPEF, and two bad inputs that must fail) |
 | `make ci` | `make test`, `make flow-tests`, the flow through placement with its checks (`make ci-flow`), and sign-off's early run on the placed database; `.ci/run` runs the same, with the test command and the flow tests beside the flow and the three checks of the placed block side by side, each logged under `build/ci` |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | Flow stages to GDS; each is redone only when its inputs' content changes (`eco` is the three passes `eco-first`, `eco-second` and `eco-third`, each a stage of its own) |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | Flow stages to GDS; each is redone only when its inputs' content changes (`eco` is the three passes `eco-first`, `eco-second` and `eco-third`, each two stages: the edits, kept as `5_4_eco_PASS.odb`, and their detailed route) |
 | `make signoff` | Every stage to GDS, then side by side `signoff run` on both configurations (the second gives power and IR drop with the shift workload), the own checks and the views |
 | `make scan-shift` | Staggered shift simulation of the final netlist through every chain |
 | `make check_floorplan_final`, `make check_final` | Groups, chains, utilization, SLVT share and hold-cell share of the final block |
