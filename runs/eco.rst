@@ -459,6 +459,24 @@ prediction for that pass, and the three rounds read -42.92, -32.93 and
 -29.22 ps with the networks back (the release routed that pass at -37.92
 ps). After all 1,258 edits it predicted setup -1.43 ps, at the clock gate
 enables of the AXI read master's two skid entries, and hold +10.00 ps.
-That session took 34 minutes beside the release's route stage. The edits
+That session took 34 minutes beside the release's route stage. The third pass's 40 edits, replayed the same way on a copy of the
+second pass's routed block, read -17.71 ps and TNS 77.8 ps with the
+networks back, where sign-off read -17.7 ps and 74 ps on the final block.
+Its new repeater nets are estimated in either case, and there the
+estimates stay short. Slew at SS in the replay and at sign-off:
+
+============================================= ========== ==========
+Pin                                           replay     sign-off
+============================================= ========== ==========
+``u_bank_2/u_miss/eco_repeater_028021/A``     248.7 ps   345.4 ps
+``u_bank_2/eco_repeater_328024/A``            280.4 ps   341.6 ps
+``u_bank_2/hold26354/Y``                      278.6 ps   339.9 ps
+``hold21364/A``                               238.6 ps   333.9 ps
+``u_bank_2/u_miss/idle$_SDFF_PN1_/QN``        238.6 ps   333.9 ps
+``eco_repeater_228023/A``                     218.6 ps   323.8 ps
+============================================= ========== ==========
+
+A weak driver's new long net thus reads 20 to 50% faster estimated than
+routed, which the repeater beside the driver avoids. The edits
 of these sessions have not been routed; the later clock step's delay cells and
 the repeaters are new nets, and those are still estimated.
