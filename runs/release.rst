@@ -420,3 +420,50 @@ run was not made with ``--record``, so ``runs/signoff.csv`` has no row
 for it. The whole release, from an empty build folder, took about 4.6
 hours to the route stage and 5.1 hours from there to the end of
 sign-off.
+
+10  Release of 3e082f6
+=====================
+
+Commit 3e082f6 carries the later clock rule of db19074, the ECO decision
+that reads the extracted networks back after each resizing step (Run
+Record: Change on the Routed Block, section 9), repeaters beside register
+and hold buffer drivers, and each ECO pass split into two stages, its
+edits and its route. It was cloned to an empty build folder and started
+with ``make signoff``. The make was restarted twice at a stage boundary,
+after the global route and after the route stage, so that the later
+stages ran with the Makefile of 5a46ece and then of 3e082f6; the stage
+inputs of the stages already built did not change, and each restart found
+them up to date. The stages took the times below.
+
+=================== ============ ==============================================
+Stage               Time         Result
+=================== ============ ==============================================
+synth               217 s
+floorplan           128 s
+place               698 s
+cts                 823 s
+grt                 3,406 s
+route               9,012 s      first detailed route, 0 violations
+eco_first_edits     1,472 s      1,201 edits, predicted -2.35 ps, hold +10.01 ps
+eco_first           running      DRT-1231 at the first attempt, second attempt
+                                 running when this record was written
+=================== ============ ==============================================
+
+The first pass's decision session read the routed block at setup -167.40
+ps, hold -20.79 ps and TNS 4.19 ns, as the earlier releases did. Its
+sizing rounds read:
+
+.. code-block:: text
+
+   [INFO FLW-1003] Sizing round 1: setup -139.18 ps before, -21.06 ps with the resized nets estimated, -47.13 ps with their extracted networks.
+   [INFO FLW-1003] Sizing round 2: setup -47.13 ps before, -31.73 ps with the resized nets estimated, -31.97 ps with their extracted networks.
+   [INFO FLW-1003] Sizing round 3: setup -31.97 ps before, -31.97 ps with the resized nets estimated, -31.97 ps with their extracted networks.
+   [INFO FLW-0975] 1201 edits written.
+
+The release of 765f0af had predicted -16.76 ps for this pass from the
+first round's estimates and routed it at -37.92 ps. The later clock step
+(14 buffers) then took the prediction to -2.35 ps and the hold step put
+in 886 delay cells. The route of the changed block stopped at the first
+attempt on ``u_binv_queue_7.binv_valid$_SDFFE_PN0P_/SE`` (DRT-1231, the
+pin of the earlier release's first stop), whose net was unrouted, and the
+second attempt ran on. The release resumes at the first pass's route.

@@ -150,6 +150,11 @@ release of 765f0af   765f0af           GDS          -17.7 ps    -0.074 ns   +8.3
                      d62d1e6)                       func SS     func SS                        deck    hold cells
                                                                                                passes  9.74% of
                                                                                                        cell area
+release of 3e082f6   3e082f6           ECO pass 1   -2.35 ps    -3.70 ps    +10.01   not       0 after not recorded
+(``base``)                             edits        predicted   predicted   ps pred. recorded  route
+                                                    (route      (route                         stage
+                                                    stage       stage
+                                                    -167.40 ps) -4.19 ns)
 ==================== ================= ============ =========== =========== ======== ========= ======= =====================
 
 WNS and TNS marked placed or CTS use placement parasitics, and those marked

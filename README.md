@@ -141,22 +141,25 @@ The open items are listed in `signoff/pending` with their figures. In short:
   and every ECO pass routes it worse than its decision predicts.
 - Slew at SS on six pins, up to 345 ps against 320 ps, at the repeaters
   that the release's third ECO pass put in bank 2. A last pass has no
-  later pass to read its own routed result.
+  later pass to read its own routed result, and the estimates of its new
+  nets read 20 to 50% short. Since commit `5a46ece` such repeaters sit
+  beside their register or hold buffer drivers; not yet routed.
 - Port register skew (37.2 ps) and clock slew at TT (51.8 ps) now pass in
   the release, so their pending row was removed.
-- A whole rebuild of the current commit from a clean checkout through the
-  ECO stage and sign-off has not been run: the release of `765f0af`
-  ran through sign-off from an empty build folder, but commit `db19074`'s
-  later clock rule changes the route stage's inputs. On the present machine a release takes about 15
-  hours, longer than a working session, and continues from its stamps.
-- Each ECO pass routes 16 to 21 ps worse than its decision predicts: the
-  nets of resized cells get placement estimates, which are short by up to
-  111 ps on the cross-block path, and a uniform wire scale does not
-  correct them. Keeping the extracted networks of nets whose pins do not
-  move has not been written.
-- The later clock rule of commit `db19074` (predicted +0.40 ps on the
-  release's first routed pass) has not been routed. It changes an input
-  of the route stage, so it needs a release of its own.
+- A release of commit `3e082f6` from an empty build folder has reached
+  the first ECO pass's route (Run Record: Release of the Three-Pass ECO
+  Flow, section 10): route stage in 9,012 s with no violation, first-pass
+  edits decided for setup -2.35 ps and hold +10.01 ps (1,201 edits). It
+  continues from its stamps; on the present machine a release takes about
+  15 hours. The release of `765f0af` is the latest one through sign-off.
+- Until `5a46ece` each ECO pass routed 16 to 21 ps worse than its
+  decision predicted, because the nets of resized cells got placement
+  estimates. The decision now reads their extracted networks back, and
+  replays of the release's second and third passes read within 1 ps of
+  the routed and sign-off figures. New nets (delay cells, clock buffers,
+  repeaters) are still estimated.
+- The later clock rule of commit `db19074` and the kept networks have not
+  yet been routed; the release of `3e082f6` is the first to run them.
 - Hold cells stand at 9.80% of cell area, 0.20 points under the limit.
 - Each detailed route, full or after an ECO pass, takes about 37 GB, so
   routes run one at a time; the route stage took 3.1 hours in the release
