@@ -422,7 +422,7 @@ hours to the route stage and 5.1 hours from there to the end of
 sign-off.
 
 10  Release of 3e082f6
-=====================
+======================
 
 Commit 3e082f6 carries the later clock rule of db19074, the ECO decision
 that reads the extracted networks back after each resizing step (Run
@@ -445,8 +445,9 @@ cts                 823 s
 grt                 3,406 s
 route               9,012 s      first detailed route, 0 violations
 eco_first_edits     1,472 s      1,201 edits, predicted -2.35 ps, hold +10.01 ps
-eco_first           running      DRT-1231 at the first attempt, second attempt
-                                 running when this record was written
+eco_first           running      DRT-1231 at the first and second attempts,
+                                 third attempt running when this record was
+                                 written
 =================== ============ ==============================================
 
 The first pass's decision session read the routed block at setup -167.40
@@ -465,5 +466,8 @@ first round's estimates and routed it at -37.92 ps. The later clock step
 (14 buffers) then took the prediction to -2.35 ps and the hold step put
 in 886 delay cells. The route of the changed block stopped at the first
 attempt on ``u_binv_queue_7.binv_valid$_SDFFE_PN0P_/SE`` (DRT-1231, the
-pin of the earlier release's first stop), whose net was unrouted, and the
-second attempt ran on. The release resumes at the first pass's route.
+pin of the earlier release's first stop), whose net was unrouted. The second
+attempt stopped 46 minutes later on
+``u_bank_2/u_arbiter/route\[2\].tag\[8\]$_DFF_P_/SE``, again a scan
+enable pin, and the third attempt was running when this record was
+written. The release resumes at the first pass's route.
