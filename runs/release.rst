@@ -469,5 +469,69 @@ attempt on ``u_binv_queue_7.binv_valid$_SDFFE_PN0P_/SE`` (DRT-1231, the
 pin of the earlier release's first stop), whose net was unrouted. The second
 attempt stopped 46 minutes later on
 ``u_bank_2/u_arbiter/route\[2\].tag\[8\]$_DFF_P_/SE``, again a scan
-enable pin, and the third attempt was running when this record was
-written. The release resumes at the first pass's route.
+enable pin, and the third attempt was running when the working session
+ended. The machine was then replaced, and the build folder went with it,
+so this release has no routed ECO pass.
+
+11  Release of 1e63e2f
+======================
+
+Commit 1e63e2f has the flow files of 3e082f6; the commits between them
+change only run records, the README and ``signoff/pending``. It was
+cloned to an empty build folder on the new machine and started with
+``make signoff``. The stages took the times below.
+
+=================== ============ ==============================================
+Stage               Time         Result
+=================== ============ ==============================================
+synth               255 s
+floorplan           174 s
+place               660 s
+cts                 951 s
+grt                 3,768 s      setup -41.23 ps (TNS 1.244 ns), hold -6.10 ps
+route               9,073 s      first detailed route 2 h 6 min on 14 threads,
+                                 14 rounds, no violation, 37.1 GB peak
+eco_first_edits     1,624 s      the figures of section 10 to the digit
+eco_first           running      two nets unrouted before the first attempt
+=================== ============ ==============================================
+
+The global route stage ended with the figures of the releases of 56959b9
+and 765f0af. The first detailed route went from 47,851 violations after
+its first round to none after the fourteenth, with 921,066 vias. The
+first pass's decision session read the routed block at setup -167.40 ps,
+hold -20.79 ps and TNS 4.19 ns, and its sizing rounds, its 14 later
+clock buffers and its prediction of -2.35 ps repeated section 10 line for
+line, so the flow repeats on this machine at its fixed thread counts.
+
+The detailed route of the changed block had stopped in section 10 with
+DRT-1231 at two scan enable pins, each time after the route had run for
+a while, and the loop of the stage had then unrouted each pin's net with
+``flow/eco_unroute.tcl``. Since the changed block was the same, the
+first attempt was stopped as soon as it began, the same script unrouted
+the nets of those two pins (the unroute list in the results folder holds
+them, one a line), and ``make signoff`` was started again at the pass's
+route. If the two attempts would have stopped where they stopped in
+section 10, the route now starts from the database that the loop's third
+attempt started from there, without the two stopped attempts.
+The route of the pass was running when this record was written, and the
+second and third passes, the final stage and sign-off had not run. The
+build folder keeps every stage up to the first pass's edits with its
+stamp, so ``make signoff`` in the same clone starts again at that route.
+On this machine the stages to the end of the route stage took 4.1 hours,
+and at the pass and sign-off times of sections 8 and 9 the whole
+release takes about 10 hours, longer than a working session.
+
+The router stops with DRT-1231 when a pin of a net that it must connect
+in a worker has no access point inside the worker's route box
+(``FlexDRWorker::initNet_term`` in the router's source, read for this
+record). In the incremental route a net that still has its wiring is
+taken into a worker through the ends of that wiring that lie on a pin
+inside the box, so a pin whose wiring ends away from its access points
+can stop the route when a worker's edge falls between the two. A first
+route has no such nets, which fits the error appearing only in ECO
+routes, on untouched nets, and on the long M2 scan enable pins of the
+scan flops (1.02 um). A probe on the platform's routed ``gcd`` block
+swapped the threshold voltage of 35 flops, and then of all 430 cells,
+with their wiring kept, and routed again: no DRT-1231 in either case.
+Which pins carry such wiring has not been computed on the block.
+

@@ -155,6 +155,9 @@ release of 3e082f6   3e082f6           ECO pass 1   -2.35 ps    -3.70 ps    +10.
                                                     (route      (route                         stage
                                                     stage       stage
                                                     -167.40 ps) -4.19 ns)
+release of 1e63e2f   1e63e2f (flow     ECO pass 1   as 3e082f6  as 3e082f6  as       not       0 after not recorded
+(``base``)           files of          route        to the      to the      3e082f6  recorded  route
+                     3e082f6)          running      digit       digit                          stage
 ==================== ================= ============ =========== =========== ======== ========= ======= =====================
 
 WNS and TNS marked placed or CTS use placement parasitics, and those marked
@@ -236,6 +239,12 @@ final block of ``eco6`` and routed it (Run Record: Change on the Routed
 Block, section 6); its own checks passed, and its whole sign-off run was
 cut off when the machine stopped, so it has no sign-off figures and no
 row in ``runs/signoff.csv``.
+
+The release of commit 3e082f6 stopped in the route of its first ECO pass
+when its machine was replaced, and the release of commit 1e63e2f, with
+the same flow files, started again from an empty build folder on the new
+machine and repeated its figures to the digit up to that route (Run
+Record: Release of the Three-Pass ECO Flow, sections 10 and 11).
 
 The release of commit 765f0af ran ``make signoff`` from an empty build
 folder on a slower machine, through the route stage (no detailed-route

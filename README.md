@@ -53,8 +53,8 @@ skew, and clock slew of 62.1 ps at TT on five clock pins. The figures
 below name their run, and the runs are recorded in Run Record: Change on
 the Routed Block.
 
-No commit has yet been rebuilt from a clean checkout through sign-off
-(Run Record: Release of the Three-Pass ECO Flow). The latest release, of
+No release from a clean checkout has yet passed sign-off (Run Record:
+Release of the Three-Pass ECO Flow). The latest one through sign-off, of
 commit `765f0af` (with the documents of `d62d1e6`), ran from an empty
 build folder on a machine whose stages take 2.4 to 2.9 times as long as
 before: 4.6 hours to the end of the route stage, whose first detailed
@@ -146,12 +146,23 @@ The open items are listed in `signoff/pending` with their figures. In short:
   beside their register or hold buffer drivers; not yet routed.
 - Port register skew (37.2 ps) and clock slew at TT (51.8 ps) now pass in
   the release, so their pending row was removed.
-- A release of commit `3e082f6` from an empty build folder has reached
-  the first ECO pass's route (Run Record: Release of the Three-Pass ECO
-  Flow, section 10): route stage in 9,012 s with no violation, first-pass
-  edits decided for setup -2.35 ps and hold +10.01 ps (1,201 edits). It
-  continues from its stamps; on the present machine a release takes about
-  15 hours. The release of `765f0af` is the latest one through sign-off.
+- The release of commit `3e082f6` reached the first ECO pass's route
+  and was lost with its machine. The release of commit `1e63e2f`, with
+  the same flow files, started again from an empty build folder and
+  repeated its figures to the digit (Run Record: Release of the
+  Three-Pass ECO Flow, sections 10 and 11): route stage in 9,073 s with
+  no violation, first-pass edits decided for setup -2.35 ps and hold
+  +10.01 ps (1,201 edits). Its first pass's route runs after the two nets
+  on which the earlier release's route had stopped (DRT-1231) were
+  unrouted by hand with the stage's own script. It continues from its
+  stamps; on the present machine a release takes about 10 hours, longer
+  than a working session. The release of `765f0af` is the latest one
+  through sign-off.
+- DRT-1231 stops the first ECO pass's route at scan enable pins of
+  untouched nets, 10 to 46 minutes into an attempt; the stage's loop
+  unroutes the pin's net and routes again. The cause read in the router's
+  source is a pin whose kept wiring ends away from its access points,
+  cut off by a worker's edge; it has not been shown on the block.
 - Until `5a46ece` each ECO pass routed 16 to 21 ps worse than its
   decision predicted, because the nets of resized cells got placement
   estimates. The decision now reads their extracted networks back, and
@@ -159,7 +170,7 @@ The open items are listed in `signoff/pending` with their figures. In short:
   the routed and sign-off figures. New nets (delay cells, clock buffers,
   repeaters) are still estimated.
 - The later clock rule of commit `db19074` and the kept networks have not
-  yet been routed; the release of `3e082f6` is the first to run them.
+  yet been routed; the release of `1e63e2f` is the first to route them.
 - Hold cells stand at 9.80% of cell area, 0.20 points under the limit.
 - Each detailed route, full or after an ECO pass, takes about 37 GB, so
   routes run one at a time; the route stage took 3.1 hours in the release
