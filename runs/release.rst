@@ -492,7 +492,8 @@ grt                 3,768 s      setup -41.23 ps (TNS 1.244 ns), hold -6.10 ps
 route               9,073 s      first detailed route 2 h 6 min on 14 threads,
                                  14 rounds, no violation, 37.1 GB peak
 eco_first_edits     1,624 s      the figures of section 10 to the digit
-eco_first           running      two nets unrouted before the first attempt
+eco_first           running      two nets unrouted by hand; DRT-1231 on a
+                                 third pin, next attempt running
 =================== ============ ==============================================
 
 The global route stage ended with the figures of the releases of 56959b9
@@ -508,12 +509,18 @@ DRT-1231 at two scan enable pins, each time after the route had run for
 a while, and the loop of the stage had then unrouted each pin's net with
 ``flow/eco_unroute.tcl``. Since the changed block was the same, the
 first attempt was stopped as soon as it began, the same script unrouted
-the nets of those two pins (the unroute list in the results folder holds
-them, one a line), and ``make signoff`` was started again at the pass's
-route. If the two attempts would have stopped where they stopped in
-section 10, the route now starts from the database that the loop's third
-attempt started from there, without the two stopped attempts.
-The route of the pass was running when this record was written, and the
+the nets of those two pins, and ``make signoff`` was started again at the pass's
+route. The attempt went through its first round (8,187 violations) and
+stopped about 50 minutes in, in its second round, on another scan enable
+pin, the pin of the second stop in the release of 65c4c5a:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_request_queue_4.queue_entry\[1\].line\[5\]$_DFF_P_/SE does not have access point
+
+So the two nets unrouted by hand did not spare the pass a stop. The loop
+unrouted that net (FLW-0998) and began the next attempt, which was
+running when this record was written, and the
 second and third passes, the final stage and sign-off had not run. The
 build folder keeps every stage up to the first pass's edits with its
 stamp, so ``make signoff`` in the same clone starts again at that route.

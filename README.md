@@ -152,9 +152,11 @@ The open items are listed in `signoff/pending` with their figures. In short:
   repeated its figures to the digit (Run Record: Release of the
   Three-Pass ECO Flow, sections 10 and 11): route stage in 9,073 s with
   no violation, first-pass edits decided for setup -2.35 ps and hold
-  +10.01 ps (1,201 edits). Its first pass's route runs after the two nets
+  +10.01 ps (1,201 edits). Its first pass's route ran after the two nets
   on which the earlier release's route had stopped (DRT-1231) were
-  unrouted by hand with the stage's own script. It continues from its
+  unrouted by hand with the stage's own script, and stopped on a third
+  scan enable pin about 50 minutes in; the loop's next attempt runs. It
+  continues from its
   stamps; on the present machine a release takes about 10 hours, longer
   than a working session. The release of `765f0af` is the latest one
   through sign-off.
