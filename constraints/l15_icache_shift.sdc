@@ -140,8 +140,12 @@ set_input_delay {*}$group_outside(3) -max 4000 [get_ports ring_clk]
 set_input_delay {*}$group_outside(3) -min 0    [get_ports ring_clk]
 
 # Test controls, held by case analysis above
-set_input_delay {*}$group_outside(0) -max 4000 [get_ports {test_mode scan_en}]
-set_input_delay {*}$group_outside(0) -min 0    [get_ports {test_mode scan_en}]
+# scan_en keeps the 1.0 ns that the chip takes of its 2.5 ns. Its 1.5 ns
+# inside the block is timed on the routed block by make check_scan_enable.
+set_input_delay {*}$group_outside(0) -max 4000 [get_ports test_mode]
+set_input_delay {*}$group_outside(0) -min 0    [get_ports test_mode]
+set_input_delay {*}$group_outside(0) -max 1000 [get_ports scan_en]
+set_input_delay {*}$group_outside(0) -min 0    [get_ports scan_en]
 
 # Scan ports, chain i of group g on bit 8g + i
 foreach group {0 1 2 3} {

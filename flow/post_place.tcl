@@ -7,10 +7,11 @@
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Scan enable tree
-# scan_en reaches every scan flop from a port with a 400 ps input delay,
-# and the tree that repair_design builds for slew misses setup at its far
-# end, more so once its buffers are legalized. A setup pass on the legal
-# placement sizes that tree, and a second legalization places what it adds.
+# scan_en reaches every scan flop from a port with a zero input delay
+# against clk, and the tree that repair_design builds for slew misses setup
+# at its far end, more so once its buffers are legalized. A setup pass on
+# the legal placement sizes that tree, and a second legalization places
+# what it adds.
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement

@@ -105,8 +105,11 @@ module axi_read_master
   // which matches the two R beats of each line.
   assign ar_load = !axi_arvalid && ar_found;
 
+  // The AR register also clears at the first edge that samples rst_n low,
+  // because AXI4 wants ARVALID low throughout reset and the reset pipeline
+  // reaches it two edges later.
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n || !rst_n) begin
       axi_arvalid <= 1'b0;
       ar_taken    <= '0;
       next_bank   <= '0;

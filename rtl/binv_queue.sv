@@ -39,11 +39,14 @@ module binv_queue
   logic [BANKS-1:0][LINE_WIDTH-1:0]        entry_line;
   logic [BANKS-1:0][FILL_COUNT_WIDTH-1:0]  entry_wait;
   logic [BANKS-1:0]                        entry_eligible;
+  logic [BANKS-1:0]                        entry_reached;
   logic [BANKS-1:0]                        entry_load;
 
   logic                                    flag_pending;
   logic [FILL_COUNT_WIDTH-1:0]             flag_wait;
   logic                                    flag_reopen;
+  logic                                    flag_reached;
+  logic                                    flag_eligible;
   logic                                    flag_request;
   logic                                    flag_load;
 
@@ -117,7 +120,20 @@ module binv_queue
     assign entry_line[bank] = line;
     assign entry_wait[bank] = fill_count;
 
-    assign entry_eligible[bank] = busy[bank] && reached(sent_count, entry_wait[bank]);
+    // The sent count runs on while the port holds another back-invalidation,
+    // so the comparison can wrap after it first holds. The reached bit keeps
+    // the entry eligible until it is loaded or requested again.
+    assign entry_eligible[bank] = busy[bank]
+                                  && (entry_reached[bank] || reached(sent_count, entry_wait[bank]));
+
+    always_ff @(posedge clk) begin
+      if (!reset_n)
+        entry_reached[bank] <= 1'b0;
+      else if (binv_request[bank] || entry_load[bank])
+        entry_reached[bank] <= 1'b0;
+      else if (entry_eligible[bank])
+        entry_reached[bank] <= 1'b1;
+    end
 
     always_ff @(posedge clk) begin
       if (!reset_n)
@@ -135,8 +151,9 @@ module binv_queue
 
   // A request while the flag is pending only moves its fill number on. The
   // reopen mark tells the invalidate-all control which send opens the port.
-  assign flag_request = (|parity_request) || sequence_request;
-  assign flag_load    = port_empty && flag_pending && reached(sent_count, flag_wait);
+  assign flag_request  = (|parity_request) || sequence_request;
+  assign flag_eligible = flag_pending && (flag_reached || reached(sent_count, flag_wait));
+  assign flag_load     = port_empty && flag_eligible;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -153,6 +170,15 @@ module binv_queue
         flag_reopen  <= 1'b0;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      flag_reached <= 1'b0;
+    else if (flag_request || flag_load)
+      flag_reached <= 1'b0;
+    else if (flag_eligible)
+      flag_reached <= 1'b1;
   end
 
   // ==========================================================================

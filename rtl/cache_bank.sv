@@ -126,6 +126,7 @@ module cache_bank
   logic                                  binv_blocked;
   logic                                  retry_full;
   logic                                  retry_binv;
+  logic                                  retry_reserved;
   logic                                  retry;
   logic                                  lru_way;
   logic [WAYS-1:0]                       open_way;
@@ -339,12 +340,13 @@ module cache_bank
   assign owner_is_core = owner_valid && ((owner_core & grant_core) != '0);
   assign owner_blocks  = owner_valid && !owner_is_core;
 
-  assign retry_full = wants_allocate && !owner_blocks && !entry_free;
-  assign retry_binv = wants_allocate && !owner_blocks && entry_free && !both_reserved
-                      && binv_blocked;
-  assign allocate   = wants_allocate && !owner_blocks && entry_free && !both_reserved
-                      && !binv_blocked;
-  assign retry      = (live && any_parity_error) || (wants_allocate && !allocate);
+  assign retry_full     = wants_allocate && !owner_blocks && !entry_free;
+  assign retry_binv     = wants_allocate && !owner_blocks && entry_free && !both_reserved
+                          && binv_blocked;
+  assign retry_reserved = wants_allocate && !owner_blocks && entry_free && both_reserved;
+  assign allocate       = wants_allocate && !owner_blocks && entry_free && !both_reserved
+                          && !binv_blocked;
+  assign retry          = (live && any_parity_error) || (wants_allocate && !allocate);
 
   // Error injection
   assign inject_now = install_write && inject_seen && !inject_wait;
@@ -423,13 +425,16 @@ module cache_bank
   assign binv_line = {binv_line_upper, BANK_WIDTH'(BANK)};
 
   // Retry owner
-  // The owner is released at its own next compare that is not dropped, and
-  // taken again if that compare is retried for the same reasons.
+  // Any miss retried while the owner is free takes it, whether its set has
+  // both ways reserved, the miss entries are full or a victim's holder has a
+  // busy entry, so that other cores cannot allocate ahead of it for ever. The
+  // owner is released at its own next compare that is not dropped, and taken
+  // again if that compare is retried.
   always_ff @(posedge tag_clk) begin
     if (!reset_n) begin
       owner_valid <= 1'b0;
       owner_core  <= '0;
-    end else if (retry_full || retry_binv) begin
+    end else if (retry_full || retry_binv || retry_reserved) begin
       owner_valid <= 1'b1;
       owner_core  <= grant_core;
     end else if (live && owner_is_core) begin

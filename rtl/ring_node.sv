@@ -185,10 +185,10 @@ module ring_node (
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n)
       inv_all_wanted <= 1'b0;
-    else if (inv_all_launch)
-      inv_all_wanted <= 1'b0;
     else if (take_write && (in_register == REG_CONTROL) && in_value[0])
       inv_all_wanted <= 1'b1;
+    else if (inv_all_launch)
+      inv_all_wanted <= 1'b0;
   end
 
   always_ff @(posedge ring_clk) begin
@@ -221,10 +221,10 @@ module ring_node (
     always_ff @(posedge ring_clk) begin
       if (!ring_rst_n)
         inject_wanted[bank] <= 1'b0;
-      else if (inject_launch[bank])
-        inject_wanted[bank] <= 1'b0;
       else if (take_write && (in_register == REG_CONTROL) && in_value[4 + bank])
         inject_wanted[bank] <= 1'b1;
+      else if (inject_launch[bank])
+        inject_wanted[bank] <= 1'b0;
     end
 
     always_ff @(posedge ring_clk) begin
