@@ -8,7 +8,8 @@ PLACED_MAP     ?= $(CURDIR)/$(RESULTS)/3_place.scan_chains.tsv
 CHECKS_DIR     := build/checks
 CHECKS_PATH    := $(abspath $(CHECKS_DIR))
 
-.PHONY: check_final check_floorplan_final check_chains_bad check_final_bad check_grid_bad
+.PHONY: check_final check_floorplan_final check_scan_enable check_chains_bad check_final_bad \
+        check_grid_bad check_scan_enable_bad
 
 # Utilization, SLVT share and hold cell share; FINAL_DB may name another.
 check_final: final
@@ -20,6 +21,20 @@ check_floorplan_final: final
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan RUN_LOG_NAME_STEM=check_floorplan_final \
 	  FLOORPLAN_DB=$(abspath $(FLOORPLAN_DB)) PLACED_DB=$(abspath $(FINAL_DB)) \
 	  SCAN_CHAIN_MAP=$(abspath $(SCAN_CHAIN_MAP))
+
+# scan_en in shift against its budget inside the block, on the routed block
+# extracted at SS. SCAN_ENABLE_PARASITICS=placement times a placed database
+# with placement estimates instead, to try the check before a route.
+SCAN_ENABLE_PARASITICS ?= extracted
+
+# $(1) database, $(2) name of the log and of the work folder, $(3) parasitics
+scan_enable_run = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_scan_enable RUN_LOG_NAME_STEM=$(2) \
+  LOG_DIR=$(CHECKS_PATH) FINAL_DB=$(abspath $(1)) SCAN_ENABLE_PARASITICS=$(3) \
+  SCAN_ENABLE_DIR=$(CHECKS_PATH)/$(2) SCAN_ENABLE_SDC=$(CURDIR)/constraints/l15_icache_shift.sdc
+
+check_scan_enable: final
+	@mkdir -p $(CHECKS_DIR)
+	$(call scan_enable_run,$(FINAL_DB),check_scan_enable,$(SCAN_ENABLE_PARASITICS))
 
 # ============================================================================
 # Bad inputs
@@ -156,3 +171,103 @@ check_final_bad:
 	@grep -q "^FAIL SLVT share of instances" $(CHECKS_DIR)/final_bad.log
 	@grep -q "^FAIL hold cell share of area" $(CHECKS_DIR)/final_bad.log
 	@echo "check_final_bad: the final check failed on the bad input, as it must"
+
+# A routed copy gets a serpentine of 3 mm on the pin layer of scan_en
+# between the port and its buffer, in place of that net's wiring. Cells
+# cannot be resized in a routed copy, because the extractor drops every
+# net whose wiring no longer ends on a pin. A placed copy, timed with
+# SCAN_ENABLE_PARASITICS=placement, has every buffer of the scan_en tree
+# swapped for the slowest delay cell instead.
+define SCAN_ENABLE_BAD_TCL
+read_db $$::env(SOURCE_DB)
+set block [ord::get_db_block]
+set dbu [$$block getDbUnitsPerMicron]
+set port [$$block findBTerm scan_en]
+set net [$$port getNet]
+
+# Slow tree, placed copy
+if {$$::env(SCAN_ENABLE_PARASITICS) == "placement"} {
+  set nets [list $$net]
+  set swapped 0
+  while {[llength $$nets] > 0} {
+    set nets [lassign $$nets net]
+    foreach iterm [$$net getITerms] {
+      set inst [$$iterm getInst]
+      if {![$$iterm isInputSignal] || ![regexp {^(BUF|HB)} [[$$inst getMaster] getName]]} {
+        continue
+      }
+      if {![$$inst swapMaster [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]]} {
+        error "cannot swap [$$inst getName]"
+      }
+      incr swapped
+      lappend nets [[$$inst findITerm Y] getNet]
+    }
+  }
+  puts "swapped $$swapped buffers"
+  write_db $$::env(BAD_DB)
+  exit
+}
+
+# Detour, routed copy
+if {[llength [$$net getITerms]] != 1 || [$$net getWire] == "NULL"} {
+  error "scan_en is not a routed net to one port buffer"
+}
+set load [lindex [$$net getITerms] 0]
+set box [lindex [[lindex [$$port getBPins] 0] getBoxes] 0]
+set layer [$$box getTechLayer]
+set start [expr {([$$box xMin] + [$$box xMax]) / 2}]
+set y [expr {([$$box yMin] + [$$box yMax]) / 2}]
+set die [$$block getDieArea]
+if {$$start > ([$$die xMin] + [$$die xMax]) / 2} {
+  set far [expr {$$start - min(150 * $$dbu, int(0.8 * ($$start - [$$die xMin])))}]
+} else {
+  set far [expr {$$start + min(150 * $$dbu, int(0.8 * ([$$die xMax] - $$start)))}]
+}
+set step [expr {$$y > ([$$die yMin] + [$$die yMax]) / 2 ? -$$dbu : $$dbu}]
+
+odb::dbWire_destroy [$$net getWire]
+set encoder [odb::new_dbWireEncoder]
+$$encoder begin [odb::dbWire_create $$net]
+$$encoder newPath $$layer ROUTED
+$$encoder addPoint $$start $$y
+$$encoder addBTerm $$port
+set x $$start
+set length 0
+while {$$length < 3000 * $$dbu} {
+  set x [expr {$$x == $$start ? $$far : $$start}]
+  $$encoder addPoint $$x $$y
+  incr y $$step
+  $$encoder addPoint $$x $$y
+  incr length [expr {abs($$far - $$start) + $$dbu}]
+}
+set pin [$$load getBBox]
+set x [expr {([$$pin xMin] + [$$pin xMax]) / 2}]
+$$encoder addPoint $$x $$y
+$$encoder addPoint $$x [expr {([$$pin yMin] + [$$pin yMax]) / 2}]
+for {set level [$$layer getRoutingLevel]} {$$level > 1} {incr level -1} {
+  $$encoder addTechVia [[ord::get_db_tech] findVia VIA[expr {$$level - 1}]$$level]
+}
+$$encoder addITerm $$load
+$$encoder end
+puts "scan_en detoured by [expr {$$length / $$dbu}] um"
+write_db $$::env(BAD_DB)
+endef
+export SCAN_ENABLE_BAD_TCL
+
+# The check on that copy, then on the placed database with extracted
+# parasitics, which it must refuse
+check_scan_enable_bad:
+	@mkdir -p $(CHECKS_DIR)
+	test -f $(FINAL_DB) && test -f $(PLACED_DB)
+	printf '%s\n' "$$SCAN_ENABLE_BAD_TCL" > $(CHECKS_DIR)/scan_enable_bad.tcl
+	SOURCE_DB=$(abspath $(FINAL_DB)) BAD_DB=$(CHECKS_PATH)/scan_enable_bad.odb \
+	  SCAN_ENABLE_PARASITICS=$(SCAN_ENABLE_PARASITICS) openroad -no_init -exit $(CHECKS_DIR)/scan_enable_bad.tcl
+	@if $(call scan_enable_run,$(CHECKS_PATH)/scan_enable_bad.odb,scan_enable_bad,$(SCAN_ENABLE_PARASITICS)); then \
+	  echo "check_scan_enable_bad: the check passed with a slow scan_en"; exit 1; \
+	fi
+	@grep -q "^check_scan_enable: FAIL worst slack -.* over the budget$$" $(CHECKS_DIR)/scan_enable_bad.log
+	@if $(call scan_enable_run,$(PLACED_DB),scan_enable_placed,extracted); then \
+	  echo "check_scan_enable_bad: the check passed on a placed database"; exit 1; \
+	fi
+	@grep -q "^check_scan_enable: FAIL .* is not routed" $(CHECKS_DIR)/scan_enable_placed.log
+	@echo "check_scan_enable_bad: the scan enable check failed on both bad inputs, as it must"

@@ -13,7 +13,8 @@ signoff-shift: final
 # The project's own scripts on the final block
 own-checks: final
 	@status=0; \
-	for target in scan-shift reset-four-state check_floorplan_final check_final; do \
+	for target in scan-shift reset-four-state check_floorplan_final check_final \
+	              check_scan_enable; do \
 	  $(MAKE) --no-print-directory $$target || { echo "own check $$target failed"; status=1; }; \
 	done; \
 	exit $$status
