@@ -69,7 +69,8 @@
       "+test=parity",
       "+test=binv_hold",
       "+test=grant_epoch",
-      "+test=shift"
+      "+test=shift",
+      "+test=binv_backlog,control_pairs,set_contention,reset_ar"
     ],
     "timescale": "1ns/1ps"
   },

@@ -12,8 +12,8 @@ L1.5 Instruction Cache Design Review
 The plan was reviewed before design work against the requirements and the
 plan alone, and each fault below was shown with its failing case. R1 to R13
 come from the first review and S1 to S5 from a second one. A1 to A5 are the changes that the design makes against the plan, each with
-the case worked through against it. D1 and D2 are properties of the built
-design that are kept without a fix. Sections named are those of the L1.5
+the case worked through against it. D1 and D2 were found in the built
+design. D1 is fixed, and D2 is kept without a fix. Sections named are those of the L1.5
 Instruction Cache Specification, and runs are those of its section 10 and of
 the L1.5 Instruction Cache Runs. The last column names the runs that cover
 each case, and those not run yet are marked so.
@@ -94,11 +94,12 @@ A1   Return path without credits  change  Grants to one core are three   pipelin
      and 1 grant core 0 at edges          has the same latency, so one   crossbar assertion, all
      12 and 14, whose beats reach         beat per core per cycle in     pass
      it at 16 to 19 (depth 2).            commit order (2.4).
-A2   Per-bank entries and retry   change  The owner's next compare that  bench ``binv_hold``,
-     owner in place of                    is not dropped frees the       messages model, both pass.
-     reservations: core 0 holds           owner, and nothing else is     Fairness beyond progress
-     ``binv_ready`` low while             held (3.3, 3.6).               is not checked.
-     every bank evicts its lines.
+A2   Per-bank entries and retry   change  The owner's next compare that  bench ``binv_hold`` and
+     owner in place of                    is not dropped frees the       sequence
+     reservations: core 0 holds           owner, and nothing else is     ``set_contention``,
+     ``binv_ready`` low while             held (3.3, 3.6).               messages model, all pass.
+     every bank evicts its lines.                                        Fairness is checked only
+                                                                         as a 2,000-cycle bound.
 A3   No tag write forwarding: a   change  The arbiter never grants in    pipeline model (mutant
      hit writes presence at edge          consecutive cycles, so the     grant_spacing caught),
      12 and the next compare in           next read sees every write     passes
@@ -114,12 +115,13 @@ A5   A core fetches X, a cold     change  A grant carries its request's  pipelin
      and dropped, and its grant           (3.1).
      skipped the reissued entry,
      so the core hung.
-D1   ``axi_arvalid`` can stay     known   The reset reaches the units    bench ``reset``, passes
-     high for up to two cycles            through two register stages
-     after ``rst_n`` falls,               (6). The L2 slave is reset by
-     against the AXI4 rule that           the same ``rst_n`` and
-     valid is low during reset.           ignores the channel, so no
-                                          transfer can result.
+D1   ``axi_arvalid`` stayed high  change  The AR register also clears   bench sequence ``reset_ar``,
+     for two cycles after                 at every edge that samples     passes
+     ``rst_n`` fell, against the          ``rst_n`` low, so
+     AXI4 rule that valid is low          ``axi_arvalid`` is low from
+     during reset, because the            the first reset edge (6).
+     reset reaches the units
+     through two register stages.
 D2   The victim rank for a valid  known   None. Presence bits are        bench ``binv_hold`` (victim
      way that no L0 holds can             cleared only with the line,    choice per bank), passes
      never apply.                         and every install sets one,

@@ -118,9 +118,11 @@ it, because the tester applies and strobes a group's data once per edge of
 that group. The groups of each core's ports and of the scan ports are given
 in the L1.5 Instruction Cache Specification, section 7. Paths between ``clk``
 and ``ring_clk`` end in synchronizers or held registers and are bounded to
-1 ns. In shift, ``scan_en`` has 1.5 ns to reach the scan enables. The placement flow times ``scan_en`` with a zero input delay against
-the 1 ns ``clk``, which is stricter. The chip must deliver ``scan_en`` to the
-east edge within the shift budget.
+1 ns. In shift, ``scan_en`` has 1.5 ns from its pin to every pin it reaches
+(scan enables, clock gate test enables, SRAM enables and the rotation logic),
+less each pin's setup time and 30 ps, timed on the routed block extracted at
+SS with 5% OCV. The chip must deliver ``scan_en`` to the east edge within the
+other 1.0 ns of the 2.5 ns shift clock.
 
 4  Resets
 =========
@@ -128,12 +130,14 @@ east edge within the shift budget.
 Both resets are synchronous and active low, and ``rst_n`` reaches the logic
 through two register stages. The chip must follow these rules:
 
+- ``rst_n`` is sampled low at three edges or more (h >= e + 3, where e is the
+  first ``clk`` edge that samples it low and h the first that samples it high
+  again).
 - While ``rst_n`` is low, each core drives ``fetch_valid`` low. At ``rst_n``
   each core drops its outstanding fetches and any partly received line, and
   keeps its L0 contents, which the ``binv_all`` after the reset removes.
 - The L2 slave on the AXI4 link is reset by the same ``rst_n``. It must
-  ignore the AR and R channels while ``rst_n`` is low, because
-  ``axi_arvalid`` can stay high for up to two cycles after ``rst_n`` falls.
+  ignore the AR and R channels while ``rst_n`` is low.
 - A transfer on any ``clk``-domain port in the first two cycles of the reset
   may be lost, and a fetch accepted then is never answered.
 - After ``rst_n`` rises the cache clears its tags and reloads the code base

@@ -87,8 +87,10 @@ without a transfer (section 6). The fill port and the ring have no ready.
 its queue holds fewer than four uncommitted requests. The port is closed from
 a reset until the core accepts its first ``binv_all`` after the reset
 (section 6), and from the start of an invalidate-all until the core accepts
-the first ``binv_all`` loaded onto its port after the tag clear. While the
-port is closed, a request waits with ``fetch_valid`` high.
+the first ``binv_all`` loaded onto its port after the tag clear.
+``fetch_ready`` is high from the second edge after the edge at which the core
+accepts that ``binv_all``. While the port is closed, a request waits with
+``fetch_valid`` high.
 
 Each accepted fetch returns exactly one line on the same core's fill port,
 and the lines return in the order in which the fetches were accepted. A hit
@@ -106,9 +108,9 @@ delivers four beats (128 bytes) per cycle.
 A line is two beats in consecutive cycles. Beat 0 carries bytes 0 to 31 of the
 line with ``fill_last`` low, and beat 1 carries bytes 32 to 63 with
 ``fill_last`` high. Byte i of a beat is ``fill_data[8i+7:8i]``, as on
-``axi_rdata``, and beat 0 is the first beat of the AXI4 burst. Lines may
-follow each other without a gap. ``fill_valid`` and ``fill_last`` are low when
-no beat is sent. The core must take each beat.
+``axi_rdata``, and beat 0 is the first beat of the AXI4 burst.
+``fill_valid`` and ``fill_last`` are low when no beat is sent. The core must
+take each beat.
 
 Bit i of ``fill_parity`` is ``^fill_data[32i+31:32i]`` (even parity). When the
 refill of the line had an AXI4 error, all eight parity bits of both beats are
@@ -140,11 +142,11 @@ accept each back-invalidation in bounded time.
 ===================
 
 Each AR requests one 64-byte line as an INCR burst of two 32-byte beats, with
-the constant fields given in section 1. At most one AR is presented per two
+the constant fields given in section 1. An AR is presented at the edge at
+which ``axi_arvalid`` rises with it, and at most one AR is presented per two
 cycles. ``axi_araddr`` bits 39:32 are the clk-side copy of CODE_BASE at the
-time the AR is formed. Each bank uses one
-ID, {bank, 2'b00}, and has up to four ARs outstanding, so the link carries up
-to sixteen.
+time the AR is presented. Each bank uses one ID, {bank, 2'b00}, and has up to
+four ARs outstanding, and the link at most eight, one per core.
 
 The slave returns the bursts of one ID in AR order without interleaving them,
 as AXI4 requires, and may reorder and interleave bursts of different IDs. Each
@@ -153,8 +155,7 @@ burst has exactly two beats with ``axi_rlast`` on the second, and
 for any time, because a bank accepts a beat only while its line buffer has
 room. ``axi_rresp`` of SLVERR or DECERR on either beat marks the line failed
 (section 7.7), and EXOKAY counts as OKAY. ``rst_n`` resets the slave as well
-as the master, and ``axi_arvalid`` may stay high for up to two cycles after
-``rst_n`` falls (section 6).
+as the master (section 6).
 
 5  Register Ring
 ================
@@ -204,13 +205,13 @@ Addr  Name             Access Reset   Fields
 4     PARITY_ERRORS_HI RO     0       [7:0] bank 2, [15:8] bank 3 error count
 ===== ================ ====== ======= =========================================
 
-Bits not listed read 0. The error counts saturate at 255 and are reset only by
-``rst_n``. A read returns a count as it stood at most 16 ``ring_clk`` cycles
+Bits not listed read 0. A read returns the values of all writes that entered
+before it. The error counts saturate at 255 and are reset only by ``rst_n``. A read returns a count as it stood at most 16 ``ring_clk`` cycles
 earlier.
 
-All ARs formed 16 ``ring_clk`` cycles or more after a CODE_BASE write flit
-enters the node use the new value. An AR formed earlier carries the old or the
-new base. Lines already in the cache are kept across a change of CODE_BASE, so
+All ARs presented 16 ``ring_clk`` cycles or more after a CODE_BASE write flit
+enters the node use the new value. An AR presented earlier carries the old or
+the new base. Lines already in the cache are kept across a change of CODE_BASE, so
 software changes it with the cores stopped and writes an invalidate-all at
 least 16 ``ring_clk`` cycles after it.
 
@@ -228,8 +229,9 @@ later install, and several such requests count as one.
 =========
 
 For ``rst_n``, let edge e be the first ``clk`` edge at which ``rst_n`` is
-sampled low and edge h the first at which it is sampled high again. The
-cache's logic is in reset at edges e + 2 to h + 1. For ``ring_rst_n``, the
+sampled low and edge h the first at which it is sampled high again. ``rst_n``
+is sampled low at three edges or more (h >= e + 3). The cache's logic is in
+reset at edges e + 2 to h + 1. For ``ring_rst_n``, the
 ring node is in reset at each ``ring_clk`` edge at which ``ring_rst_n`` is
 sampled low. The ports behave as listed below, where an output low from an
 edge is low in all cycles after that edge.
@@ -249,12 +251,13 @@ fill            ``fill_valid`` low from e + 2  unaffected
 binv            ``binv_valid`` low from e + 2  unaffected
                 until the ``binv_all`` after
                 the reset
-AXI4 AR         ``axi_arvalid`` low from e + 2 unaffected
+AXI4 AR         ``axi_arvalid`` low from e     unaffected
                 until the first miss, the
                 slave ignores AR while
                 ``rst_n`` is low
-AXI4 R          ``axi_rready`` low from e + 2  unaffected
-                to h + 2, the slave drives
+AXI4 R          ``axi_rready`` low in the      unaffected
+                cycles after edges e + 2 to
+                h + 1, the slave drives
                 ``axi_rvalid`` low while
                 ``rst_n`` is low and drops its
                 open bursts
@@ -266,8 +269,8 @@ ring            unaffected, and reads show the flits entering from one edge
                                                taken after the reset leaves
 =============== ============================== ================================
 
-Up to edge e + 2 the clk-side ports behave as in normal operation, and a
-transfer at those edges may be lost with the reset. ``rst_n`` also resets each
+Up to edge e + 2 the clk-side ports other than AR behave as in normal
+operation, and a transfer at those edges may be lost with the reset. ``rst_n`` also resets each
 core's fetch interface. The core drops its outstanding fetches and any partly
 received line and keeps its L0 contents, which the ``binv_all`` after the reset
 invalidates. After ``rst_n`` the cache clears its tags in 64 cycles and reloads
@@ -277,16 +280,24 @@ fetch port opens when its core accepts it, about 74 cycles after ``rst_n``
 rises when the core accepts at once. A fetch presented from edge h on is
 accepted then and misses. An invalidate-all in progress at the reset,
 or reaching the clk side during it, is replaced by the clear of the reset and
-``binv_all``. Parity error counts read 0, pending injection requests are
-dropped, and ring register values are kept.
+``binv_all``. A start written from edge e until the fetch ports reopen is
+either replaced by the clear of the reset or run after it. Parity error counts
+read 0, and ring register values are kept. Injection requests that the clk
+side has taken are dropped. One written while another was pending may be
+carried out after the reset or lost, and CONTROL shows which within 16
+``ring_clk`` cycles after edge h.
 
-After ``ring_rst_n``, CODE_BASE and CONTROL are 0 and the ring copy of the
-parity counts is refreshed from the clk side. ARs formed 16 ``ring_clk``
-cycles or more after the reset ends use base 0, and earlier ones the old base
-or 0. A flit presented at the first edge at which ``ring_rst_n`` is sampled
-high is taken normally. An invalidate-all or injection written less than 16
-``ring_clk`` cycles before the reset is either carried out in full or lost,
-and one already taken by the clk side runs to its end.
+After ``ring_rst_n``, CODE_BASE is 0, CONTROL shows only what the clk side
+has taken, which runs to its end, and a start or injection still held in the
+node is lost. The parity counts read 0 until the ring copy is refreshed from
+the clk side, at most 16 ``ring_clk`` cycles after the reset ends. ARs presented 16 ``ring_clk`` cycles
+or more after the reset ends use base 0, and earlier ones the old base or 0.
+A flit presented at the first edge at which ``ring_rst_n`` is sampled high is
+taken normally. An invalidate-all or injection written less than 16
+``ring_clk`` cycles before the reset is either carried out in full or lost.
+
+``ring_clk`` may stop while ``rst_n`` is high. The clk side keeps its code
+base, and the ring node goes on when ``ring_clk`` runs again.
 
 7  Requests That Meet
 =====================
@@ -365,8 +376,9 @@ the install that wrote it.
 --------------------------------
 
 A miss whose victim is held by a core with the bank's back-invalidation entry
-still busy is retried, and so is a miss with no free miss entry. The first
-such core in a bank becomes its retry owner. Other cores' misses that would
+still busy is retried, and so are a miss with no free miss entry and a miss
+whose set has both ways reserved by miss entries. The first such core in a
+bank becomes its retry owner. Other cores' misses that would
 allocate in that bank are then retried, and their hits and merges go on, until
 the owner's next compare. No request waits for ever once the core accepts its
 back-invalidations.

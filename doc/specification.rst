@@ -237,13 +237,15 @@ A core request (core c, line A, epoch e) is decided at compare in this order:
    presence mask, queues an AR, and commits.
 
 Each bank has one retry owner {valid, core} against starvation. A request
-retried for lack of a free miss entry or for a busy back-invalidation entry
-takes the owner when it is free, and a request retried because both ways are
-reserved does not. While the owner is another core, requests of the bank that
-would allocate are retried, and hits and merges go on. The owner is cleared
-at its next compare that is not dropped, whatever the outcome, and taken
-again if that compare retries for the same reasons. No queue entry or miss
-entry is reserved for the owner.
+retried for lack of a free miss entry, because both ways are reserved, or for
+a busy back-invalidation entry takes the owner when it is free. While the
+owner is another core, requests of the bank that would allocate are retried,
+and hits and merges go on. The owner is cleared at its next compare that is
+not dropped, whatever the outcome, and taken again if that compare retries
+for one of these reasons. No queue entry or miss entry is reserved for the
+owner. Without the owner, cores that keep missing in one set would take each
+way as it frees and starve the cores whose compares fall while both ways are
+reserved, because the arbiter's round-robin order moves only on core grants.
 
 3.4  Tag Writes
 ---------------
@@ -292,17 +294,21 @@ sit in the core's ``binv_queue``.
 The back-invalidation queue of core k has one entry per bank, and bank b uses
 only entry b. An entry {valid, line, wait_for} records as wait_for the commit
 count of core k including any commit reported in the same cycle. It becomes
-eligible when (sent - wait_for) modulo 32 is below 16. A core has fewer than
-16 commits unsent (one pending miss and the lines in the return path), so the
-comparison cannot wrap. Each fill counted in
-wait_for has committed and depends only on the return path and on AXI4, not
-on a queue entry. A fill committed after the eviction may overtake the
+eligible in the first cycle in which (sent - wait_for) modulo 32 is below 16,
+and a reached bit keeps it eligible until the entry is loaded onto the port or
+requested again. A core has fewer than 16 commits unsent (one pending miss and
+the lines in the return path), so the comparison is exact while sent lags
+wait_for. The sent count goes on counting while the port holds an earlier
+back-invalidation, and can run 16 or more past wait_for, where the comparison
+alone would wrap. Each fill counted in wait_for has committed and depends only
+on the return path and on AXI4, not on a queue entry. A fill committed after the eviction may overtake the
 back-invalidation, which leaves a stale presence bit and never a stale L0
 line.
 
 The invalidate-all flag {pending, wait_for} sits beside the entries. A request
 sets pending and records the current commit count, and a request while pending
-only moves wait_for to the newer count. The port register
+only moves wait_for to the newer count. The flag becomes eligible and keeps a
+reached bit in the same way as an entry. The port register
 {``binv_valid``, ``binv_all``, ``binv_addr``} loads the eligible flag first,
 else the lowest eligible entry, when it is empty, and holds until
 ``binv_ready``. The port loads only when it is empty, so one idle cycle
@@ -349,7 +355,9 @@ A write of 1 to CONTROL bit 0 runs these steps:
 CONTROL reads busy during steps 1 to 6. The clk side drops a start that
 arrives while it is busy. The ring node holds one pending start and launches
 it once the clk side is idle, so a start written during an invalidate-all is
-run after it.
+run after it. A write sets the pending start ahead of the launch that clears
+it, so a start written in the launch cycle is kept. Injection requests are
+held in the same way.
 
 4  Memories
 ===========
@@ -442,6 +450,9 @@ domain or its shift group.
 The flow's SDC gives ``scan_en`` a zero input delay against the 1 ns ``clk``.
 ``scan_en`` changes only in the test modes, where the shift budget leaves it
 1.5 ns, so the 1 ns asked by the flow is the stricter and needs no exception.
+The flow times it so only up to the ECO decisions, and the sign-off
+constraints hold it by case analysis, so the final routed block is timed for
+``scan_en`` by its own check (section 10.3).
 
 The crossings between ``clk`` and the ring domain are listed below. Each
 ``sync_cell`` has two flops named ``stage1`` and ``stage2``. A four-phase
@@ -467,12 +478,11 @@ Both resets are synchronous and active low, because no ASAP7 scan flop has an
 asynchronous reset. ``rst_n`` reaches each region's units through two register
 stages. If edge e is the first at which ``rst_n`` is sampled low and edge h
 the first at which it is sampled high again, the units are in reset at edges
-e + 2 to h + 1. Until e + 2 the ports act as in normal operation, so a fetch
-accepted at edge e or e + 1 is lost, and ``axi_arvalid`` can stay high for up
-to two cycles after ``rst_n`` falls. The L2 slave, reset by the same
-``rst_n``, ignores the channel meanwhile. This departs from the AXI4 rule that
-a master drives its valid signals low during reset (L1.5 Instruction Cache
-Design Review, D1). The ring node's ring side takes ``ring_rst_n`` directly.
+e + 2 to h + 1. Until e + 2 the other ports act as in normal operation, so a
+fetch accepted at edge e or e + 1 is lost. The AR register also clears at
+every edge that samples ``rst_n`` low, so ``axi_arvalid`` is low from edge e,
+as AXI4 requires of a master in reset. The ring node's ring side takes
+``ring_rst_n`` directly.
 
 A reset of ``rst_n`` alone does the following:
 
@@ -494,7 +504,7 @@ A reset of ``rst_n`` alone does the following:
 A reset of ``ring_rst_n`` alone resets the ring-domain registers (CODE_BASE
 and CONTROL to 0, the ring copy of the parity counts to 0) and drops incoming
 flits while it lasts. The clk side keeps running. The continuous transfers
-then bring CODE_BASE = 0 to the clk side, where ARs formed afterwards use it,
+then bring CODE_BASE = 0 to the clk side, where ARs presented afterwards use it,
 and refresh the ring copy of the parity counts. After ``ring_rst_n`` the ring
 side starts its first transfer only once the clk side's acknowledge is low.
 
@@ -796,8 +806,8 @@ not been run to their end.
 
 The self-checking testbench drives all eight cores, the AXI4 slave and the
 ring from models and checks the port rules of the L1.5 Instruction Cache
-Interface, section 8. Its runs are listed below. All eleven pass under
-``signoff run ... --only bench`` (15 of 15 items).
+Interface, section 8. Its runs are listed below. All twelve pass under
+``signoff run ... --only bench`` (16 of 16 items).
 
 ============== ===============================================================
 Run            Content
@@ -805,7 +815,7 @@ Run            Content
 workload       hits of all eight cores on all banks for 1,000 cycles, hits
                and refills for the power window, one uncontended hit
 random         random traffic, seeds 1 and 2
-reset          ``rst_n`` with refills open, first AR after the reset, one-cycle
+reset          ``rst_n`` with refills open, first AR after the reset, three-edge
                pulses under hits
 ring_reset     ``ring_rst_n`` alone in mid-traffic
 inv_all        invalidate-all and a code base change under traffic
@@ -816,6 +826,28 @@ binv_hold      ``binv_ready`` held low against evictions, victim choice in
 shift          scan shift with random patterns, for activity only
 grant_epoch    cold misses followed at once by other lines, the sequence of
                the model's counterexample
+sequences      the four sequences below in turn, each from its own reset
+============== ===============================================================
+
+The sign-off allows twelve runs, so the last run takes its sequences as a
+list (``+test=binv_backlog,control_pairs,set_contention,reset_ar``), and each
+can also be run alone by its name. The run stops at the first failure, which
+hides the sequences after it. The sequences are listed below.
+
+============== ===============================================================
+Sequence       Content
+============== ===============================================================
+binv_backlog   a back-invalidation or a parity ``binv_all`` queued behind one
+               held on the port through sixteen hits, sent within 10 cycles
+               once the core accepts, and later misses in bank 1 completing
+control_pairs  two CONTROL starts and two injection requests, one idle ring
+               cycle apart and in consecutive ring cycles, each carried out
+               twice
+set_contention eight cores missing on eight lines of one set at fixed L2
+               latencies of 5, 1, 2, 6 and 60 cycles, no fetch waiting over
+               2,000 cycles
+reset_ar       ``rst_n`` pulses of 3, 4 and 8 edges while an AR waits for
+               ``axi_arready``, ``axi_arvalid`` low from the first low edge
 ============== ===============================================================
 
 The ``workload`` run measures 128.0 bytes per cycle without bank conflicts,
@@ -839,8 +871,9 @@ two resets together, after ``rst_n`` released first, and after the shift
 test reset.
 
 The bench does not check the shift and capture behaviour, which needs the
-stitched chains of the netlist (section 10.3), the exact cycle at which ``fetch_ready`` rises, retry owner
-fairness beyond progress, invariant 2 across a ``binv_all`` raised by a
+stitched chains of the netlist (section 10.3), the exact cycle at which
+``fetch_ready`` rises, retry owner fairness beyond the 2,000-cycle bound of
+``set_contention`` at one seed, invariant 2 across a ``binv_all`` raised by a
 parity error, a parity error during the drain of an invalidate-all, or a
 reset during an invalidate-all. A request in the install cycle of its line
 is covered statistically and by the pipeline model, not at an exact cycle.
@@ -908,3 +941,11 @@ measures utilization, the SLVT share of instances (limit 28%) and the share
 of cell area taken by hold cells (limit 10%). Hold cells are the cells that
 repair names hold<N> and every delay cell, which the flow frees for hold
 repair alone.
+
+``make check_scan_enable`` extracts the final block and times it at SS with
+5% OCV in shift, with ``scan_en`` released from case analysis and given a
+zero input delay. Every pin that ``scan_en`` reaches (scan flop and clock gate
+enables, SRAM enables and the rotation logic) must see it within 1.5 ns of
+the port, less the pin's setup time and the 30 ps setup uncertainty, which
+the timer does not apply to a path delay. Clock latency is left out at both
+ends, because the budget runs from pin to pin.

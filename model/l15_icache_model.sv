@@ -250,6 +250,8 @@ package l15_icache_model;
   work_t  work [CORES][$];
   line_t  pool [$];
   bit     pool_enable [CORES];
+  line_t  own_lines [CORES][$];   // replaces the pool for its core
+  int     fetch_limit;             // fetches unanswered per core, 0 for any
   int     issue_percent;
   int     refetch_percent;
   int     binv_policy [CORES];
@@ -336,6 +338,7 @@ package l15_icache_model;
     first_ar_id         = 0;
     first_ar_base       = 0;
     pool.delete();
+    fetch_limit         = 0;
     issue_percent       = 60;
     refetch_percent     = 10;
     checking            = 1;
@@ -368,6 +371,7 @@ package l15_icache_model;
     for (int k = 0; k < CORES; k++) begin
       work[k].delete();
       pool_enable[k]       = 0;
+      own_lines[k].delete();
       binv_policy[k]       = BINV_READY;
       requesting[k]        = 0;
       outstanding[k].delete();

@@ -111,8 +111,13 @@ module core_model
             next_line  = entry.line;
             next_valid = 1;
           end
-        end else if (pool_enable[core] && rst_n && pool.size() > 0 && chance(core, issue_percent)) begin
-          next_line = pool[below(core, pool.size())];
+        end else if (pool_enable[core] && rst_n && (pool.size() > 0 || own_lines[core].size() > 0)
+                     && (fetch_limit == 0 || outstanding[core].size() < fetch_limit)
+                     && chance(core, issue_percent)) begin
+          if (own_lines[core].size() > 0)
+            next_line = own_lines[core][below(core, own_lines[core].size())];
+          else
+            next_line = pool[below(core, pool.size())];
           if (!l0_holds(core, next_line) || chance(core, refetch_percent))
             next_valid = 1;
         end

@@ -175,7 +175,9 @@ module l15_icache_tb;
 
   // Ring driver: sequence flits first, pass-through background flits
   // otherwise. A flit queued during a ring reset goes out in the first cycle
-  // after it.
+  // after it. Entries of ring_burst, {valid, flit}, leave one per cycle.
+  logic [32:0] ring_burst [$];
+
   function automatic logic [31:0] background_flit();
     logic [31:0] flit;
     flit = random(STREAM_RING);
@@ -193,6 +195,7 @@ module l15_icache_tb;
   endfunction
 
   always @(posedge ring_clk) begin
+    logic [32:0] burst_entry;
     if (ring_reset_cycles > 0) begin
       ring_reset_cycles--;
       ring_rst_n    <= 0;
@@ -200,7 +203,11 @@ module l15_icache_tb;
       ring_in_data  <= background_flit();
     end else begin
       ring_rst_n <= 1;
-      if (ring_flit_pending) begin
+      if (ring_burst.size() > 0) begin
+        burst_entry = ring_burst.pop_front();
+        ring_in_valid <= burst_entry[32];
+        ring_in_data  <= burst_entry[31:0];
+      end else if (ring_flit_pending) begin
         ring_flit_pending = 0;
         ring_in_valid <= 1;
         ring_in_data  <= ring_flit;
@@ -216,10 +223,12 @@ module l15_icache_tb;
   // ==========================================================================
   // Watchdog, progress and failure
   // ==========================================================================
-  longint last_progress = 0;
-  int     last_fills    = 0;
-  int     beat_count    = 0;
-  bit     count_beats   = 0;
+  longint last_progress    = 0;
+  longint fetch_wait_limit = 0;
+  longint longest_wait     = 0;
+  int     last_fills       = 0;
+  int     beat_count       = 0;
+  bit     count_beats      = 0;
   line_t  binv_lines [CORES][$];
 
   always @(posedge clk) begin
@@ -230,6 +239,17 @@ module l15_icache_tb;
       end
       if (cycle - last_progress > PROGRESS_LIMIT)
         fail($sformatf("no fill for %0d cycles with fetches outstanding", PROGRESS_LIMIT));
+      if (fetch_wait_limit > 0)
+        for (int k = 0; k < CORES; k++)
+          if (outstanding[k].size() > 0) begin
+            longint waited;
+            waited = cycle - outstanding[k][0].accepted;
+            if (waited > longest_wait)
+              longest_wait = waited;
+            if (waited > fetch_wait_limit)
+              fail($sformatf("core %0d fetch of line %h accepted at cycle %0d still unanswered after %0d cycles",
+                             k, outstanding[k][0].line, outstanding[k][0].accepted, fetch_wait_limit));
+          end
       if (count_beats)
         beat_count += $countones(fill_valid);
       for (int k = 0; k < CORES; k++)
@@ -284,6 +304,38 @@ module l15_icache_tb;
 
   task automatic ring_read(input logic [3:0] register, output logic [15:0] value);
     ring_access(0, register, 16'h0000, value);
+  endtask
+
+  // Two CONTROL writes with the given number of idle ring cycles between
+  // them. Their responses leave the node the same distance apart.
+  task automatic ring_write_pair(input logic [15:0] data, input int gap);
+    logic [31:0] flit;
+    int          stamps [$];
+    int          waited;
+
+    while (ring_flit_pending || ring_burst.size() > 0)
+      @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_responses.delete();
+    flit = {2'b10, 6'd0, 4'd2, 4'b0000, data};
+    ring_burst.push_back({1'b1, flit});
+    repeat (gap)
+      ring_burst.push_back({1'b0, 32'h0});
+    ring_burst.push_back({1'b1, flit});
+
+    waited = 0;
+    while (stamps.size() < 2 && waited < 20 + gap) begin
+      @(negedge ring_clk);
+      waited++;
+      while (stamps.size() < ring_responses.size())
+        stamps.push_back(waited);
+    end
+    if (stamps.size() < 2)
+      fail($sformatf("%0d responses to two CONTROL writes %0d ring cycles apart", stamps.size(), gap + 1));
+    else if (stamps[1] - stamps[0] != gap + 1)
+      fail($sformatf("bench timing, CONTROL write responses %0d ring cycles apart, expected %0d",
+                     stamps[1] - stamps[0], gap + 1));
+    ring_responses.delete();
   endtask
 
   // Reads a register until the masked value matches, over at most the given
@@ -349,6 +401,19 @@ module l15_icache_tb;
         return;
       if (waited >= limit) begin
         fail($sformatf("binv_all number %0d did not reach cores %b", count, cores));
+        return;
+      end
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
+  task automatic wait_binv_on_port(int core, line_t line, int limit, string step);
+    int waited;
+    waited = 0;
+    while (!(binv_valid[core] && !binv_all[core] && binv_addr[26*core +: 26] == line)) begin
+      if (waited >= limit) begin
+        fail($sformatf("%s: binv of line %h not on the port of core %0d within %0d cycles", step, line, core, limit));
         return;
       end
       @(posedge clk);
@@ -614,10 +679,10 @@ module l15_icache_tb;
     expect_reads(line_g, 1, {step, ", hit after the open refills"});
   endtask
 
-  // One-cycle rst_n pulses while one bank streams hits to seven cores. The
-  // pulse is sampled low at the given edge after the fetch handshakes, so
-  // the units are in reset at one edge only, with grants and beats of the
-  // hits in flight. The L2 is idle at the pulse.
+  // Three-edge rst_n pulses, the shortest that the interface allows, while
+  // one bank streams hits to seven cores. The pulse is first sampled low at
+  // the given edge after the fetch handshakes, so the units enter reset with
+  // grants and beats of the hits in flight. The L2 is idle at the pulse.
   task automatic check_short_resets();
     l2_latency_min = 6;
     l2_latency_max = 12;
@@ -638,7 +703,8 @@ module l15_icache_tb;
           @(negedge clk);
         rst_n = 0;
         expect_reset_clearing();
-        @(negedge clk);
+        repeat (3)
+          @(negedge clk);
         rst_n = 1;
         @(posedge clk);
         barriers.push_back(cycle);
@@ -1261,6 +1327,353 @@ module l15_icache_tb;
   endtask
 
   // ==========================================================================
+  // Sequences
+  // ==========================================================================
+
+  // Each sequence starts from its own reset and ends with a sweep. A run
+  // names one or more of them, and they are judged together at the end.
+
+  // A back-invalidation queued behind one that the core holds on its port.
+  // The core holds A, B and twelve lines of banks 2 and 3. Another core
+  // evicts A, which waits on the held port, and then B, or a tag parity
+  // error in bank 1 raises a binv_all instead. The core takes sixteen hits
+  // before it releases the port, and B or the binv_all must follow A.
+  task automatic check_binv_queued(int core, bit parity, logic [17:0] tag);
+    int    evicting;
+    int    looking;
+    line_t line_a;
+    line_t line_b;
+    line_t line_d;
+    line_t line_e;
+    line_t resident [$];
+    int    alls [CORES];
+    int    fills;
+    int    refills;
+    int    waited;
+    bit    done;
+    string step;
+
+    evicting = (core + 4) % CORES;
+    looking  = (core + 5) % CORES;
+    line_a   = line_of(tag, 6'd12, 2'd0);
+    line_b   = line_of(tag, 6'd13, 2'd1);
+    for (int i = 0; i < 12; i++)
+      resident.push_back(line_of(tag, 6'(16 + i / 2), 2'(2 + i % 2)));
+    if (parity)
+      step = $sformatf("core %0d, binv_all behind a held binv", core);
+    else
+      step = $sformatf("core %0d, binv behind a held binv", core);
+
+    // lines of the core
+    push_work(core, line_a, 0);
+    push_work(core, line_b, 0);
+    foreach (resident[i])
+      push_work(core, resident[i], 0);
+    wait_cores_done(8'(1 << core), 3000);
+    wait_quiet(3000);
+    binv_lines[core].delete();
+
+    // A waits on the held port
+    binv_policy[core] = BINV_HOLD;
+    wait_cycles(2);
+    push_work(evicting, line_of(tag + 18'd1, 6'd12, 2'd0), 0);
+    wait_cores_done(8'(1 << evicting), 3000);
+    push_work(evicting, line_of(tag + 18'd2, 6'd12, 2'd0), 0);
+    wait_cores_done(8'(1 << evicting), 3000);
+    wait_binv_on_port(core, line_a, 200, step);
+
+    // B or a binv_all queued behind it
+    for (int k = 0; k < CORES; k++)
+      alls[k] = binv_all_count[k];
+    if (parity) begin
+      for (int k = 0; k < CORES; k++)
+        parity_window[k] = 1;
+      line_e = line_of(tag + 18'd3, 6'd14, 2'd1);
+      ring_write(4'd2, 16'h0020);
+      ring_poll(4'd2, 16'h0020, 16'h0020, 1, {step, ", injection pending after the write"});
+      ring_wait(4);
+      push_work(evicting, line_e, 0);
+      wait_cores_done(8'(1 << evicting), 3000);
+      ring_wait(17);
+      ring_poll(4'd2, 16'h0020, 16'h0000, 1, {step, ", injection pending 16 ring cycles after the install"});
+      push_work(looking, line_e, 0);
+      wait_cores_done(8'(1 << looking), 3000);
+      for (int k = 0; k < CORES; k++)
+        if (k != core)
+          wait_binv_all(8'(1 << k), alls[k] + 1, 1000);
+      ring_wait(17);
+      ring_poll(4'd3, 16'hFFFF, 16'h0100, 1, {step, ", parity count of bank 1 after the lookup"});
+    end else begin
+      push_work(evicting, line_of(tag + 18'd1, 6'd13, 2'd1), 0);
+      wait_cores_done(8'(1 << evicting), 3000);
+      push_work(evicting, line_of(tag + 18'd2, 6'd13, 2'd1), 0);
+      wait_cores_done(8'(1 << evicting), 3000);
+    end
+
+    // sixteen hits with the port still held
+    fills   = fill_count[core];
+    refills = refill_count;
+    for (int i = 0; i < 16; i++)
+      push_work(core, resident[i % resident.size()], 0);
+    wait_cores_done(8'(1 << core), 1000);
+    if (fill_count[core] - fills != 16 || refill_count != refills)
+      fail($sformatf("%s: bench timing, %0d fills and %0d reads from L2 for sixteen hits",
+                     step, fill_count[core] - fills, refill_count - refills));
+    wait_binv_on_port(core, line_a, 0, {step, ", after sixteen hits"});
+
+    // B or the binv_all follows A at once
+    binv_policy[core] = BINV_READY;
+    waited = 0;
+    done   = 0;
+    while (!done && waited < 10) begin
+      @(posedge clk);
+      waited++;
+      done = parity ? binv_all_count[core] > alls[core] : binv_lines[core].size() >= 2;
+    end
+    if (parity) begin
+      expect_binvs(core, '{line_a}, step);
+      if (binv_all_count[core] != alls[core] + 1)
+        fail($sformatf("%s: core %0d received %0d binv_all within 10 cycles of raising binv_ready, expected 1",
+                       step, core, binv_all_count[core] - alls[core]));
+    end else begin
+      expect_binvs(core, '{line_a, line_b}, {step, ", 10 cycles after raising binv_ready"});
+    end
+    wait_quiet(3000);
+
+    // a later miss in bank 1 whose victim the core holds
+    if (!parity) begin
+      line_d = line_of(tag, 6'd15, 2'd1);
+      push_work(core, line_d, 0);
+      wait_cores_done(8'(1 << core), 3000);
+      push_work(evicting, line_of(tag + 18'd1, 6'd15, 2'd1), 0);
+      push_work(evicting, line_of(tag + 18'd2, 6'd15, 2'd1), 0);
+      waited = 0;
+      while ((work[evicting].size() > 0 || outstanding[evicting].size() > 0 || requesting[evicting])
+             && waited < 500) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (work[evicting].size() > 0 || outstanding[evicting].size() > 0 || requesting[evicting])
+        fail($sformatf("%s: two misses of core %0d in set 15 of bank 1 unanswered after 500 cycles",
+                       step, evicting));
+      wait_quiet(3000);
+      expect_binvs(core, '{line_a, line_b, line_d}, {step, ", miss in bank 1 after the release"});
+    end
+
+    for (int k = 0; k < CORES; k++)
+      parity_window[k] = 0;
+  endtask
+
+  task automatic run_binv_backlog();
+    l2_latency_min     = 6;
+    l2_latency_max     = 12;
+    l2_arready_percent = 100;
+    start_up(8'h2D);
+    check_binv_queued(4, 0, 18'h01A00);
+    check_binv_queued(6, 1, 18'h01B00);
+    sweep();
+  endtask
+
+  // CONTROL writes in pairs, one idle ring cycle apart and then in
+  // consecutive ring cycles. Two starts run two invalidate-alls, and two
+  // injection requests for one bank corrupt two installs there.
+  task automatic run_control_pairs();
+    int    alls [CORES];
+    int    waited;
+    bit    done;
+    string step;
+
+    l2_latency_min     = 6;
+    l2_latency_max     = 12;
+    l2_arready_percent = 100;
+    start_up(8'h3E);
+
+    for (int gap = 1; gap >= 0; gap--) begin
+      if (gap == 0)
+        step = "two starts in consecutive ring cycles";
+      else
+        step = "two starts one idle ring cycle apart";
+      for (int k = 0; k < CORES; k++)
+        alls[k] = binv_all_count[k];
+      expect_clearing_all();
+      expect_clearing_all();
+      ring_write_pair(16'h0001, gap);
+      waited = 0;
+      done   = 0;
+      while (!done && waited < 4000) begin
+        @(posedge clk);
+        waited++;
+        done = 1;
+        for (int k = 0; k < CORES; k++)
+          if (binv_all_count[k] < alls[k] + 2)
+            done = 0;
+      end
+      ring_wait(17);
+      ring_poll(4'd2, 16'h0001, 16'h0000, 1, {step, ", invalidate-all busy 16 ring cycles after the last binv_all"});
+      wait_cycles(200);
+      for (int k = 0; k < CORES; k++)
+        if (binv_all_count[k] != alls[k] + 2)
+          fail($sformatf("%s: core %0d received %0d binv_all, expected 2", step, k, binv_all_count[k] - alls[k]));
+      wait_clearing(0);
+    end
+
+    for (int k = 0; k < CORES; k++)
+      parity_window[k] = 1;
+    for (int gap = 1; gap >= 0; gap--) begin
+      int    bank;
+      line_t lines [2];
+
+      bank = 2 - gap;
+      if (gap == 0)
+        step = $sformatf("two injections into bank %0d in consecutive ring cycles", bank);
+      else
+        step = $sformatf("two injections into bank %0d one idle ring cycle apart", bank);
+      for (int k = 0; k < CORES; k++)
+        alls[k] = binv_all_count[k];
+      ring_write_pair(16'(1 << (4 + bank)), gap);
+      ring_wait(4);
+
+      // two installs, the second once the held request has crossed
+      for (int i = 0; i < 2; i++) begin
+        lines[i] = line_of(18'h03E00 + 18'(i), 6'(24 + i), 2'(bank));
+        push_work(0, lines[i], 0);
+        wait_cores_done(8'h01, 3000);
+        ring_wait(30);
+      end
+      ring_poll(4'd2, 16'h00F0, 16'h0000, 1, {step, ", injection pending after two installs"});
+
+      // each found by a lookup of another core
+      foreach (lines[i]) begin
+        push_work(1, lines[i], 0);
+        wait_cores_done(8'h02, 3000);
+      end
+      wait_quiet(3000);
+      ring_wait(17);
+      ring_poll(4'd3, 16'hFFFF, 16'h0200, 1, {step, ", parity counts of banks 0 and 1"});
+      ring_poll(4'd4, 16'hFFFF, gap == 0 ? 16'h0002 : 16'h0000, 1, {step, ", parity counts of banks 2 and 3"});
+      for (int k = 0; k < CORES; k++)
+        if (binv_all_count[k] != alls[k] + 2)
+          fail($sformatf("%s: core %0d received %0d binv_all, expected 2", step, k, binv_all_count[k] - alls[k]));
+    end
+    for (int k = 0; k < CORES; k++)
+      parity_window[k] = 0;
+    sweep();
+  endtask
+
+  // Every core fetches whenever its port allows, with three fetches
+  // unanswered at most, drawing at random from its own two of eight lines
+  // in one set. The L2 takes each AR at once and answers it after a fixed
+  // latency. No fetch may wait more than 2,000 cycles.
+  task automatic run_set_contention();
+    int    latencies [$];
+    line_t lines [CORES];
+
+    latencies          = '{5, 1, 2, 6, 60};
+    l2_arready_percent = 100;
+    l2_reorder         = 0;
+    l2_interleave      = 0;
+    l2_gap_percent     = 0;
+    start_up(8'h4F);
+
+    for (int i = 0; i < CORES; i++)
+      lines[i] = line_of(18'h04F00 + 18'(i), 6'd33, 2'd1);
+    for (int k = 0; k < CORES; k++)
+      own_lines[k] = '{lines[k], lines[(k + 1) % CORES]};
+    fetch_limit      = 3;
+    issue_percent    = 100;
+    refetch_percent  = 100;
+    fetch_wait_limit = 2000;
+    set_pool(8'hFF);
+    foreach (latencies[i]) begin
+      int fills [CORES];
+      l2_latency_min = latencies[i];
+      l2_latency_max = latencies[i];
+      longest_wait   = 0;
+      for (int k = 0; k < CORES; k++)
+        fills[k] = fill_count[k];
+      wait_cycles(3000);
+      $display("note: L2 latency %0d, longest fetch wait %0d cycles, lines per core %0d %0d %0d %0d %0d %0d %0d %0d",
+               latencies[i], longest_wait, fill_count[0] - fills[0], fill_count[1] - fills[1],
+               fill_count[2] - fills[2], fill_count[3] - fills[3], fill_count[4] - fills[4],
+               fill_count[5] - fills[5], fill_count[6] - fills[6], fill_count[7] - fills[7]);
+    end
+    set_pool(8'h00);
+    wait_cores_done(8'hFF, 3000);
+
+    fetch_wait_limit = 0;
+    fetch_limit      = 0;
+    issue_percent    = 60;
+    refetch_percent  = 10;
+    for (int k = 0; k < CORES; k++)
+      own_lines[k].delete();
+    sweep();
+  endtask
+
+  // rst_n falls while an AR waits for arready, for 3, 4 and 8 edges. The
+  // L2 slave checks that ARVALID drops from the first reset edge.
+  task automatic run_reset_ar();
+    int pulses [$];
+
+    pulses         = '{3, 4, 8};
+    l2_latency_min = 6;
+    l2_latency_max = 12;
+    start_up(8'h5C);
+    foreach (pulses[i]) begin
+      line_t line;
+      int    held;
+      int    waited;
+
+      line = line_of(18'h05C00 + 18'(i), 6'(40 + i), 2'(i));
+      l2_arready_percent = 0;
+      push_work(0, line, 0);
+      held   = 0;
+      waited = 0;
+      while (held < 3 && waited < 300) begin
+        @(posedge clk);
+        waited++;
+        held = axi_arvalid ? held + 1 : 0;
+      end
+      if (held < 3)
+        fail($sformatf("bench timing, no AR held before the reset of %0d edges", pulses[i]));
+      pulse_reset(pulses[i]);
+      l2_arready_percent = 100;
+      wait_clearing(2000);
+      wait_quiet(2000);
+    end
+    sweep();
+  endtask
+
+  // Sequences named in a comma-separated list, one after the other
+  task automatic run_sequences(string list);
+    string names [$];
+    int    start;
+
+    start = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+    foreach (names[i])
+      if (!(names[i] inside {"binv_backlog", "control_pairs", "set_contention", "reset_ar"})) begin
+        $display("BENCH FAIL unknown test %s", names[i]);
+        $finish;
+      end
+
+    // each sequence has its own watchdog
+    foreach (names[i]) begin
+      max_cycles = cycle + 40000;
+      case (names[i])
+        "binv_backlog":   run_binv_backlog();
+        "control_pairs":  run_control_pairs();
+        "set_contention": run_set_contention();
+        "reset_ar":       run_reset_ar();
+      endcase
+    end
+    finish_run();
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
   initial begin
@@ -1289,10 +1702,7 @@ module l15_icache_tb;
       "binv_hold":   run_binv_hold();
       "grant_epoch": run_grant_epoch();
       "shift":       run_shift();
-      default: begin
-        $display("BENCH FAIL unknown test %s", test);
-        $finish;
-      end
+      default:       run_sequences(test);
     endcase
   end
 

@@ -106,6 +106,14 @@ module l2_slave
     bursts.push_back(burst);
   endfunction
 
+  // ARVALID is low in every cycle that follows an edge sampling rst_n low
+  // (AMBA AXI and ACE Protocol Specification, section A3.1.2). RREADY keeps
+  // the allowance of two edges that the reset pipeline needs.
+  function automatic void check_arvalid_in_reset();
+    if (reset_history[1] && edges_seen >= 2 && arvalid)
+      fail("axi_arvalid high in the cycle after an edge that sampled rst_n low");
+  endfunction
+
   // Head burst of each ID, oldest first; AXI4 keeps one ID in order and
   // never interleaves its bursts.
   function automatic int choose_burst();
@@ -145,6 +153,7 @@ module l2_slave
       edges_seen    = edges_seen < 4 ? edges_seen + 1 : 4;
       if (reset_history[3] && edges_seen >= 4 && (arvalid || rready))
         fail($sformatf("AXI active while in reset (arvalid %b rready %b)", arvalid, rready));
+      check_arvalid_in_reset();
       bursts.delete();
       active     = -1;
       ar_waiting = 0;
@@ -156,6 +165,7 @@ module l2_slave
       edges_seen    = edges_seen < 4 ? edges_seen + 1 : 4;
       if (reset_history[3] && edges_seen >= 4 && (arvalid || rready))
         fail($sformatf("AXI active while in reset (arvalid %b rready %b)", arvalid, rready));
+      check_arvalid_in_reset();
 
       // AR
       if (ar_waiting && (!arvalid || ar_payload() != ar_held))
