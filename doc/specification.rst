@@ -837,9 +837,10 @@ hides the sequences after it. The sequences are listed below.
 ============== ===============================================================
 Sequence       Content
 ============== ===============================================================
-binv_backlog   a back-invalidation or a parity ``binv_all`` queued behind one
-               held on the port through sixteen hits, sent within 10 cycles
-               once the core accepts, and later misses in bank 1 completing
+binv_backlog   every port held on one back-invalidation while entries 0 to 3
+               and a parity ``binv_all`` queue behind it through sixteen
+               hits, all sent, ``binv_all`` first, at one per two cycles once
+               the cores accept, later misses in every bank completing
 control_pairs  two CONTROL starts and two injection requests, one idle ring
                cycle apart and in consecutive ring cycles, each carried out
                twice
@@ -852,10 +853,15 @@ reset_ar       ``rst_n`` pulses of 3, 4 and 8 edges while an AR waits for
 
 The ``workload`` run measures 128.0 bytes per cycle without bank conflicts,
 98.7 with all eight cores hitting in random banks, and a hit latency of 6
-cycles. Coverage passes the 90% bars of ``signoff coverage``, and ``signoff
-mutants`` catches 30 of 30 mutants and 20 of 20 in control logic at its
-default draw. At ``--seed 2`` it catches 29 of 30 and 18 of 20. Three
-mutants of that draw survive, and no check at the ports can catch them:
+cycles. Coverage passes the 90% bars of ``signoff coverage`` (614 of 617
+lines, 255 of 258 branches), and ``signoff mutants`` catches 28 of 30
+mutants and 20 of 20 in control logic at its default draw. The two
+survivors take the reset off bank 1's arbiter and off the crossbar's bank 0
+output stage. Both hold only grants and beats in flight, which drain during
+the three or more reset edges that the interface requires, so no check at
+the ports can catch them. At ``--seed 2`` it catches 29 of 30 and 18 of 20.
+Three mutants of that draw survive, and no check at the ports can catch
+them either:
 
 - one bit of the epoch increment stuck at 1, which still changes the epoch at
   every miss or retry, and epochs are compared only for equality,

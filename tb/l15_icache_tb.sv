@@ -1333,144 +1333,211 @@ module l15_icache_tb;
   // Each sequence starts from its own reset and ends with a sweep. A run
   // names one or more of them, and they are judged together at the end.
 
-  // A back-invalidation queued behind one that the core holds on its port.
-  // The core holds A, B and twelve lines of banks 2 and 3. Another core
-  // evicts A, which waits on the held port, and then B, or a tag parity
-  // error in bank 1 raises a binv_all instead. The core takes sixteen hits
-  // before it releases the port, and B or the binv_all must follow A.
-  task automatic check_binv_queued(int core, bit parity, logic [17:0] tag);
+  // Back-invalidations queued behind one that every core holds on its port.
+  // All eight cores hold two lines in set 12 of every bank and in set 13 of
+  // bank 0, the older one in the LRU way. Core 0 evicts the older line of set
+  // 12 in bank 0, which every port then holds, and then the four others,
+  // which fill entries 0 to 3 of every queue. A tag parity error found in
+  // bank 1 sets every invalidate-all flag. Each core takes sixteen hits, so
+  // that its sent count runs 16 or more past every fill number, and then
+  // raises binv_ready. The held line, the binv_all and the four queued lines
+  // must follow at one per two cycles.
+  task automatic check_binv_backlog(logic [17:0] tag);
     int    evicting;
+    int    installing;
     int    looking;
-    line_t line_a;
-    line_t line_b;
-    line_t line_d;
-    line_t line_e;
-    line_t resident [$];
-    int    alls [CORES];
-    int    fills;
-    int    refills;
+    int    limit;
     int    waited;
+    int    refills;
+    int    alls [CORES];
+    int    fills [CORES];
+    int    all_position [CORES];
     bit    done;
+    line_t held;
+    line_t queued [$];
+    line_t older [$];
+    line_t newer [$];
+    line_t fillers [$];
+    line_t later [$];
+    line_t injected;
     string step;
 
-    evicting = (core + 4) % CORES;
-    looking  = (core + 5) % CORES;
-    line_a   = line_of(tag, 6'd12, 2'd0);
-    line_b   = line_of(tag, 6'd13, 2'd1);
-    for (int i = 0; i < 12; i++)
-      resident.push_back(line_of(tag, 6'(16 + i / 2), 2'(2 + i % 2)));
-    if (parity)
-      step = $sformatf("core %0d, binv_all behind a held binv", core);
-    else
-      step = $sformatf("core %0d, binv behind a held binv", core);
+    evicting   = 0;
+    installing = 1;
+    looking    = 2;
+    held       = line_of(tag, 6'd12, 2'd0);
+    queued     = '{line_of(tag, 6'd13, 2'd0), line_of(tag, 6'd12, 2'd1),
+                   line_of(tag, 6'd12, 2'd2), line_of(tag, 6'd12, 2'd3)};
+    older      = {held, queued};
+    foreach (older[i]) begin
+      newer.push_back({tag + 18'd1, older[i][7:0]});
+      fillers.push_back({tag + 18'd2, older[i][7:0]});
+    end
+    injected = line_of(tag + 18'd3, 6'd14, 2'd1);
+    step     = "binv and binv_all queued behind a held binv";
 
-    // lines of the core
-    push_work(core, line_a, 0);
-    push_work(core, line_b, 0);
-    foreach (resident[i])
-      push_work(core, resident[i], 0);
-    wait_cores_done(8'(1 << core), 3000);
-    wait_quiet(3000);
-    binv_lines[core].delete();
-
-    // A waits on the held port
-    binv_policy[core] = BINV_HOLD;
-    wait_cycles(2);
-    push_work(evicting, line_of(tag + 18'd1, 6'd12, 2'd0), 0);
-    wait_cores_done(8'(1 << evicting), 3000);
-    push_work(evicting, line_of(tag + 18'd2, 6'd12, 2'd0), 0);
-    wait_cores_done(8'(1 << evicting), 3000);
-    wait_binv_on_port(core, line_a, 200, step);
-
-    // B or a binv_all queued behind it
+    // older lines first, so that they end in the LRU ways
     for (int k = 0; k < CORES; k++)
-      alls[k] = binv_all_count[k];
-    if (parity) begin
-      for (int k = 0; k < CORES; k++)
-        parity_window[k] = 1;
-      line_e = line_of(tag + 18'd3, 6'd14, 2'd1);
-      ring_write(4'd2, 16'h0020);
-      ring_poll(4'd2, 16'h0020, 16'h0020, 1, {step, ", injection pending after the write"});
-      ring_wait(4);
-      push_work(evicting, line_e, 0);
-      wait_cores_done(8'(1 << evicting), 3000);
-      ring_wait(17);
-      ring_poll(4'd2, 16'h0020, 16'h0000, 1, {step, ", injection pending 16 ring cycles after the install"});
-      push_work(looking, line_e, 0);
-      wait_cores_done(8'(1 << looking), 3000);
-      for (int k = 0; k < CORES; k++)
-        if (k != core)
-          wait_binv_all(8'(1 << k), alls[k] + 1, 1000);
-      ring_wait(17);
-      ring_poll(4'd3, 16'hFFFF, 16'h0100, 1, {step, ", parity count of bank 1 after the lookup"});
-    end else begin
-      push_work(evicting, line_of(tag + 18'd1, 6'd13, 2'd1), 0);
-      wait_cores_done(8'(1 << evicting), 3000);
-      push_work(evicting, line_of(tag + 18'd2, 6'd13, 2'd1), 0);
-      wait_cores_done(8'(1 << evicting), 3000);
+      foreach (older[i])
+        push_work(k, older[i], 0);
+    wait_cores_done(8'hFF, 3000);
+    wait_quiet(3000);
+    for (int k = 0; k < CORES; k++)
+      foreach (newer[i])
+        push_work(k, newer[i], 0);
+    wait_cores_done(8'hFF, 3000);
+    wait_quiet(3000);
+
+    // every port holds the first eviction
+    for (int k = 0; k < CORES; k++) begin
+      binv_lines[k].delete();
+      binv_policy[k] = BINV_HOLD;
+    end
+    wait_cycles(2);
+    push_work(evicting, fillers[0], 0);
+    wait_cores_done(8'(1 << evicting), 3000);
+    for (int k = 0; k < CORES; k++)
+      wait_binv_on_port(k, held, 200, step);
+
+    // entries 0 to 3 of every queue
+    for (int i = 1; i < fillers.size(); i++)
+      push_work(evicting, fillers[i], 0);
+    wait_cores_done(8'(1 << evicting), 3000);
+
+    // every flag from a parity error in bank 1
+    for (int k = 0; k < CORES; k++) begin
+      alls[k]          = binv_all_count[k];
+      parity_window[k] = 1;
+    end
+    ring_write(4'd2, 16'h0020);
+    ring_poll(4'd2, 16'h0020, 16'h0020, 1, {step, ", injection pending after the write"});
+    ring_wait(4);
+    push_work(installing, injected, 0);
+    wait_cores_done(8'(1 << installing), 3000);
+    ring_wait(17);
+    ring_poll(4'd2, 16'h0020, 16'h0000, 1, {step, ", injection pending 16 ring cycles after the install"});
+    push_work(looking, injected, 0);
+    wait_cores_done(8'(1 << looking), 3000);
+    ring_wait(17);
+    ring_poll(4'd3, 16'hFFFF, 16'h0100, 1, {step, ", parity count of bank 1 after the lookup"});
+
+    // sixteen hits on every core with its port held
+    refills = refill_count;
+    for (int k = 0; k < CORES; k++) begin
+      fills[k] = fill_count[k];
+      for (int i = 0; i < 16; i++)
+        push_work(k, newer[i % newer.size()], 0);
+    end
+    wait_cores_done(8'hFF, 1000);
+    if (refill_count != refills)
+      fail($sformatf("%s: bench timing, %0d reads from L2 during the hits", step, refill_count - refills));
+    for (int k = 0; k < CORES; k++) begin
+      if (fill_count[k] - fills[k] != 16)
+        fail($sformatf("%s: bench timing, core %0d received %0d lines for sixteen hits",
+                       step, k, fill_count[k] - fills[k]));
+      wait_binv_on_port(k, held, 0, {step, ", after sixteen hits"});
     end
 
-    // sixteen hits with the port still held
-    fills   = fill_count[core];
-    refills = refill_count;
-    for (int i = 0; i < 16; i++)
-      push_work(core, resident[i % resident.size()], 0);
-    wait_cores_done(8'(1 << core), 1000);
-    if (fill_count[core] - fills != 16 || refill_count != refills)
-      fail($sformatf("%s: bench timing, %0d fills and %0d reads from L2 for sixteen hits",
-                     step, fill_count[core] - fills, refill_count - refills));
-    wait_binv_on_port(core, line_a, 0, {step, ", after sixteen hits"});
-
-    // B or the binv_all follows A at once
-    binv_policy[core] = BINV_READY;
+    // The port takes one back-invalidation per two cycles, and binv_ready
+    // rises one edge after the release because the core registers it.
+    limit = 2 * (BANKS + 2);
+    @(negedge clk);
+    for (int k = 0; k < CORES; k++) begin
+      binv_policy[k]  = BINV_READY;
+      all_position[k] = -1;
+    end
     waited = 0;
     done   = 0;
-    while (!done && waited < 10) begin
-      @(posedge clk);
+    while (!done && waited < limit + 10) begin
+      @(negedge clk);
       waited++;
-      done = parity ? binv_all_count[core] > alls[core] : binv_lines[core].size() >= 2;
+      done = 1;
+      for (int k = 0; k < CORES; k++) begin
+        if (all_position[k] < 0 && binv_all_count[k] > alls[k])
+          all_position[k] = binv_lines[k].size();
+        if (binv_lines[k].size() < queued.size() + 1 || binv_all_count[k] == alls[k])
+          done = 0;
+      end
     end
-    if (parity) begin
-      expect_binvs(core, '{line_a}, step);
-      if (binv_all_count[core] != alls[core] + 1)
-        fail($sformatf("%s: core %0d received %0d binv_all within 10 cycles of raising binv_ready, expected 1",
-                       step, core, binv_all_count[core] - alls[core]));
-    end else begin
-      expect_binvs(core, '{line_a, line_b}, {step, ", 10 cycles after raising binv_ready"});
+    $display("note: %s, all sent %0d cycles after the release", step, waited);
+    if (!done || waited > limit)
+      fail($sformatf("%s: back-invalidations still missing or late %0d cycles after the release, allowed %0d",
+                     step, waited, limit));
+    for (int k = 0; k < CORES; k++) begin
+      if (binv_all_count[k] != alls[k] + 1)
+        fail($sformatf("%s: core %0d received %0d binv_all after the release, expected 1",
+                       step, k, binv_all_count[k] - alls[k]));
+      else if (all_position[k] != 1)
+        fail($sformatf("%s: core %0d received binv_all after %0d lines, expected after the held one",
+                       step, k, all_position[k]));
+      expect_binvs_unordered(k, '{held}, queued, step);
     end
     wait_quiet(3000);
 
-    // a later miss in bank 1 whose victim the core holds
-    if (!parity) begin
-      line_d = line_of(tag, 6'd15, 2'd1);
-      push_work(core, line_d, 0);
-      wait_cores_done(8'(1 << core), 3000);
-      push_work(evicting, line_of(tag + 18'd1, 6'd15, 2'd1), 0);
-      push_work(evicting, line_of(tag + 18'd2, 6'd15, 2'd1), 0);
-      waited = 0;
-      while ((work[evicting].size() > 0 || outstanding[evicting].size() > 0 || requesting[evicting])
-             && waited < 500) begin
-        @(posedge clk);
-        waited++;
-      end
-      if (work[evicting].size() > 0 || outstanding[evicting].size() > 0 || requesting[evicting])
-        fail($sformatf("%s: two misses of core %0d in set 15 of bank 1 unanswered after 500 cycles",
-                       step, evicting));
-      wait_quiet(3000);
-      expect_binvs(core, '{line_a, line_b, line_d}, {step, ", miss in bank 1 after the release"});
+    // Later misses in set 12 of every bank, the second evicting a line that
+    // every core holds, must complete because no entry stays busy.
+    for (int b = 0; b < BANKS; b++)
+      later.push_back(line_of(tag + 18'd4, 6'd12, 2'(b)));
+    for (int b = 0; b < BANKS; b++)
+      later.push_back(line_of(tag + 18'd5, 6'd12, 2'(b)));
+    foreach (later[i])
+      push_work(looking, later[i], 0);
+    waited = 0;
+    while ((work[looking].size() > 0 || outstanding[looking].size() > 0 || requesting[looking])
+           && waited < 500) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (work[looking].size() > 0 || outstanding[looking].size() > 0 || requesting[looking])
+      fail($sformatf("%s: misses of core %0d in set 12 unanswered after 500 cycles", step, looking));
+    wait_quiet(3000);
+    for (int k = 0; k < CORES; k++) begin
+      line_t evicted [$];
+      evicted = '{newer[0], newer[2], newer[3], newer[4]};
+      if (k == evicting)
+        evicted = {evicted, fillers[0], fillers[2], fillers[3], fillers[4]};
+      expect_binvs_unordered(k, '{held}, {queued, evicted}, {step, ", misses in set 12 after the release"});
     end
 
     for (int k = 0; k < CORES; k++)
       parity_window[k] = 0;
   endtask
 
+  // As expect_binvs, but the lines after the first ones may come in any
+  // order, so both lists are compared with those lines sorted.
+  function automatic void expect_binvs_unordered(int core, line_t first [$], line_t rest [$], string step);
+    line_t seen [$];
+    line_t wanted [$];
+    line_t tail [$];
+    string seen_text;
+    string wanted_text;
+
+    seen = binv_lines[core];
+    while (seen.size() > first.size())
+      tail.push_front(seen.pop_back());
+    tail.sort();
+    seen = {seen, tail};
+    tail = rest;
+    tail.sort();
+    wanted = {first, tail};
+
+    seen_text   = "";
+    wanted_text = "";
+    foreach (seen[i])
+      seen_text = {seen_text, $sformatf(" %h", seen[i])};
+    foreach (wanted[i])
+      wanted_text = {wanted_text, $sformatf(" %h", wanted[i])};
+    if (seen_text != wanted_text)
+      fail($sformatf("%s: core %0d accepted binv of {%s }, expected {%s }, the last %0d in any order",
+                     step, core, seen_text, wanted_text, rest.size()));
+  endfunction
+
   task automatic run_binv_backlog();
     l2_latency_min     = 6;
     l2_latency_max     = 12;
     l2_arready_percent = 100;
     start_up(8'h2D);
-    check_binv_queued(4, 0, 18'h01A00);
-    check_binv_queued(6, 1, 18'h01B00);
+    check_binv_backlog(18'h01A00);
     sweep();
   endtask
 
