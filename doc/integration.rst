@@ -182,10 +182,10 @@ Software must follow two rules:
 
 The block has 32 scan chains in four shift groups of 8 chains. Chain i of
 group g uses ``scan_in`` and ``scan_out`` bit 8g + i and runs through the
-group's flops in the i-th horizontal slice of the block, so its length
-follows the group's size (407 to 421 flops). The chain map names every
-flop's position (section 8). The test procedure, the group clocks and the rotation are given in the L1.5
-Instruction Cache Specification, section 7.
+group's flops in the i-th horizontal slice of the block, so its length follows
+the group's size (407 to 421 flops). The chain map names every flop's position
+(section 8). The test procedure, the group clocks and the rotation are given
+in the L1.5 Instruction Cache Specification, section 7.
 
 7  Power and Routing
 ====================
@@ -193,10 +193,10 @@ Instruction Cache Specification, section 7.
 Power bumps stand on a 50 um grid from (25, 25) um at the die's lower-left
 corner, VDD where the sum of the row and column indices is even and VSS
 elsewhere. A bump whose 16 um pad lies wholly inside the die feeds the M9
-straps under it along the pad's whole length. Eighteen bumps qualify, nine
-per rail, and each feeds two M9 straps. The flow writes these feed points as
-a power sources file for the IR analysis. The grid is given in the L1.5 Instruction Cache Specification,
-section 8.4.
+straps under it along the pad's whole length. Eighteen bumps qualify, nine per
+rail, and each feeds two M9 straps. The flow writes these feed points as a
+power sources file for the IR analysis. The grid is given in the L1.5
+Instruction Cache Specification, section 8.4.
 
 Signals route on M1 to M7. Every third M7 track (1,567 of 4,699) is left free
 across the block for the cluster's load-store buses, and M8 and M9 carry power

@@ -206,14 +206,14 @@ Addr  Name             Access Reset   Fields
 ===== ================ ====== ======= =========================================
 
 Bits not listed read 0. A read returns the values of all writes that entered
-before it. The error counts saturate at 255 and are reset only by ``rst_n``. A read returns a count as it stood at most 16 ``ring_clk`` cycles
-earlier.
+before it. The error counts saturate at 255 and are reset only by ``rst_n``. A
+read returns a count as it stood at most 16 ``ring_clk`` cycles earlier.
 
 All ARs presented 16 ``ring_clk`` cycles or more after a CODE_BASE write flit
 enters the node use the new value. An AR presented earlier carries the old or
-the new base. Lines already in the cache are kept across a change of CODE_BASE, so
-software changes it with the cores stopped and writes an invalidate-all at
-least 16 ``ring_clk`` cycles after it.
+the new base. Lines already in the cache are kept across a change of
+CODE_BASE, so software changes it with the cores stopped and writes an
+invalidate-all at least 16 ``ring_clk`` cycles after it.
 
 A write of CONTROL bit 0 starts an invalidate-all (L1.5 Instruction Cache
 Specification, section 3.8). CONTROL bit 0 reads 1 from that write until at
@@ -270,31 +270,32 @@ ring            unaffected, and reads show the flits entering from one edge
 =============== ============================== ================================
 
 Up to edge e + 2 the clk-side ports other than AR behave as in normal
-operation, and a transfer at those edges may be lost with the reset. ``rst_n`` also resets each
-core's fetch interface. The core drops its outstanding fetches and any partly
-received line and keeps its L0 contents, which the ``binv_all`` after the reset
-invalidates. After ``rst_n`` the cache clears its tags in 64 cycles and reloads
-the clk-side code base from the ring, so the ring side must be out of reset
-with ``ring_clk`` running. It then sends ``binv_all`` to all cores, and each
-fetch port opens when its core accepts it, about 74 cycles after ``rst_n``
-rises when the core accepts at once. A fetch presented from edge h on is
-accepted then and misses. An invalidate-all in progress at the reset,
-or reaching the clk side during it, is replaced by the clear of the reset and
-``binv_all``. A start written from edge e until the fetch ports reopen is
-either replaced by the clear of the reset or run after it. Parity error counts
-read 0, and ring register values are kept. Injection requests that the clk
-side has taken are dropped. One written while another was pending may be
-carried out after the reset or lost, and CONTROL shows which within 16
-``ring_clk`` cycles after edge h.
+operation, and a transfer at those edges may be lost with the reset. ``rst_n``
+also resets each core's fetch interface. The core drops its outstanding
+fetches and any partly received line and keeps its L0 contents, which the
+``binv_all`` after the reset invalidates. After ``rst_n`` the cache clears its
+tags in 64 cycles and reloads the clk-side code base from the ring, so the
+ring side must be out of reset with ``ring_clk`` running. It then sends
+``binv_all`` to all cores, and each fetch port opens when its core accepts it,
+about 74 cycles after ``rst_n`` rises when the core accepts at once. A fetch
+presented from edge h on is accepted then and misses. An invalidate-all in
+progress at the reset, or reaching the clk side during it, is replaced by the
+clear of the reset and ``binv_all``. A start written from edge e until the
+fetch ports reopen is either replaced by the clear of the reset or run after
+it. Parity error counts read 0, and ring register values are kept. Injection
+requests that the clk side has taken are dropped. One written while another
+was pending may be carried out after the reset or lost, and CONTROL shows
+which within 16 ``ring_clk`` cycles after edge h.
 
-After ``ring_rst_n``, CODE_BASE is 0, CONTROL shows only what the clk side
-has taken, which runs to its end, and a start or injection still held in the
-node is lost. The parity counts read 0 until the ring copy is refreshed from
-the clk side, at most 16 ``ring_clk`` cycles after the reset ends. ARs presented 16 ``ring_clk`` cycles
-or more after the reset ends use base 0, and earlier ones the old base or 0.
-A flit presented at the first edge at which ``ring_rst_n`` is sampled high is
-taken normally. An invalidate-all or injection written less than 16
-``ring_clk`` cycles before the reset is either carried out in full or lost.
+After ``ring_rst_n``, CODE_BASE is 0, CONTROL shows only what the clk side has
+taken, which runs to its end, and a start or injection still held in the node
+is lost. The parity counts read 0 until the ring copy is refreshed from the
+clk side, at most 16 ``ring_clk`` cycles after the reset ends. ARs presented
+16 ``ring_clk`` cycles or more after the reset ends use base 0, and earlier
+ones the old base or 0. A flit presented at the first edge at which
+``ring_rst_n`` is sampled high is taken normally. An invalidate-all or
+injection written less than 16 ``ring_clk`` cycles before the reset is either
+carried out in full or lost.
 
 ``ring_clk`` may stop while ``rst_n`` is high. The clk side keeps its code
 base, and the ring node goes on when ``ring_clk`` runs again.

@@ -301,9 +301,9 @@ the lines in the return path), so the comparison is exact while sent lags
 wait_for. The sent count goes on counting while the port holds an earlier
 back-invalidation, and can run 16 or more past wait_for, where the comparison
 alone would wrap. Each fill counted in wait_for has committed and depends only
-on the return path and on AXI4, not on a queue entry. A fill committed after the eviction may overtake the
-back-invalidation, which leaves a stale presence bit and never a stale L0
-line.
+on the return path and on AXI4, not on a queue entry. A fill committed after
+the eviction may overtake the back-invalidation, which leaves a stale presence
+bit and never a stale L0 line.
 
 The invalidate-all flag {pending, wait_for} sits beside the entries. A request
 sets pending and records the current commit count, and a request while pending
@@ -504,9 +504,10 @@ A reset of ``rst_n`` alone does the following:
 A reset of ``ring_rst_n`` alone resets the ring-domain registers (CODE_BASE
 and CONTROL to 0, the ring copy of the parity counts to 0) and drops incoming
 flits while it lasts. The clk side keeps running. The continuous transfers
-then bring CODE_BASE = 0 to the clk side, where ARs presented afterwards use it,
-and refresh the ring copy of the parity counts. After ``ring_rst_n`` the ring
-side starts its first transfer only once the clk side's acknowledge is low.
+then bring CODE_BASE = 0 to the clk side, where ARs presented afterwards use
+it, and refresh the ring copy of the parity counts. After ``ring_rst_n`` the
+ring side starts its first transfer only once the clk side's acknowledge is
+low.
 
 No port accepts a transfer while the logic behind it is in reset. The exact
 behaviour at each port is given in the L1.5 Instruction Cache Interface, and

@@ -492,8 +492,9 @@ grt                 3,768 s      setup -41.23 ps (TNS 1.244 ns), hold -6.10 ps
 route               9,073 s      first detailed route 2 h 6 min on 14 threads,
                                  14 rounds, no violation, 37.1 GB peak
 eco_first_edits     1,624 s      the figures of section 10 to the digit
-eco_first           running      two nets unrouted by hand; DRT-1231 on a
-                                 third pin, next attempt running
+eco_first           lost         two nets unrouted by hand; DRT-1231 on a
+                                 third pin, the next attempt lost with the
+                                 machine
 =================== ============ ==============================================
 
 The global route stage ended with the figures of the releases of 56959b9
@@ -519,14 +520,10 @@ pin, the pin of the second stop in the release of 65c4c5a:
    [ERROR DRT-1231] Pin u_request_queue_4.queue_entry\[1\].line\[5\]$_DFF_P_/SE does not have access point
 
 So the two nets unrouted by hand did not spare the pass a stop. The loop
-unrouted that net (FLW-0998) and began the next attempt, which was
-running when this record was written, and the
-second and third passes, the final stage and sign-off had not run. The
-build folder keeps every stage up to the first pass's edits with its
-stamp, so ``make signoff`` in the same clone starts again at that route.
-On this machine the stages to the end of the route stage took 4.1 hours,
-and at the pass and sign-off times of sections 8 and 9 the whole
-release takes about 10 hours, longer than a working session.
+unrouted that net (FLW-0998) and began the next attempt. The machine was
+replaced during that attempt, and the build folder was lost with it, so
+the second and third passes, the final stage and sign-off never ran. On
+that machine the stages to the end of the route stage took 4.1 hours.
 
 The router stops with DRT-1231 when a pin of a net that it must connect
 in a worker has no access point inside the worker's route box

@@ -156,8 +156,13 @@ release of 3e082f6   3e082f6           ECO pass 1   -2.35 ps    -3.70 ps    +10.
                                                     stage       stage
                                                     -167.40 ps) -4.19 ns)
 release of 1e63e2f   1e63e2f (flow     ECO pass 1   as 3e082f6  as 3e082f6  as       not       0 after not recorded
-(``base``)           files of          route        to the      to the      3e082f6  recorded  route
-                     3e082f6)          running      digit       digit                          stage
+(``base``)           files of          route, lost  to the      to the      3e082f6  recorded  route
+                     3e082f6)          with its     digit       digit                          stage
+                                       machine
+release of 2369a08   2369a08, RTL      running      -58.96 ps   -4.01 ns    -14.87   not       not run 23,174 um2 (53%)
+(``base``)           mended                         global      global      ps       recorded          at global route
+                                                    route       route       global
+                                                                            route
 ==================== ================= ============ =========== =========== ======== ========= ======= =====================
 
 WNS and TNS marked placed or CTS use placement parasitics, and those marked
@@ -244,7 +249,8 @@ The release of commit 3e082f6 stopped in the route of its first ECO pass
 when its machine was replaced, and the release of commit 1e63e2f, with
 the same flow files, started again from an empty build folder on the new
 machine and repeated its figures to the digit up to that route (Run
-Record: Release of the Three-Pass ECO Flow, sections 10 and 11).
+Record: Release of the Three-Pass ECO Flow, sections 10 and 11). It was
+lost with its machine in the same route.
 
 The release of commit 765f0af ran ``make signoff`` from an empty build
 folder on a slower machine, through the route stage (no detailed-route

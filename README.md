@@ -24,97 +24,61 @@ implementation runs.
 
 ## Status
 
-The design is not signed off. The flow runs from RTL to GDS, and ten runs
-have been routed with no detailed-route violation. The latest is the
-release of `765f0af`, rebuilt from an empty build folder and read by
-sign-off, whose figures the table below gives (next paragraph). The one
-before it (flow
-variant `eco6`, commit `c0b3595`, RTL of `e097528`) is the new ECO stage,
-`make eco`, on the routed block of the routed repair run of two passes
-(`bal3`): two passes that each extract the routed block, decide repairs
-from those parasitics and apply them to the routed database itself, then
-route the changed nets. It ran as `make VARIANT=eco6 eco` and `make
-final`, with the earlier stages stamped from `bal3`. One whole sign-off
-run (`signoff run signoff/l15_icache.toml -D variant=eco6 --record`), the
-shift configuration and the own checks read it. Electrical is clean for
-the first time (32 pins over the slew limit in `bal3`); that whole run
-reads SIGNOFF FAIL only because `signoff/pending` still held the
-electrical row, which has since been removed; a run of that check alone
-with the row removed (`--only electrical`) passes, 19 of 19 items. 25
-further checks pass,
-among them lock, design, bench, coverage, mutants, gate simulation, size,
-equivalence, RTL comparison, structure, crossings, placement, macros,
-grid, routing, DRC, LVS, corners, parasitics, SDC, constrained,
-exceptions, goals, power with both workloads and the IR drop of both
-workloads on both rails. Hold is met in every mode and corner. Slack and
-clocks stay open, as listed in `signoff/pending`: setup -20.8 ps at SS on
-14 endpoints (76 ps in all), one port register 1.6 ps beyond the 50 ps port
-skew, and clock slew of 62.1 ps at TT on five clock pins. The figures
-below name their run, and the runs are recorded in Run Record: Change on
-the Routed Block.
+The design is not signed off. Commit `2369a08` changes the RTL to mend
+four faults at the ports: a back-invalidation queued behind a held port
+stayed hidden once the core had received 16 or more lines meanwhile, a
+second invalidate-all start or parity injection written in the ring cycle
+after the first was lost, cores missing on one set could starve the
+others, and `axi_arvalid` stayed high for two cycles into `rst_n`. Each
+mend has a bench sequence that failed on the RTL before it (L1.5
+Instruction Cache Specification, section 10.1). The same commit gives
+`scan_en` the 1.0 ns outside share in the shift constraints, and `make
+check_scan_enable` (commit `aa9f575`) times `scan_en` on the routed block,
+which no sign-off mode does, because each holds it by case analysis.
 
-No release from a clean checkout has yet passed sign-off (Run Record:
-Release of the Three-Pass ECO Flow). The latest one through sign-off, of
-commit `765f0af` (with the documents of `d62d1e6`), ran from an empty
-build folder on a machine whose stages take 2.4 to 2.9 times as long as
-before: 4.6 hours to the end of the route stage, whose first detailed
-route took 2 h 39 min on 14 threads and left no violation, and 2.4 hours
-for the first ECO pass, whose detailed route stopped twice with DRT-1231
-and routed clean at the third attempt. That pass took the block from
-setup -166.01 ps and hold -21.47 ps to -37.92 ps and -6.01 ps, and the
-second pass predicted -14.98 ps and +10.01 ps. The second pass routed at
-the first attempt in 53 minutes (setup -31.29 ps, hold +5.06 ps, no port
-register over 50 ps), and the third decided 40 edits for -15.06 ps. Each
-pass routes 16 to 21 ps worse than it predicts, because the resizer gives
-the nets of every cell it resizes a placement estimate, which reads the
-path across the block to bank 0's arbiter 111 ps short (Run Record:
-Change on the Routed Block, section 8). The third pass routed at the first attempt, the final stage wrote the GDS, and sign-off read the release (`make signoff`, commit `d62d1e6`'s files) as SIGNOFF FAIL with 26 checks passed: setup -17.7 ps at SS on 7 endpoints (open), slew at SS on six pins of the third pass's repeaters in bank 2 (failed), and clocks failing only because its pending row was still listed, with port skew 37.2 ps and clock slew 51.8 ps at TT now within their limits. The own checks and the views passed. Each ECO pass
-is two stages, its edits and its route, that a later run resumes from.
+The release of commit `2369a08` (`make signoff` from an empty build
+folder) is the first layout of the mended RTL and the first to route the
+ECO steps of commits `db19074` and `5a46ece`. It was running when these
+figures were written. Until it ends, the layout figures in the table
+below are those of the release of `765f0af`, with the RTL of `e097528`,
+the latest one through sign-off: SIGNOFF FAIL with 26 checks passed,
+setup -17.7 ps at SS on 7 endpoints, slew over the limit at SS on six
+pins, hold met in every mode and corner. The release of `1e63e2f`, with
+the same RTL and the flow files of `3e082f6`, repeated the earlier
+releases' figures to the digit through the first ECO pass's edits and was
+lost with its machine during that pass's route. The releases are
+recorded in Run Record: Release of the Three-Pass ECO Flow, and the ECO
+steps in Run Record: Change on the Routed Block.
 
-The later clock step of the ECO script now takes a clock gate whose
-registers would lose hold, when each of their short pins has a place for a
-delay cell (commit `db19074`). On the release's first routed pass it put
-one buffer at each of five miss entry gates and predicted setup +0.40 ps
-and hold +10.00 ps, against -14.98 ps under the old rule. It has not been
-routed; the release of `765f0af` ran the old rule.
-
-Commit `5a46ece` gives the ECO decision session the extracted networks of
-every net whose pins are unchanged after each resizing step, in place of
-the placement estimates that the resizer leaves on them, repeats the
-sizing in rounds keeping the best, and puts the repeater of a net driven
-by a register or hold buffer beside its driver (Run Record: Change on the
-Routed Block, section 9). Replaying the release's second-pass edits, it
-read setup -30.29 ps where the routed result read -31.29 ps and the
-decision had predicted -14.98 ps. On a copy of the release's first routed
-pass, its decision session predicted setup -2.37 ps (one clock gate
-enable) and hold +10.00 ps; on the second, a session before the sizing
-kept its best round predicted +0.13 ps and +10.01 ps. None of this has
-been routed yet.
-
-The RTL is frozen at commit `e097528`. The only change since the first
-freeze (commit `8ce8862`) takes the constant bank bits of each bank's
-back-invalidation line out of registers, after sign-off's RTL comparison
-could not match the registers that synthesis had made constants (Run
-Record: First Routed Block). A later change needs a reason from a report, a
-review or a failing test. The outline, fixed in `flow/floorplan.mk` from the
-measured area at 47%, is a die of 300.726 x 152.280 um and a core of
+The RTL stands at commit `2369a08`. Since the first freeze (commit
+`8ce8862`) it has changed twice: commit `e097528` took the constant bank
+bits of each bank's back-invalidation line out of registers, after
+sign-off's RTL comparison could not match the registers that synthesis
+had made constants (Run Record: First Routed Block), and commit `2369a08`
+mends the four faults above. A later change needs a reason from a report,
+a review or a failing test. The outline, fixed in `flow/floorplan.mk` from
+the measured area at 47%, is a die of 300.726 x 152.280 um and a core of
 296.406 x 147.960 um (548 rows).
 
-The block is flat, so no timing across a hierarchy applies.
+The block is flat, so no timing across a hierarchy applies. The table
+gives each target against its latest measurement. Rows that name the
+release of `765f0af` or the ECO stage run (`eco6`) measure the RTL of
+`e097528`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Fill rate, no bank conflict | at least 128 B/cycle | 128 B/cycle | bench `workload` (`make test`, commit `e097528`) |
+| Fill rate, no bank conflict | at least 128 B/cycle | 128 B/cycle | bench `workload` (`make test`, commit `f1c0ab9`) |
 | Hit latency | at most 8 cycles | 6 cycles | bench `workload` |
 | Fill rate, all cores in random banks | (follows from the depth) | 98.7 B/cycle | bench `workload` |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | `make test` |
-| Coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches | sign-off, ECO stage run |
-| Instances (synthesis, `RETURN_DEPTH` 2) | about 52,000 | 52,240 | sign-off size, ECO stage run |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | `make test`, commit `f1c0ab9` |
+| Coverage | 90% of lines and branches | 99.5% of lines (614 of 617), 98.8% of branches (255 of 258) | `make test`, commit `f1c0ab9` |
+| Instances (synthesis, `RETURN_DEPTH` 2) | about 52,000 | 52,858 | synthesis report, release of `2369a08` |
 | Utilization (cells, taps, macros over core) | 47% at the start | 47.27% at the floorplan, 52.24% routed | `make check_final`, ECO stage run |
 | Setup, all modes, SS and FF, extracted, 5% OCV | closed | func SS -17.7 ps (7 endpoints, 74 ps in all); func TT and FF, capture and shift met | sign-off, release of `765f0af` (ECO stage run `eco6`: -20.8 ps, 14 endpoints) |
 | Hold, all modes | closed | met in every mode at SS, TT and FF (worst +8.3 ps) | sign-off, release of `765f0af` (ECO stage run `eco6`: +7.6 ps) |
 | Global-route overflow | none | 175 after 10 rounds, left to the detailed router | `make grt`, clock balance run (the routed repair and ECO stage runs start from it) |
 | Detailed-route violations | none | 0 after each ECO pass (8 rounds in 19.5 minutes, then 5 in 16 minutes, on 14 threads) | ECO stage run (the route of `bal3` it started from: 0 after 17 rounds) |
+| `scan_en` in shift, pin to every pin it reaches (SS, extracted, 5% OCV) | 1.5 ns less setup and 30 ps | not yet run on a routed block; on the placed block of `2369a08` with placement estimates, latest arrival 691.3 ps, slack +721.3 ps on 13,482 pins | `make check_scan_enable` |
 | Port register skew | within 5% of the period (50 ps) | 37.2 ps (func, SS), none over | sign-off, release of `765f0af` (ECO stage run `eco6`: 51.6 ps, 1 over) |
 | Clock slew at TT | at most 60 ps | 51.8 ps (bank 2's arbiter grant tag registers), none over | sign-off, release of `765f0af` (ECO stage run `eco6`: 62.1 ps, 5 over) |
 | Slew, capacitance | within Liberty and SDC limits | slew at SS: 6 pins over, worst 345 ps (limit 320) at the third ECO pass's repeaters in bank 2; capacitance passes | sign-off, release of `765f0af` (ECO stage run `eco6`: no pin over) |
@@ -144,22 +108,8 @@ The open items are listed in `signoff/pending` with their figures. In short:
   later pass to read its own routed result, and the estimates of its new
   nets read 20 to 50% short. Since commit `5a46ece` such repeaters sit
   beside their register or hold buffer drivers; not yet routed.
-- Port register skew (37.2 ps) and clock slew at TT (51.8 ps) now pass in
-  the release, so their pending row was removed.
-- The release of commit `3e082f6` reached the first ECO pass's route
-  and was lost with its machine. The release of commit `1e63e2f`, with
-  the same flow files, started again from an empty build folder and
-  repeated its figures to the digit (Run Record: Release of the
-  Three-Pass ECO Flow, sections 10 and 11): route stage in 9,073 s with
-  no violation, first-pass edits decided for setup -2.35 ps and hold
-  +10.01 ps (1,201 edits). Its first pass's route ran after the two nets
-  on which the earlier release's route had stopped (DRT-1231) were
-  unrouted by hand with the stage's own script, and stopped on a third
-  scan enable pin about 50 minutes in; the loop's next attempt runs. It
-  continues from its
-  stamps; on the present machine a release takes about 10 hours, longer
-  than a working session. The release of `765f0af` is the latest one
-  through sign-off.
+- No layout of the mended RTL of `2369a08` has been through sign-off yet;
+  its release was running when these figures were written.
 - DRT-1231 stops the first ECO pass's route at scan enable pins of
   untouched nets, 10 to 46 minutes into an attempt; the stage's loop
   unroutes the pin's net and routes again. The cause read in the router's
@@ -172,7 +122,7 @@ The open items are listed in `signoff/pending` with their figures. In short:
   the routed and sign-off figures. New nets (delay cells, clock buffers,
   repeaters) are still estimated.
 - The later clock rule of commit `db19074` and the kept networks have not
-  yet been routed; the release of `1e63e2f` is the first to route them.
+  yet been routed; the release of `2369a08` is the first to route them.
 - Hold cells stand at 9.80% of cell area, 0.20 points under the limit.
 - Each detailed route, full or after an ECO pass, takes about 37 GB, so
   routes run one at a time; the route stage took 3.1 hours in the release
@@ -186,8 +136,17 @@ The open items are listed in `signoff/pending` with their figures. In short:
   (`limits_cells` in `signoff/pending`).
 - Three mutants that survive at the second draw (`--seed 2`, 29 of 30 and 18
   of 20 caught); the specification gives why no port check can catch them.
-- `axi_arvalid` may stay high up to two cycles into `rst_n` (a documented
-  deviation).
+- The four bench sequences of the port faults share the twelfth bench
+  run, because the sign-off allows twelve, so a failure in one hides
+  those after it.
+- Two mutants of the default draw survive: the reset taken off bank 1's
+  arbiter and off the crossbar's bank 0 output stage. Both hold only
+  grants and beats in flight, which drain during the three or more reset
+  edges that the interface now requires; with one-edge pulses the bench
+  caught both.
+- `make check_scan_enable` has run only on a placed database with
+  placement estimates and, for its extraction, on the platform's routed
+  `gcd`; it has not yet read a routed block of this design.
 
 ## Tools
 
@@ -207,6 +166,7 @@ reset-four-state`, and the Debian package `rumur` for `make model`.
 | `make signoff` | Every stage to GDS, then side by side `signoff run` on both configurations (the second gives power and IR drop with the shift workload), the own checks and the views |
 | `make scan-shift` | Staggered shift simulation of the final netlist through every chain |
 | `make check_floorplan_final`, `make check_final` | Groups, chains, utilization, SLVT share and hold-cell share of the final block |
+| `make check_scan_enable` | `scan_en` in shift against its 1.5 ns on the extracted final block at SS (`SCAN_ENABLE_PARASITICS=placement` times a placed database with placement estimates) |
 | `make reset-four-state` | Icarus four-state simulation: no control output unknown after reset |
 | `make views` | Hand-off views in `build/views`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, chain map |
 | `make pictures` | Layout, routing and grid pictures of a stage's database (`PICTURE_DB`) |
@@ -245,7 +205,8 @@ take the wires off their nets.
 
 Each own check has a target that runs it on a broken input and passes only
 if the check fails there: `make scan-shift-bad`, `check_chains_bad`,
-`check_grid_bad`, `check_final_bad`, `reset-four-state-bad` and
-`views-bad`.
+`check_grid_bad`, `check_final_bad`, `check_scan_enable_bad` (a 3 mm
+detour on the `scan_en` port net, and a placed database that must be
+refused), `reset-four-state-bad` and `views-bad`.
 
 `build/` holds every run and is not committed.
