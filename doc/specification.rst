@@ -892,8 +892,26 @@ Two Murphi models are checked with ``make model``, outside CI. The message
 model holds the protocol of sections 3.1, 3.3 and 3.5 to 3.8 with one bank,
 one-entry back-invalidation queues and two cores. The pipeline model holds
 the arbiter, compare stage, data SRAM slots and return path of sections 2.3
-to 3.5 at each clock edge. Nine configurations pass, and seven seeded faults
-are each caught by their property (Run Record: Model Checking).
+to 3.5 at each clock edge. Nine configurations pass in 12 min 26 s, and
+seven seeded faults are each caught by their property in 3 min 22 s (Run
+Record: Model Checking).
+
+The state count and run time of each configuration, with rumur on 4
+threads, are listed below.
+
+================= ========== ======
+Configuration     States     Time
+================= ========== ======
+messages_refill   2,850,508  65 s
+messages_order    15,552,088 133 s
+messages_reset    815,463    19 s
+messages_clear    2,371,448  70 s
+messages_parity   1,026,530  22 s
+pipeline_single   29,356     2 s
+pipeline_merge    135,225    11 s
+pipeline_banks    201,059    36 s
+pipeline_victim   5,985,517  112 s
+================= ========== ======
 
 The properties checked are listed below. Unexpected messages count as errors
 in both models.
@@ -922,6 +940,15 @@ The models leave out the following:
 - Ring injection, ``ring_rst_n`` and the code base are not modelled.
 - Starvation is not checked, only that progress stays possible, and in two
   configurations not even that.
+- With two cores a compare never meets a full miss table or both ways
+  reserved, because every valid miss entry has a blocked requester. The
+  retry owner is therefore taken only for a busy back-invalidation entry,
+  and the rule that a retry for both ways reserved takes it is in both
+  models but not reached. A message configuration of three cores and three
+  entries reaches it in six steps but did not finish in 27 minutes and
+  9.7 GB, and a run bounded at 30 steps found no error.
+- The pipeline model releases the owner at a dropped compare too, where the
+  design keeps it.
 - The pipeline model keeps the queues as busy bits, has no parity,
   invalidate-all, resets or AXI4 errors, uses a ``RETURN_DEPTH`` of 1, puts
   R beats straight into the line buffer, and has at most 2 banks, one set and

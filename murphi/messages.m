@@ -402,6 +402,7 @@ begin
     end;
   end;
   if !found then
+    retry_full(k, b);
     return;
   end;
   victim := other;

@@ -396,6 +396,10 @@ begin
       end;
     end;
     if !found then
+      if !nb.owner.valid then
+        nb.owner.valid := true;
+        nb.owner.core := k;
+      end;
       set_result(nb.result, k, RETRY);
       return;
     end;

@@ -95,3 +95,26 @@ With the rule switched off the fault is now kept as mutant_grant_epoch.
 The models leave out what is listed in the L1.5 Instruction Cache
 Specification, section 10.2, and progress is not checked in two
 configurations. No model checks starvation, only that progress is possible.
+
+5  Retry Owner for Both Ways Reserved
+=====================================
+
+Commit ``2369a08`` lets a miss retried because both ways of its set are
+reserved take the retry owner (Run Record: Port Faults). Both models take
+the owner in that case too, and ``make model`` and ``make model-mutants``
+ran before and after the change on 4 threads. The state counts, rules fired
+and cover counts of all nine configurations are the same to the digit
+(12 min 2 s before, 12 min 26 s after), and all seven mutants are caught
+(3 min 6 s and 3 min 22 s).
+
+The counts do not move because no configuration reaches the new branch.
+With two cores every valid miss entry has a blocked requester, so a compare
+meets at most one valid entry, and an ``error`` statement put in the branch
+of a scratch copy was never reached. A message configuration of three cores,
+three entries and three lines, with reset, upsets, clear and AXI4 errors off,
+reaches it in six steps. The full search of that configuration was stopped
+at 134 million states after 27 minutes and 9.7 GB, with its queue still
+growing, and one with symmetry reduction at 20 million states after 1,005 s,
+neither with an error. Bounded at 30 steps on one thread it found no error,
+with 9,851,763 states before the change and 9,904,699 after. None of these
+three-core runs is in the Makefile.
