@@ -539,3 +539,105 @@ swapped the threshold voltage of 35 flops, and then of all 430 cells,
 with their wiring kept, and routed again: no DRT-1231 in either case.
 Which pins carry such wiring has not been computed on the block.
 
+
+12  Release of 2369a08
+======================
+
+Commit 2369a08 mends four faults of the RTL at the ports (Run Record: Port
+Faults) and gives ``scan_en`` its 1.0 ns outside share in the shift
+constraints. It was cloned to an empty build folder on a new machine, whose
+stages take 38 to 80% of the times of section 11, and started with ``make
+signoff``; commit aa9f575, which adds ``make check_scan_enable`` to the own
+checks and changes no stage input, was pulled into the clone during the
+global route stage. The stages took the times below.
+
+=================== ============ ==============================================
+Stage               Time         Result
+=================== ============ ==============================================
+synth               98 s         52,858 instances, 13,288 flops, SLVT 26.7%
+floorplan           67 s
+place               304 s
+cts                 524 s
+grt                 2,325 s      setup -58.96 ps (TNS 4.01 ns), hold -14.87 ps
+route               6,390 s      first detailed route 1 h 35 min on 14 threads,
+                                 34 rounds, no violation, 36.5 GB peak
+eco_first_edits     946 s        routed block -149.90 ps, hold -7.39 ps;
+                                 predicted -19.60 ps, hold +9.10 ps, 554 edits
+eco_first           3,474 s      one DRT-1231 stop, then routed with no
+                                 violation; read by the next pass at -12.58
+                                 ps (TNS 33.69 ps), hold +4.18 ps
+=================== ============ ==============================================
+
+The synthesized block has 618 instances more than that of commit e097528
+(52,240), 44 of them flops, most of them the reached bits of the
+back-invalidation queues. The global route stage ended 17.7 ps and 2.8 ns
+of TNS worse than the releases of the old RTL (section 11), after its hold
+repair: its setup repair had ended at -41.36 ps at the AXI4 master's skid
+entry gate, as those releases did, and 567 hold buffers took it to -58.96
+ps. The first detailed route left 40 violations after its fourteenth round,
+where the earlier releases had none, around the pins of bank 2's data SRAM
+and the crossbar's nets in the south band beside it, and cleared them in
+round 34:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 40.
+   [INFO DRT-0195] Start 21st stubborn tiles iteration.
+   [INFO DRT-0195] Start 34th guides tiles iteration.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The first pass's decision read the routed block 17.5 ps better in setup and
+13.4 ps better in hold than the old RTL's (-149.90 ps against -167.40 ps,
+-7.39 ps against -20.79 ps). Its three sizing rounds read -33.10, -20.57
+and -19.49 ps with the resized nets' extracted networks, its later clock
+step put 8 buffers ahead of failing registers and gates, and it predicted
+-19.60 ps, on the enables of bank 0's miss entry gates and the AXI4
+master's skid entry gates, against -2.35 ps for the old RTL. The port
+register step moved 5 registers and gave 2 their own leaf buffer, after
+which 9 registers read over 50 ps (worst +113.8 ps) against 5 before (worst
++86.9 ps). The first attempt of the pass's route stopped with DRT-1231 on
+a scan input pin of an untouched net, as the first ECO route of every
+release has:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_request_queue_0.queue_entry\[0\].line\[4\]$_DFF_P_/SI does not have access point
+   [INFO FLW-0998] 1 nets unrouted for pins without access point.
+
+The loop unrouted that net and the next attempt routed the block with no
+violation. The second pass's decision session read it at setup -12.58 ps
+(TNS 33.69 ps) and hold +4.18 ps, so the first pass routed 7.0 ps better
+than it had predicted, where every pass of the releases of the old RTL had
+routed 16 to 21 ps worse. Its port register step moved 8 registers and
+left 6 over 50 ps (worst +74.3 ps), and its hold step took one hold buffer
+off the worst path, the enable of the AXI4 master's skid entry 0 gate.
+The first move of its sizing then stopped the session with a segmentation
+fault, in the global router's database callback for a cell swap:
+
+.. code-block:: text
+
+   [INFO FLW-0971] 1 hold buffers taken off failing setup paths, 0 put back, 0 delay cells on their short branches.
+   [INFO RSZ-0099] Repairing 5 out of 5 (100.00%) violating endpoints...
+   Signal 11 received
+    2# grt::GlobalRouter::addDirtyNet(odb::dbNet*) in /usr/local/bin/openroad.bin
+    3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*) in /usr/local/bin/openroad.bin
+    4# odb::dbInst::swapMaster(odb::dbMaster*) in /usr/local/bin/openroad.bin
+    5# rsz::BaseMove::replaceCell(sta::Instance*, sta::LibertyCell const*) in /usr/local/bin/openroad.bin
+    6# rsz::SizeUpMove::doMove(sta::Path const*, float) in /usr/local/bin/openroad.bin
+
+``make signoff`` was started again at the same stage and stopped the
+same way at the same move, so the fault repeats. The first pass's
+decision session had taken 27 hold buffers off with ``remove_buffers``
+and then sized 31 cells without a fault. The second pass, the third, the
+final stage and sign-off have not run.
+
+A third run of the same decision session, on a copy of the build folder,
+took the hold buffer off by direct netlist edits (the disconnects, connects
+and deletion that the apply session uses on a routed database) in place
+of ``remove_buffers``, and stopped at the same move with the same trace.
+So the buffer removal through the resizer is not the cause. Which command
+leaves the global router's callback on the block in this session, which
+neither starts an incremental global route nor estimates from one, has not
+been found; the first pass's session inserted its clock buffers with
+``insert_buffer`` before any other edit, and the second's made no such
+insertion.

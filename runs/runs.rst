@@ -159,10 +159,11 @@ release of 1e63e2f   1e63e2f (flow     ECO pass 1   as 3e082f6  as 3e082f6  as  
 (``base``)           files of          route, lost  to the      to the      3e082f6  recorded  route
                      3e082f6)          with its     digit       digit                          stage
                                        machine
-release of 2369a08   2369a08, RTL      running      -58.96 ps   -4.01 ns    -14.87   not       not run 23,174 um2 (53%)
-(``base``)           mended                         global      global      ps       recorded          at global route
-                                                    route       route       global
-                                                                            route
+release of 2369a08   2369a08, RTL      ECO pass 2   -12.58 ps   -33.69 ps   +4.18 ps not       0 after 23,174 um2 (53%)
+(``base``)           mended            decision,    flow        flow        flow     recorded  route   at global route
+                                       stopped by a extraction  extraction  extr.             stage
+                                       segmentation after pass  after pass  after             and
+                                       fault        1           1           pass 1            pass 1
 ==================== ================= ============ =========== =========== ======== ========= ======= =====================
 
 WNS and TNS marked placed or CTS use placement parasitics, and those marked
@@ -251,6 +252,14 @@ the same flow files, started again from an empty build folder on the new
 machine and repeated its figures to the digit up to that route (Run
 Record: Release of the Three-Pass ECO Flow, sections 10 and 11). It was
 lost with its machine in the same route.
+
+The release of commit 2369a08, the first with the mended RTL, ran from an
+empty build folder on a faster machine through the route stage and the
+first ECO pass, each routed with no violation, and its second pass's
+decision session stopped twice at the same sizing move with a segmentation
+fault in OpenROAD's global router callback (Run Record: Release of the
+Three-Pass ECO Flow, section 12). The row gives the first pass's routed
+result as that session read it.
 
 The release of commit 765f0af ran ``make signoff`` from an empty build
 folder on a slower machine, through the route stage (no detailed-route

@@ -38,10 +38,16 @@ which no sign-off mode does, because each holds it by case analysis.
 
 The release of commit `2369a08` (`make signoff` from an empty build
 folder) is the first layout of the mended RTL and the first to route the
-ECO steps of commits `db19074` and `5a46ece`. It was running when these
-figures were written. Until it ends, the layout figures in the table
-below are those of the release of `765f0af`, with the RTL of `e097528`,
-the latest one through sign-off: SIGNOFF FAIL with 26 checks passed,
+ECO steps of commits `db19074` and `5a46ece`. Its route stage ended with
+no detailed-route violation, and its first ECO pass routed 7 ps better
+than it predicted, the first pass to do so: the second pass read the
+block at setup -12.58 ps (TNS 33.69 ps) and hold +4.18 ps, against -17.7
+ps in the latest sign-off. The second pass's decision session then
+stopped twice, at the same sizing move, with a segmentation fault in the
+global router's database callback (Run Record: Release of the Three-Pass
+ECO Flow, section 12), so the release has not reached sign-off. The
+layout figures in the table below are therefore those of the release of
+`765f0af`, with the RTL of `e097528`, the latest one through sign-off: SIGNOFF FAIL with 26 checks passed,
 setup -17.7 ps at SS on 7 endpoints, slew over the limit at SS on six
 pins, hold met in every mode and corner. The release of `1e63e2f`, with
 the same RTL and the flow files of `3e082f6`, repeated the earlier
@@ -74,10 +80,10 @@ release of `765f0af` or the ECO stage run (`eco6`) measure the RTL of
 | Coverage | 90% of lines and branches | 99.5% of lines (614 of 617), 98.8% of branches (255 of 258) | `make test`, commit `f1c0ab9` |
 | Instances (synthesis, `RETURN_DEPTH` 2) | about 52,000 | 52,858 | synthesis report, release of `2369a08` |
 | Utilization (cells, taps, macros over core) | 47% at the start | 47.27% at the floorplan, 52.24% routed | `make check_final`, ECO stage run |
-| Setup, all modes, SS and FF, extracted, 5% OCV | closed | func SS -17.7 ps (7 endpoints, 74 ps in all); func TT and FF, capture and shift met | sign-off, release of `765f0af` (ECO stage run `eco6`: -20.8 ps, 14 endpoints) |
-| Hold, all modes | closed | met in every mode at SS, TT and FF (worst +8.3 ps) | sign-off, release of `765f0af` (ECO stage run `eco6`: +7.6 ps) |
+| Setup, all modes, SS and FF, extracted, 5% OCV | closed | func SS -17.7 ps (7 endpoints, 74 ps in all); func TT and FF, capture and shift met | sign-off, release of `765f0af` (ECO stage run `eco6`: -20.8 ps, 14 endpoints; release of `2369a08` after its first ECO pass, flow extraction, func SS: -12.58 ps, TNS 33.69 ps) |
+| Hold, all modes | closed | met in every mode at SS, TT and FF (worst +8.3 ps) | sign-off, release of `765f0af` (ECO stage run `eco6`: +7.6 ps; release of `2369a08` after its first ECO pass, flow extraction: +4.18 ps) |
 | Global-route overflow | none | 175 after 10 rounds, left to the detailed router | `make grt`, clock balance run (the routed repair and ECO stage runs start from it) |
-| Detailed-route violations | none | 0 after each ECO pass (8 rounds in 19.5 minutes, then 5 in 16 minutes, on 14 threads) | ECO stage run (the route of `bal3` it started from: 0 after 17 rounds) |
+| Detailed-route violations | none | 0 after each ECO pass (8 rounds in 19.5 minutes, then 5 in 16 minutes, on 14 threads) | ECO stage run (the route of `bal3` it started from: 0 after 17 rounds); release of `2369a08`: 0 after 34 rounds of the route stage and after its first ECO pass |
 | `scan_en` in shift, pin to every pin it reaches (SS, extracted, 5% OCV) | 1.5 ns less setup and 30 ps | not yet run on a routed block; on the placed block of `2369a08` with placement estimates, latest arrival 691.3 ps, slack +721.3 ps on 13,482 pins | `make check_scan_enable` |
 | Port register skew | within 5% of the period (50 ps) | 37.2 ps (func, SS), none over | sign-off, release of `765f0af` (ECO stage run `eco6`: 51.6 ps, 1 over) |
 | Clock slew at TT | at most 60 ps | 51.8 ps (bank 2's arbiter grant tag registers), none over | sign-off, release of `765f0af` (ECO stage run `eco6`: 62.1 ps, 5 over) |
@@ -108,8 +114,13 @@ The open items are listed in `signoff/pending` with their figures. In short:
   later pass to read its own routed result, and the estimates of its new
   nets read 20 to 50% short. Since commit `5a46ece` such repeaters sit
   beside their register or hold buffer drivers; not yet routed.
-- No layout of the mended RTL of `2369a08` has been through sign-off yet;
-  its release was running when these figures were written.
+- No layout of the mended RTL of `2369a08` has been through sign-off
+  yet. Its release stopped in the second ECO pass's decision session with
+  a segmentation fault in OpenROAD (`grt::GlobalRouter::addDirtyNet` from
+  a cell swap of `repair_timing`), twice at the same move, after that
+  session had taken one hold buffer off the worst path with
+  `remove_buffers`. The stages to the first pass's route are stamped in
+  its build folder.
 - DRT-1231 stops the first ECO pass's route at scan enable pins of
   untouched nets, 10 to 46 minutes into an attempt; the stage's loop
   unroutes the pin's net and routes again. The cause read in the router's
