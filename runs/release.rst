@@ -635,7 +635,11 @@ A third run of the same decision session, on a copy of the build folder,
 took the hold buffer off by direct netlist edits (the disconnects, connects
 and deletion that the apply session uses on a routed database) in place
 of ``remove_buffers``, and stopped at the same move with the same trace.
-So the buffer removal through the resizer is not the cause. Which command
+So the buffer removal through the resizer is not the cause. A fourth run,
+with ``remove_buffers`` again and the parasitics source set to placement
+(``est::set_parasitics_src placement``) before each sizing round, so that
+the resizer's guard would start no incremental global route, stopped the
+same way. Which command
 leaves the global router's callback on the block in this session, which
 neither starts an incremental global route nor estimates from one, has not
 been found; the first pass's session inserted its clock buffers with
