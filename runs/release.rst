@@ -639,7 +639,12 @@ So the buffer removal through the resizer is not the cause. A fourth run,
 with ``remove_buffers`` again and the parasitics source set to placement
 (``est::set_parasitics_src placement``) before each sizing round, so that
 the resizer's guard would start no incremental global route, stopped the
-same way. Which command
+same way, and so did runs with the hold step skipped (no buffer taken
+off), with the port register moves made no-ops, and with every guide
+cleared from the database before the session's first edit
+(``grt::have_routes`` then reads 0; ``grt::clear_route_guides``, which the
+session runs, leaves the guides of all 75,380 routed nets in place). Which
+command
 leaves the global router's callback on the block in this session, which
 neither starts an incremental global route nor estimates from one, has not
 been found; the first pass's session inserted its clock buffers with

@@ -40,21 +40,21 @@ The release of commit `2369a08` (`make signoff` from an empty build
 folder) is the first layout of the mended RTL and the first to route the
 ECO steps of commits `db19074` and `5a46ece`. Its route stage ended with
 no detailed-route violation, and its first ECO pass routed 7 ps better
-than it predicted, the first pass to do so: the second pass read the
-block at setup -12.58 ps (TNS 33.69 ps) and hold +4.18 ps, against -17.7
-ps in the latest sign-off. The second pass's decision session then
-stopped twice, at the same sizing move, with a segmentation fault in the
-global router's database callback (Run Record: Release of the Three-Pass
-ECO Flow, section 12), so the release has not reached sign-off. The
-layout figures in the table below are therefore those of the release of
-`765f0af`, with the RTL of `e097528`, the latest one through sign-off: SIGNOFF FAIL with 26 checks passed,
-setup -17.7 ps at SS on 7 endpoints, slew over the limit at SS on six
-pins, hold met in every mode and corner. The release of `1e63e2f`, with
-the same RTL and the flow files of `3e082f6`, repeated the earlier
-releases' figures to the digit through the first ECO pass's edits and was
-lost with its machine during that pass's route. The releases are
-recorded in Run Record: Release of the Three-Pass ECO Flow, and the ECO
-steps in Run Record: Change on the Routed Block.
+than it predicted, the first pass to do so: the second pass read the block
+at setup -12.58 ps (TNS 33.69 ps) and hold +4.18 ps, against -17.7 ps in
+the latest sign-off. The second pass's decision session then stopped
+twice, at the same sizing move, with a segmentation fault in the global
+router's database callback (Run Record: Release of the Three-Pass ECO
+Flow, section 12), so the release has not reached sign-off. The layout
+figures in the table below are therefore those of the release of
+`765f0af`, with the RTL of `e097528`, the latest one through sign-off:
+SIGNOFF FAIL with 26 checks passed, setup -17.7 ps at SS on 7 endpoints,
+slew over the limit at SS on six pins, hold met in every mode and corner.
+The release of `1e63e2f`, with the same RTL and the flow files of
+`3e082f6`, repeated the earlier releases' figures to the digit through the
+first ECO pass's edits and was lost with its machine during that pass's
+route. The releases are recorded in Run Record: Release of the Three-Pass
+ECO Flow, and the ECO steps in Run Record: Change on the Routed Block.
 
 The RTL stands at commit `2369a08`. Since the first freeze (commit
 `8ce8862`) it has changed twice: commit `e097528` took the constant bank
