@@ -75,6 +75,29 @@ proc instance_masters {} {
   return $masters
 }
 
+# repair_timing sets the parasitics source to detailed routing when every
+# net of the block has wires (design_is_routed), and then has the global
+# router mark the nets of each resized cell. This session holds no global
+# route (its guides are cleared above), so OpenROAD 26Q2 stops at the first
+# resize with a segmentation fault in grt::GlobalRouter::addDirtyNet. The
+# release of 2369a08 stopped so in its second pass, whose routed block had
+# no unrouted net; in its first pass the new clock buffers' nets had no
+# wires yet, so the source stayed with placement and the sizing ran. The
+# sizing keeps the placement estimates in every pass, since each round reads
+# the extracted networks back: design_is_routed reads 0 while it runs.
+proc sizing_repair_timing {args} {
+  set routed [design_is_routed]
+  rename ::design_is_routed ::eco_tool_design_is_routed
+  proc ::design_is_routed {args} {
+    return 0
+  }
+  catch {repair_timing {*}$args} result options
+  rename ::design_is_routed {}
+  rename ::eco_tool_design_is_routed ::design_is_routed
+  utl::info FLW 1006 "repair_timing ran with placement estimates on the resized nets (design_is_routed read $routed)."
+  return -options $options $result
+}
+
 # Sizing and threshold swaps with the routed parasitics, in rounds: each
 # round starts from the extracted networks of the nets that the one before
 # resized, and the rounds stop when one gains less than a picosecond. The
@@ -87,7 +110,7 @@ proc eco_sizing {rounds} {
   set best $before
   set best_masters [instance_masters]
   for {set round 1} {$round <= $rounds} {incr round} {
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
+    sizing_repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
       -skip_buffering -skip_buffer_removal -verbose
     set estimated [worst_setup_ps]
     set after [restore_extracted "sizing round $round"]
