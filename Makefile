@@ -170,18 +170,30 @@ eco_route     = ( for attempt in 1 2 3 4 5 6; do \
                       DETAIL_IN=$(1).odb UNROUTE_FILE=$(CURDIR)/$(RESULTS)/$(1)_unroute.txt || exit 1; \
                   done; exit 1 )
 
+# The second and third passes also take failing setup branches ahead of an
+# input port's hold buffer (flow/eco_hold_bypass.tcl), after the decision
+# and before the edits are applied. The first pass's stage of the release
+# of 2369a08 had run when that step was written, and it stays out of that
+# stage's inputs, so that its result stands.
+ECO_BYPASS_PASSES = second third
 # $(1) database stem, $(2) pass name
+eco_bypass    = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold_bypass.tcl RUN_LOG_NAME_STEM=bypass_$(2) \
+                  MODE_DIR=$(CURDIR)/$(WORK)/mode_libraries BYPASS_SPEF=$(CURDIR)/$(RESULTS)/5_route.spef \
+                  BYPASS_EDITS=$(CURDIR)/$(RESULTS)/$(1)_edits.tcl &&
+# $(1) database stem, $(2) pass name, $(3) pass
 eco_edits     = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=extract_$(2) && \
                 $(call rebalance,5_route.odb,$(1)_edits.tcl,decide_$(2)) \
                   REBALANCE_SPEF=$(CURDIR)/$(RESULTS)/5_route.spef && \
+                $(if $(filter $(3),$(ECO_BYPASS_PASSES)),$(call eco_bypass,$(1),$(2))) \
                 $(call rebalance,5_route.odb,$(1).odb,apply_$(2)) \
                   REBALANCE_EDITS=$(CURDIR)/$(RESULTS)/$(1)_edits.tcl REBALANCE_ROUTED=1
 
 # $(1) pass name, $(2) database stem that it starts from, $(3) stamp before it
-eco_edit_stage  = $(call stage,eco_$(1)_edits,$(STAMPS)/$(3) $(ECO_EDIT_INPUTS),$(RESULTS)/5_4_eco_$(1).odb,\
+eco_edit_stage  = $(call stage,eco_$(1)_edits,$(STAMPS)/$(3) $(ECO_EDIT_INPUTS) \
+                    $(if $(filter $(1),$(ECO_BYPASS_PASSES)),flow/eco_hold_bypass.tcl),$(RESULTS)/5_4_eco_$(1).odb,\
                     cp $(RESULTS)/$(2).odb $(RESULTS)/5_route.odb && \
                     cp $(RESULTS)/$(2).sdc $(RESULTS)/5_route.sdc && \
-                    $(call eco_edits,5_4_eco_$(1),eco_$(1)))
+                    $(call eco_edits,5_4_eco_$(1),eco_$(1),$(1)))
 eco_route_stage = $(call stage,eco_$(1),$(STAMPS)/eco_$(1)_edits $(ECO_ROUTE_INPUTS),$(RESULTS)/5_4_eco_$(1)_routed.odb,\
                     cp $(RESULTS)/$(2).sdc $(RESULTS)/5_route.sdc && \
                     $(call eco_route,5_4_eco_$(1),route_eco_$(1)) && \
