@@ -643,10 +643,59 @@ same way, and so did runs with the hold step skipped (no buffer taken
 off), with the port register moves made no-ops, and with every guide
 cleared from the database before the session's first edit
 (``grt::have_routes`` then reads 0; ``grt::clear_route_guides``, which the
-session runs, leaves the guides of all 75,380 routed nets in place). Which
-command
-leaves the global router's callback on the block in this session, which
-neither starts an incremental global route nor estimates from one, has not
-been found; the first pass's session inserted its clock buffers with
-``insert_buffer`` before any other edit, and the second's made no such
-insertion.
+session runs, leaves the guides of all 75,380 routed nets in place). The cause was then found by running the same session under gdb on the
+copy. Breakpoints on the global router's incremental start and on the
+constructor of its callback never fired, since the resizer's guard builds
+that callback inline; a hardware watchpoint on the estimator's parasitics
+source showed it switched from placement (1) to detailed routing (3) by
+``est::set_parasitics_src`` just before the sizing, from Tcl. ``info body
+repair_timing`` in OpenROAD 26Q2 shows where:
+
+.. code-block:: text
+
+   if { [design_is_routed] } {
+     est::set_parasitics_src "detailed_routing"
+   }
+
+With that source the resizer's guard hangs the global router's callback on
+the block, and the first cell swap asks the router, which holds no net in
+this session (its guides are cleared), to mark one: the segmentation
+fault. ``design_is_routed`` reads 1 only when every net has wires. The
+second pass's routed block has no unrouted net; in the first pass the
+nets of the 8 new clock buffers had none yet, so the source stayed
+placement and the sizing ran. A source set before the sizing is
+overwritten by ``repair_timing`` itself, which is why the fourth run
+stopped too. Commit bd605f8 runs the sizing's ``repair_timing`` with
+``design_is_routed`` reading 0 and logs what it read (FLW-1006), so every
+pass sizes with placement estimates on the resized nets, as the first pass
+did, and reads their extracted networks back after each round. On the
+copy the second pass's decision then ran to its end: its sizing round
+resized 3 cells and read -12.58 ps again with their extracted networks,
+and it predicted setup -12.58 ps (TNS 23.62 ps) and hold +10.04 ps with 174
+edits.
+
+Its worst path, read from the same block with the flow's extraction,
+starts at the port ``axi_rvalid``: 550 ps of input delay, 20.6 ps in the
+hold repair's ``hold29850`` (BUFx6f) ahead of the port buffer ``input347``,
+then the AND gate to the enable of the skid entry 0 gate, whose clock pin
+sits 274 ps ahead of the register that the port delays refer to. That
+enable has +129.0 ps of hold at FF; the hold buffer serves the AXI4
+master's ``axi_rready`` and skid count registers (+13.1 ps). The hold step
+of the decision takes off only hold cells (HB), and the clock step leaves
+gates with port registers below them. Commit 64b1248 adds
+``flow/eco_hold_bypass.tcl`` to the second and third passes: after the
+decision it follows the worst paths back to an input port, and where the
+port's buffer sits behind a hold buffer it puts the hold buffer behind the
+port buffer, with only the loads whose hold needs it. On the copy it wrote
+four pin moves for ``axi_rvalid`` (``_2770_/B``, the enable's branch,
+ahead; two loads behind, 9.9 ps of fast delay off the branch) and left the
+other five failing endpoints: skid entry 1's enable behind the same port,
+a register of skid entry 1 whose port cells the decision's edits name, and
+three that start at registers. An apply session replayed the four moves
+with the decision's 174 edits (178 applied).
+
+The release was then resumed at commit bd605f8, which changes an input of
+every pass's edit stage, so the first pass ran again: its decision read
+``design_is_routed`` 0 in each sizing round and wrote the same 554 edits,
+byte for byte. Commit 64b1248 was pulled after the first pass's route, and
+``make signoff`` was started again from there.

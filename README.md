@@ -212,7 +212,12 @@ second buffer or a stronger driver on slow clock nets, port registers
 moved onto clock nets nearer the mean arrival or given a leaf buffer of
 their own, stronger drivers and repeaters on slow signal nets. Threshold
 swaps are made after the incremental global route, which would otherwise
-take the wires off their nets.
+take the wires off their nets. The sizing runs `repair_timing` with
+placement estimates on the resized nets and reads their extracted networks
+back after each round (`flow/eco_parasitics.tcl`). In the second and third
+passes, a failing path from an input port whose port buffer sits behind a
+hold buffer gets the two buffers swapped, with only the loads whose hold
+needs the delay left behind it (`flow/eco_hold_bypass.tcl`).
 
 Each own check has a target that runs it on a broken input and passes only
 if the check fails there: `make scan-shift-bad`, `check_chains_bad`,
