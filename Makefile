@@ -170,27 +170,37 @@ eco_route     = ( for attempt in 1 2 3 4 5 6; do \
                       DETAIL_IN=$(1).odb UNROUTE_FILE=$(CURDIR)/$(RESULTS)/$(1)_unroute.txt || exit 1; \
                   done; exit 1 )
 
-# The second and third passes also take failing setup branches ahead of an
-# input port's hold buffer (flow/eco_hold_bypass.tcl), after the decision
-# and before the edits are applied. The first pass's stage of the release
-# of 2369a08 had run when that step was written, and it stays out of that
-# stage's inputs, so that its result stands.
-ECO_BYPASS_PASSES = second third
+# After the decision and before the edits are applied, the second pass
+# puts an input port's hold buffer behind the port buffer where a failing
+# setup path leaves that buffer (flow/eco_hold_bypass.tcl), and the third
+# moves the load pin of a failing setup path ahead of a hold buffer where
+# the pin's hold slack allows (flow/eco_hold_ahead.tcl). In the release of
+# 2369a08 the second pass's step left one branch behind the moved hold
+# buffer and made it 23 ps worse, which the third pass's step takes back.
+# The first pass's stage of that release had run when these steps were
+# written, and they stay out of its inputs, so that its result stands.
+ECO_BYPASS_PASSES = second
+ECO_AHEAD_PASSES  = third
 # $(1) database stem, $(2) pass name
 eco_bypass    = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold_bypass.tcl RUN_LOG_NAME_STEM=bypass_$(2) \
                   MODE_DIR=$(CURDIR)/$(WORK)/mode_libraries BYPASS_SPEF=$(CURDIR)/$(RESULTS)/5_route.spef \
                   BYPASS_EDITS=$(CURDIR)/$(RESULTS)/$(1)_edits.tcl &&
+eco_ahead     = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold_ahead.tcl RUN_LOG_NAME_STEM=ahead_$(2) \
+                  MODE_DIR=$(CURDIR)/$(WORK)/mode_libraries AHEAD_SPEF=$(CURDIR)/$(RESULTS)/5_route.spef \
+                  AHEAD_EDITS=$(CURDIR)/$(RESULTS)/$(1)_edits.tcl &&
 # $(1) database stem, $(2) pass name, $(3) pass
 eco_edits     = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=extract_$(2) && \
                 $(call rebalance,5_route.odb,$(1)_edits.tcl,decide_$(2)) \
                   REBALANCE_SPEF=$(CURDIR)/$(RESULTS)/5_route.spef && \
                 $(if $(filter $(3),$(ECO_BYPASS_PASSES)),$(call eco_bypass,$(1),$(2))) \
+                $(if $(filter $(3),$(ECO_AHEAD_PASSES)),$(call eco_ahead,$(1),$(2))) \
                 $(call rebalance,5_route.odb,$(1).odb,apply_$(2)) \
                   REBALANCE_EDITS=$(CURDIR)/$(RESULTS)/$(1)_edits.tcl REBALANCE_ROUTED=1
 
 # $(1) pass name, $(2) database stem that it starts from, $(3) stamp before it
 eco_edit_stage  = $(call stage,eco_$(1)_edits,$(STAMPS)/$(3) $(ECO_EDIT_INPUTS) \
-                    $(if $(filter $(1),$(ECO_BYPASS_PASSES)),flow/eco_hold_bypass.tcl),$(RESULTS)/5_4_eco_$(1).odb,\
+                    $(if $(filter $(1),$(ECO_BYPASS_PASSES)),flow/eco_hold_bypass.tcl) \
+                    $(if $(filter $(1),$(ECO_AHEAD_PASSES)),flow/eco_hold_ahead.tcl),$(RESULTS)/5_4_eco_$(1).odb,\
                     cp $(RESULTS)/$(2).odb $(RESULTS)/5_route.odb && \
                     cp $(RESULTS)/$(2).sdc $(RESULTS)/5_route.sdc && \
                     $(call eco_edits,5_4_eco_$(1),eco_$(1),$(1)))
