@@ -557,7 +557,8 @@ groups held 29.29, 23.18, 22.95 and 24.58% of the 13,244 scan flops, each
 spanning all four banks (Run Record: Placement Density, section 4). The table
 was then retuned per unit by moving the request queue and back-invalidation
 queue of core 4 to group 1 and the return buffer of core 1 to group 2. With
-the retuned table the groups hold 25.27, 25.39, 24.75 and 24.58%.
+the retuned table and the RTL of commit 2369a08 the groups hold 25.27,
+25.43, 24.71 and 24.59% of 13,284 scan flops (release of 2369a08).
 
 ======================================== ======================================
 Register set                             Group

@@ -699,3 +699,74 @@ every pass's edit stage, so the first pass ran again: its decision read
 ``design_is_routed`` 0 in each sizing round and wrote the same 554 edits,
 byte for byte. Commit 64b1248 was pulled after the first pass's route, and
 ``make signoff`` was started again from there.
+
+
+13  Release of 2369a08 to sign-off
+==================================
+
+The resumed release ran its three ECO passes, the final stage and sign-off
+with the flow files of commit 64b1248 (section 12). The stages took the
+times below on 8 threads (detailed routes on 14).
+
+=================== ============ ==============================================
+Stage               Time         Result
+=================== ============ ==============================================
+eco_first_edits     820 s        the same 554 edits as before
+eco_first           3,365 s      one DRT-1231 stop on the same scan input pin,
+                                 then no violation
+eco_second_edits    682 s        predicted setup -12.58 ps, hold +10.04 ps,
+                                 174 edits and 4 bypass moves
+eco_second          1,339 s      no violation; read by the next pass at
+                                 setup -32.70 ps (TNS 46.75 ps), hold +6.03 ps
+eco_third_edits     701 s        predicted setup -32.29 ps, hold +9.34 ps,
+                                 88 edits, no bypass move
+eco_third           1,248 s      no violation
+final               317 s
+=================== ============ ==============================================
+
+Sign-off of this block (``make signoff``): SIGNOFF FAIL with 25 checks
+passed. Setup missed by 32.6 ps in func at SS, on 3 of 28,320 endpoints
+(43.8 ps in all), at the enable of the AXI4 master's skid entry 1 gate from
+``axi_rvalid``; func TT +88.1 ps, FF +156.3 ps, capture and shift met.
+Hold was met in every mode and corner, the least +0.15 ps in capture at
+FF. Electrical passed, so its pending row failed the check for having
+nothing under it. Port register skew read 72.1 ps at SS (8 of 3,876 over
+50 ps), 65.0 ps at TT and 61.1 ps at FF (5 over each). The record check
+failed on cell area (11,000 um2 against a recorded 10,665) and excepted
+endpoints (166 against 170), since the recorded figures are those of the
+ECO stage run of the old RTL. DRC, LVS, routing, equivalence, gate
+simulation, crossings, power (86.6 mW) and IR drop passed. Of the own
+checks, ``check_scan_enable`` passed on the extracted final block (least
+slack +438.7 ps at the root gate 2 enable, latest arrival 980.0 ps, 13,482
+pins), the staggered shift and the four-state reset simulations passed,
+``check_floorplan_final`` passed (groups 25.27, 25.43, 24.71 and 24.59% of
+13,284 scan flops, chains within one flop), and ``check_final`` failed on
+the hold cell share, 11.50% of cell area against 10% (5,231 hold cells
+and 7,702 other delay cells, 1,280.9 um2; SLVT 15.95%, utilization 53.00%).
+
+The second pass's bypass step made the block worse. It put ``hold29850``
+behind the port buffer, at its place about 22 um from the logic, and left
+behind it the branch ``_2756_``, whose hold read 13.1 ps less 9.9 ps: that
+branch leads to skid entry 1's enable, which read -9.33 ps before the pass
+and -32.70 ps after it, while skid entry 0's enable gained only 3.3 ps
+(-9.25 ps), since the port net now runs to the port buffer at the logic.
+The hold at ``_2756_`` read +23.6 ps after the pass. Commit e71be1e keeps
+the bypass step in the second pass, whose stage stands, and gives the
+third pass ``flow/eco_hold_ahead.tcl``: on the second pass's routed block
+it moves ``_2756_/B`` ahead of ``hold29850`` (hold 23.6 ps less 12.6 ps)
+and nothing else. ``make signoff`` was started again from the third pass's
+edit stage, with ``--record`` for the sign-off run.
+
+The third pass again (flow of commit e71be1e): its edit stage took 872 s
+and applied the decision's 88 edits and the one move (89), its route 1,500
+s with no violation, the final stage 313 s. Sign-off (``make signoff``,
+the sign-off run with ``--record``): SIGNOFF FAIL with 25 checks passed.
+Setup missed by 11.5 ps in func at SS, on 3 of 28,320 endpoints (21.2 ps in
+all), now at skid entry 0's enable from ``axi_rvalid``; func TT and FF,
+capture and shift met. Hold was met in every mode and corner, the least
++0.15 ps in capture at FF. Electrical failed only on its pending row,
+which has nothing under it any more; port register skew read as at the
+first sign-off (72.1 ps at SS, 8 over). The own checks read as at the
+first sign-off: ``check_scan_enable`` passed (+438.7 ps), and
+``check_final`` failed on the hold cell share (11.50%). The sign-off's
+figures are recorded in ``runs/signoff.csv``.

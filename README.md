@@ -37,24 +37,22 @@ check_scan_enable` (commit `aa9f575`) times `scan_en` on the routed block,
 which no sign-off mode does, because each holds it by case analysis.
 
 The release of commit `2369a08` (`make signoff` from an empty build
-folder) is the first layout of the mended RTL and the first to route the
-ECO steps of commits `db19074` and `5a46ece`. Its route stage ended with
-no detailed-route violation, and its first ECO pass routed 7 ps better
-than it predicted, the first pass to do so: the second pass read the block
-at setup -12.58 ps (TNS 33.69 ps) and hold +4.18 ps, against -17.7 ps in
-the latest sign-off. The second pass's decision session then stopped
-twice, at the same sizing move, with a segmentation fault in the global
-router's database callback (Run Record: Release of the Three-Pass ECO
-Flow, section 12), so the release has not reached sign-off. The layout
-figures in the table below are therefore those of the release of
-`765f0af`, with the RTL of `e097528`, the latest one through sign-off:
-SIGNOFF FAIL with 26 checks passed, setup -17.7 ps at SS on 7 endpoints,
-slew over the limit at SS on six pins, hold met in every mode and corner.
-The release of `1e63e2f`, with the same RTL and the flow files of
-`3e082f6`, repeated the earlier releases' figures to the digit through the
-first ECO pass's edits and was lost with its machine during that pass's
-route. The releases are recorded in Run Record: Release of the Three-Pass
-ECO Flow, and the ECO steps in Run Record: Change on the Routed Block.
+folder, in a clone brought to commit `e71be1e` for its ECO passes) is the
+first layout of the mended RTL through sign-off: SIGNOFF FAIL with 25
+checks passed. Setup misses by 11.5 ps in func at SS on 3 endpoints, at
+the AXI4 master's skid entry gate enables from `axi_rvalid`; hold is met
+in every mode and corner (least +0.15 ps); port register skew reads 72.1 ps
+at SS against 50 ps; electrical fails only on a pending row that no longer
+has anything under it. `make check_scan_enable` passes on the extracted
+final block (+438.7 ps), and `make check_final` fails on the hold cell
+share (11.50% against 10%). The release's second ECO pass had first stopped
+with a segmentation fault in OpenROAD, since `repair_timing` switches to
+detailed-route parasitics on a block whose nets all have wires (commit
+`bd605f8` keeps the sizing on placement estimates); its third pass was run
+twice, and the first sign-off read -32.6 ps after the second pass's step
+for `axi_rvalid`'s hold buffer made one branch worse (Run Record: Release
+of the Three-Pass ECO Flow, sections 12 and 13). The layout picture above
+is still that of the release of `765f0af`.
 
 The RTL stands at commit `2369a08`. Since the first freeze (commit
 `8ce8862`) it has changed twice: commit `e097528` took the constant bank
@@ -68,8 +66,7 @@ the measured area at 47%, is a die of 300.726 x 152.280 um and a core of
 
 The block is flat, so no timing across a hierarchy applies. The table
 gives each target against its latest measurement. Rows that name the
-release of `765f0af` or the ECO stage run (`eco6`) measure the RTL of
-`e097528`.
+ECO stage run (`eco6`) measure the RTL of `e097528`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -79,24 +76,24 @@ release of `765f0af` or the ECO stage run (`eco6`) measure the RTL of
 | Mutants | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | `make test`, commit `f1c0ab9` |
 | Coverage | 90% of lines and branches | 99.5% of lines (614 of 617), 98.8% of branches (255 of 258) | `make test`, commit `f1c0ab9` |
 | Instances (synthesis, `RETURN_DEPTH` 2) | about 52,000 | 52,858 | synthesis report, release of `2369a08` |
-| Utilization (cells, taps, macros over core) | 47% at the start | 47.27% at the floorplan, 52.24% routed | `make check_final`, ECO stage run |
-| Setup, all modes, SS and FF, extracted, 5% OCV | closed | func SS -17.7 ps (7 endpoints, 74 ps in all); func TT and FF, capture and shift met | sign-off, release of `765f0af` (ECO stage run `eco6`: -20.8 ps, 14 endpoints; release of `2369a08` after its first ECO pass, flow extraction, func SS: -12.58 ps, TNS 33.69 ps) |
-| Hold, all modes | closed | met in every mode at SS, TT and FF (worst +8.3 ps) | sign-off, release of `765f0af` (ECO stage run `eco6`: +7.6 ps; release of `2369a08` after its first ECO pass, flow extraction: +4.18 ps) |
+| Utilization (cells, taps, macros over core) | 47% at the start | 47.43% at the floorplan, 53.00% routed | `make check_final`, release of `2369a08` |
+| Setup, all modes, SS and FF, extracted, 5% OCV | closed | func SS -11.5 ps (3 endpoints, 21.2 ps in all); func TT and FF, capture and shift met | sign-off, release of `2369a08` (first sign-off of that release, before the third pass ran again: -32.6 ps) |
+| Hold, all modes | closed | met in every mode at SS, TT and FF (least +0.15 ps, capture FF) | sign-off, release of `2369a08` |
 | Global-route overflow | none | 175 after 10 rounds, left to the detailed router | `make grt`, clock balance run (the routed repair and ECO stage runs start from it) |
-| Detailed-route violations | none | 0 after each ECO pass (8 rounds in 19.5 minutes, then 5 in 16 minutes, on 14 threads) | ECO stage run (the route of `bal3` it started from: 0 after 17 rounds); release of `2369a08`: 0 after 34 rounds of the route stage and after its first ECO pass |
-| `scan_en` in shift, pin to every pin it reaches (SS, extracted, 5% OCV) | 1.5 ns less setup and 30 ps | not yet run on a routed block; on the placed block of `2369a08` with placement estimates, latest arrival 691.3 ps, slack +721.3 ps on 13,482 pins | `make check_scan_enable` |
-| Port register skew | within 5% of the period (50 ps) | 37.2 ps (func, SS), none over | sign-off, release of `765f0af` (ECO stage run `eco6`: 51.6 ps, 1 over) |
-| Clock slew at TT | at most 60 ps | 51.8 ps (bank 2's arbiter grant tag registers), none over | sign-off, release of `765f0af` (ECO stage run `eco6`: 62.1 ps, 5 over) |
-| Slew, capacitance | within Liberty and SDC limits | slew at SS: 6 pins over, worst 345 ps (limit 320) at the third ECO pass's repeaters in bank 2; capacitance passes | sign-off, release of `765f0af` (ECO stage run `eco6`: no pin over) |
-| Port buffers | a buffer at each port | pass | sign-off, ECO stage run |
-| DRC, LVS, placement, grid, macros, routing | pass | pass | sign-off, ECO stage run |
-| Equivalence, RTL comparison, structure, gate simulation | pass | pass | sign-off, ECO stage run |
-| SLVT share of instances | at most 28% | 15.54% | `make check_final`, ECO stage run |
-| Hold cells | under 10% of cell area | 9.80% | `make check_final`, ECO stage run |
-| Shift groups (share of 13,244 scan flops) | 25% +/- 2 points, all four banks | 25.27 / 25.39 / 24.75 / 24.58%, all four banks | `make check_floorplan_final`, ECO stage run |
-| Scan chains | 32, 8 per group, within one flop | 32 chains of 418-419, 420-421, 409-410 and 407 flops by group | `make check_floorplan_final`, ECO stage run |
-| Staggered shift simulation | one edge per group in four cycles, every chain intact | passes (0 mismatches in 32 chains) | `make scan-shift`, ECO stage run |
-| Four-state reset simulation | no control output unknown | passes | `make reset-four-state`, ECO stage run |
+| Detailed-route violations | none | 0 after the route stage (34 rounds) and after each ECO pass | release of `2369a08` |
+| `scan_en` in shift, pin to every pin it reaches (SS, extracted, 5% OCV) | 1.5 ns less setup and 30 ps | latest arrival 980.0 ps, least slack +438.7 ps, 13,482 pins | `make check_scan_enable`, release of `2369a08` |
+| Port register skew | within 5% of the period (50 ps) | 72.1 ps (func, SS), 8 over; 65.0 ps at TT and 61.1 ps at FF, 5 over | sign-off, release of `2369a08` |
+| Clock slew at TT | at most 60 ps | passes | sign-off, release of `2369a08` |
+| Slew, capacitance | within Liberty and SDC limits | pass | sign-off, release of `2369a08` |
+| Port buffers | a buffer at each port | pass | sign-off, release of `2369a08` |
+| DRC, LVS, placement, grid, macros, routing | pass | pass | sign-off, release of `2369a08` |
+| Equivalence, RTL comparison, structure, gate simulation | pass | pass | sign-off, release of `2369a08` |
+| SLVT share of instances | at most 28% | 15.95% | `make check_final`, release of `2369a08` |
+| Hold cells | under 10% of cell area | 11.50% (FAIL) | `make check_final`, release of `2369a08` |
+| Shift groups (share of 13,284 scan flops) | 25% +/- 2 points, all four banks | 25.27 / 25.43 / 24.71 / 24.59%, all four banks | `make check_floorplan_final`, release of `2369a08` |
+| Scan chains | 32, 8 per group, within one flop | 32 chains of 419-420, 422-423, 410-411 and 408-409 flops by group | `make check_floorplan_final`, release of `2369a08` |
+| Staggered shift simulation | one edge per group in four cycles, every chain intact | passes (0 mismatches in 32 chains) | `make scan-shift`, release of `2369a08` |
+| Four-state reset simulation | no control output unknown | passes | `make reset-four-state`, release of `2369a08` |
 | Static IR drop, shift workload | at most 2.4% at its power | 0.64% VDD, 0.61% VSS at 38.3 mW | sign-off `l15_icache-shift`, ECO stage run |
 | Static IR drop, functional workload | at most 2.4% at its power | 1.85% VDD, 1.81% VSS at 86.2 mW | sign-off, ECO stage run |
 | Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode | written | `make views`, ECO stage run |
@@ -105,22 +102,20 @@ release of `765f0af` or the ECO stage run (`eco6`) measure the RTL of
 
 The open items are listed in `signoff/pending` with their figures. In short:
 
-- Setup: -17.7 ps at SS in func on 7 endpoints (74 ps in all) in the
-  release of `765f0af`. The worst path runs from request queue 7's
-  `issue[0]` to bank 0's arbiter `route[7].tag[11]`, across the block,
-  and every ECO pass routes it worse than its decision predicts.
-- Slew at SS on six pins, up to 345 ps against 320 ps, at the repeaters
-  that the release's third ECO pass put in bank 2. A last pass has no
-  later pass to read its own routed result, and the estimates of its new
-  nets read 20 to 50% short. Since commit `5a46ece` such repeaters sit
-  beside their register or hold buffer drivers; not yet routed.
-- No layout of the mended RTL of `2369a08` has been through sign-off
-  yet. Its release stopped in the second ECO pass's decision session with
-  a segmentation fault in OpenROAD (`grt::GlobalRouter::addDirtyNet` from
-  a cell swap of `repair_timing`), twice at the same move, after that
-  session had taken one hold buffer off the worst path with
-  `remove_buffers`. The stages to the first pass's route are stamped in
-  its build folder.
+- Setup: -11.5 ps at SS in func on 3 endpoints (21.2 ps in all), the
+  AXI4 master's skid entry gate enables from `axi_rvalid`: the 550 ps
+  input delay leaves about 80 ps to the enable of a gate clocked 274 ps
+  ahead of the register that the port delays refer to. Sizing, the clock
+  step and two steps on the port's hold buffer have not closed it.
+- Port register skew: 72.1 ps at SS (8 of 3,876 over 50 ps); the ECO
+  passes' port register step did not bring them back.
+- Hold cells: 11.50% of cell area against 10% (`make check_final`), after
+  232 delay cells of the second and third ECO passes.
+- The second ECO pass's bypass step for `axi_rvalid` made skid entry 1's
+  enable 23 ps worse; the third pass's step moved that branch back ahead
+  of the hold buffer. Both steps read one routed block each; neither has
+  a test of its own.
+- Hold is met with +0.15 ps at the least (capture, FF).
 - DRT-1231 stops the first ECO pass's route at scan enable pins of
   untouched nets, 10 to 46 minutes into an attempt; the stage's loop
   unroutes the pin's net and routes again. The cause read in the router's
@@ -128,13 +123,12 @@ The open items are listed in `signoff/pending` with their figures. In short:
   cut off by a worker's edge; it has not been shown on the block.
 - Until `5a46ece` each ECO pass routed 16 to 21 ps worse than its
   decision predicted, because the nets of resized cells got placement
-  estimates. The decision now reads their extracted networks back, and
-  replays of the release's second and third passes read within 1 ps of
-  the routed and sign-off figures. New nets (delay cells, clock buffers,
-  repeaters) are still estimated.
-- The later clock rule of commit `db19074` and the kept networks have not
-  yet been routed; the release of `2369a08` is the first to route them.
-- Hold cells stand at 9.80% of cell area, 0.20 points under the limit.
+  estimates. The decision now reads their extracted networks back. New
+  nets (delay cells, clock buffers, repeaters) and moved pins are still
+  estimated.
+- The release of `2369a08` routed the later clock rule of commit
+  `db19074` and the kept networks; its first ECO pass routed 7 ps better
+  than predicted, its second 20 ps worse (the bypass step above).
 - Each detailed route, full or after an ECO pass, takes about 37 GB, so
   routes run one at a time; the route stage took 3.1 hours in the release
   of `765f0af`.
@@ -155,9 +149,9 @@ The open items are listed in `signoff/pending` with their figures. In short:
   grants and beats in flight, which drain during the three or more reset
   edges that the interface now requires; with one-edge pulses the bench
   caught both.
-- `make check_scan_enable` has run only on a placed database with
-  placement estimates and, for its extraction, on the platform's routed
-  `gcd`; it has not yet read a routed block of this design.
+- `flow/eco_hold_ahead.tcl` repeats the session set-up of
+  `flow/eco_hold_bypass.tcl` and `flow/hold_rebalance.tcl`, which are
+  inputs of stages that the release has run.
 
 ## Tools
 
