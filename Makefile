@@ -155,7 +155,7 @@ route: grt
 # and its routed result as 5_4_eco_PASS_routed, so that an interrupted run
 # starts again at the part of the pass that it did not finish.
 ECO_EDIT_INPUTS  = flow/hold_rebalance.tcl flow/eco_parasitics.tcl flow/spef_subset.py \
-                   flow/extract.tcl
+                   flow/extract.tcl flow/eco_session.tcl flow/eco_port_clocks.tcl
 ECO_ROUTE_INPUTS = flow/detail_route.tcl flow/eco_unroute.tcl
 
 # The detailed route of the changed block runs again, up to five times,
@@ -188,19 +188,46 @@ eco_bypass    = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold_bypass.tcl RUN_LO
 eco_ahead     = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold_ahead.tcl RUN_LOG_NAME_STEM=ahead_$(2) \
                   MODE_DIR=$(CURDIR)/$(WORK)/mode_libraries AHEAD_SPEF=$(CURDIR)/$(RESULTS)/5_route.spef \
                   AHEAD_EDITS=$(CURDIR)/$(RESULTS)/$(1)_edits.tcl &&
+
+# Every pass then replaces the decision's port register edits by clock
+# nets that it has tried and timed (flow/eco_port_clocks.tcl), and the
+# first takes out hold cells whose hold slack every mode can spare, in
+# three phases of three sessions side by side (flow/eco_hold_recover.tcl).
+ECO_RECOVER_PASSES = first
+# $(1) database stem, $(2) pass name
+eco_ports     = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_port_clocks.tcl RUN_LOG_NAME_STEM=ports_$(2) \
+                  MODE_DIR=$(CURDIR)/$(WORK)/mode_libraries PORT_SPEF=$(CURDIR)/$(RESULTS)/5_route.spef \
+                  PORT_EDITS=$(CURDIR)/$(RESULTS)/$(1)_edits.tcl &&
+# $(1) database stem, $(2) pass name, $(3) phase, $(4) mode
+recover_run   = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold_recover.tcl \
+                  RUN_LOG_NAME_STEM=recover_$(3)_$(4)_$(2) MODE_DIR=$(CURDIR)/$(WORK)/mode_libraries \
+                  RECOVER_PHASE=$(3) RECOVER_MODE=$(4) RECOVER_SPEF=$(CURDIR)/$(RESULTS)/5_route.spef \
+                  RECOVER_EDITS=$(CURDIR)/$(RESULTS)/$(1)_edits.tcl \
+                  RECOVER_DIR=$(CURDIR)/$(WORK)/objects/asap7/l15_icache/$(VARIANT)/recover_$(2)
+recover_modes = ( $(call recover_run,$(1),$(2),$(3),func) & func_job=$$!; \
+                  $(call recover_run,$(1),$(2),$(3),capture) & capture_job=$$!; \
+                  $(call recover_run,$(1),$(2),$(3),shift) & shift_job=$$!; \
+                  wait $$func_job; func_status=$$?; wait $$capture_job; capture_status=$$?; \
+                  wait $$shift_job; shift_status=$$?; \
+                  [ $$func_status = 0 ] && [ $$capture_status = 0 ] && [ $$shift_status = 0 ] )
+eco_recover   = $(call recover_modes,$(1),$(2),table) && $(call recover_modes,$(1),$(2),choose) && \
+                $(call recover_run,$(1),$(2),merge,func) &&
 # $(1) database stem, $(2) pass name, $(3) pass
 eco_edits     = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=extract_$(2) && \
                 $(call rebalance,5_route.odb,$(1)_edits.tcl,decide_$(2)) \
                   REBALANCE_SPEF=$(CURDIR)/$(RESULTS)/5_route.spef && \
                 $(if $(filter $(3),$(ECO_BYPASS_PASSES)),$(call eco_bypass,$(1),$(2))) \
                 $(if $(filter $(3),$(ECO_AHEAD_PASSES)),$(call eco_ahead,$(1),$(2))) \
+                $(call eco_ports,$(1),$(2)) \
+                $(if $(filter $(3),$(ECO_RECOVER_PASSES)),$(call eco_recover,$(1),$(2))) \
                 $(call rebalance,5_route.odb,$(1).odb,apply_$(2)) \
                   REBALANCE_EDITS=$(CURDIR)/$(RESULTS)/$(1)_edits.tcl REBALANCE_ROUTED=1
 
 # $(1) pass name, $(2) database stem that it starts from, $(3) stamp before it
 eco_edit_stage  = $(call stage,eco_$(1)_edits,$(STAMPS)/$(3) $(ECO_EDIT_INPUTS) \
                     $(if $(filter $(1),$(ECO_BYPASS_PASSES)),flow/eco_hold_bypass.tcl) \
-                    $(if $(filter $(1),$(ECO_AHEAD_PASSES)),flow/eco_hold_ahead.tcl),$(RESULTS)/5_4_eco_$(1).odb,\
+                    $(if $(filter $(1),$(ECO_AHEAD_PASSES)),flow/eco_hold_ahead.tcl) \
+                    $(if $(filter $(1),$(ECO_RECOVER_PASSES)),flow/eco_hold_recover.tcl),$(RESULTS)/5_4_eco_$(1).odb,\
                     cp $(RESULTS)/$(2).odb $(RESULTS)/5_route.odb && \
                     cp $(RESULTS)/$(2).sdc $(RESULTS)/5_route.sdc && \
                     $(call eco_edits,5_4_eco_$(1),eco_$(1),$(1)))

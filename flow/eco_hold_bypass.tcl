@@ -27,33 +27,11 @@
 # routed block), BYPASS_EDITS (the decision's edit file, appended to).
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(PROJECT_ROOT)/flow/eco_session.tcl
 set hold_keep 10.0
 set endpoint_count 20
 
-# Libraries as in flow/hold_rebalance.tcl, with the run-time sequential
-# copies; that file is an input of the route stage, so the lines are not
-# moved into a shared file until the route stage runs again.
-define_corners {*}$::env(CORNERS)
-foreach corner $::env(CORNERS) {
-  foreach library $::env([string toupper $corner]_LIB_FILES) {
-    set copy $::env(MODE_DIR)/[file tail $library]
-    if {[string match *_SEQ_* [file tail $library]]} {
-      if {![file exists $copy]} {
-        utl::error FLW 1010 "No run-time library $copy."
-      }
-      set library $copy
-    }
-    read_liberty -corner $corner $library
-  }
-}
-read_db $::env(RESULTS_DIR)/5_route.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(BYPASS_SPEF)
-}
-set ::clock_tree_built 1
-read_sdc $::env(PROJECT_ROOT)/constraints/l15_icache_func.sdc
-set_propagated_clock [all_clocks]
+eco_session_read func $::env(BYPASS_SPEF) bypass
 
 set edits_path $::env(BYPASS_EDITS)
 if {![file exists $edits_path]} {

@@ -34,6 +34,10 @@ proc write_net_pins {path} {
 proc restore_extracted {step} {
   global routed_spef
   set work $::env(OBJECTS_DIR)/eco_parasitics
+  # Sessions that run side by side each name a folder of their own.
+  if {[info exists ::eco_parasitics_dir]} {
+    set work $::eco_parasitics_dir
+  }
   file mkdir $work
   write_net_pins $work/net_pins.txt
   if {[catch {exec python3 $::env(PROJECT_ROOT)/flow/spef_subset.py $routed_spef \

@@ -5,9 +5,8 @@
 kind = "block"
 kit  = "asap7"
 
-# Twice the planned 52,000 instances, since synthesis settings alone move
-# the count by half.
-cells = 104000
+# The planned 52,000 instances, of which sign-off allows 1.5 times.
+cells = 52000
 
 # --------------------------------------------------------------------------
 # Static IR drop

@@ -1,0 +1,448 @@
+# ============================================================================
+# eco_port_clocks.tcl   Port register clocks tried and timed
+# ============================================================================
+
+# The decision's port register step (flow/hold_rebalance.tcl) picks a leaf
+# net or a leaf buffer for a late register from a formula and writes the
+# edit whatever the block reads after it. In the release of 2369a08 the
+# third pass's four leaf buffers read +131.2 ps at worst after that step,
+# no later pass read them back, and sign-off measured 72.1 ps of port
+# register skew at SS. This session, run after the decision in every pass,
+# replays the decision's other edits, takes out its port register edits,
+# and for every port register still over port_start times each candidate
+# clock net in turn with that net estimated. The best candidate is kept
+# when it brings the register within port_goal, or 5 ps nearer the mean,
+# without taking a data pin of the register under hold_keep of hold or
+# under zero of setup. The chosen edits replace the decision's.
+#
+# Environment: RESULTS_DIR, MODE_DIR, CORNERS, PORT_SPEF (the extracted
+# routed block), PORT_EDITS (the decision's edit file, rewritten).
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(PROJECT_ROOT)/flow/eco_session.tcl
+
+# Arrivals here carry the late derate, so sign-off's 50 ps reads about 53.
+# Moves of the release of 2369a08 routed up to 5 ps later than estimated.
+# A register over port_start is tried, and aims at port_goal.
+set port_start  45.0
+set port_goal   40.0
+set hold_keep   10.0
+set reach_limit 120.0
+set leaf_tries  10
+set tap_tries   4
+set tap_masters {BUFx4_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+eco_session_load func $::env(PORT_SPEF) port
+set block [ord::get_db_block]
+set lines [eco_read_edits $::env(PORT_EDITS)]
+
+# ----------------------------------------------------------------------------
+# The decision's port register edits
+# ----------------------------------------------------------------------------
+
+proc is_port_edit {edit} {
+  if {[lindex $edit 0] == "move_clock_pin"} {
+    return [get_property [get_pins [lindex $edit 1]] is_clock]
+  }
+  if {[lindex $edit 0] == "insert_buffer"} {
+    set name [lindex $edit [expr {[lsearch -exact $edit -buffer_name] + 1}]]
+    return [regexp {^eco_port_(leaf|clock)_[0-9]+$} $name]
+  }
+  return 0
+}
+
+proc is_other_edit {edit} {
+  return [expr {![is_port_edit $edit]}]
+}
+
+set dropped {}
+set kept {}
+foreach edit $lines {
+  if {$edit == "" || [string index $edit 0] == "#"} {
+    lappend kept $edit
+  } elseif {[is_port_edit $edit]} {
+    lappend dropped $edit
+  } else {
+    lappend kept $edit
+  }
+}
+foreach edit $dropped {
+  if {[lindex $edit 0] == "insert_buffer"} {
+    set name [lindex $edit [expr {[lsearch -exact $edit -buffer_name] + 1}]]
+    foreach other $kept {
+      if {[string first $name $other] >= 0} {
+        utl::error FLW 1040 "An edit that stays names $name: $other"
+      }
+    }
+  }
+}
+utl::info FLW 1041 "[llength $dropped] port register edits of the decision taken out."
+eco_replay $kept is_other_edit
+
+# ----------------------------------------------------------------------------
+# Port registers and clock nets
+# ----------------------------------------------------------------------------
+
+# clock_source, is_flop_clock and port_registers as in the decision's port
+# register step; flow/hold_rebalance.tcl is an input of the route stage,
+# so they are not moved into a shared file until that stage runs again.
+proc clock_source {net} {
+  for {set depth 0} {$depth < 30} {incr depth} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      return [get_full_name [lindex [get_ports -quiet -of_objects $net] 0]]
+    }
+    set cell [get_cells -of_objects $driver]
+    if {![get_property $cell is_buffer]} {
+      return [get_full_name $driver]
+    }
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+  }
+  return ""
+}
+
+proc is_flop_clock {pin} {
+  set cell [get_cells -of_objects $pin]
+  set master [[sta::sta_to_db_inst $cell] getMaster]
+  return [expr {![$master isBlock] && ![string match ICG* [$master getName]]
+                && ![get_property $cell is_buffer] && ![get_property $cell is_inverter]}]
+}
+
+proc port_registers {} {
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[lsearch -exact {clk ring_clk} [get_full_name $port]] < 0} {
+      lappend inputs $port
+    }
+  }
+  set registers {}
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {![$pin is_top_level_port] && [get_name [get_property $path endpoint_clock]] == "clk"} {
+      lappend registers [get_full_name [get_cells -of_objects $pin]]
+    }
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [get_property $path startpoint]
+    if {![$pin is_top_level_port] && [get_name [get_property $path startpoint_clock]] == "clk"} {
+      lappend registers [get_full_name [get_cells -of_objects $pin]]
+    }
+  }
+  return [lsort -unique $registers]
+}
+
+set arrivals {}
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+  if {[is_flop_clock $pin]} {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+set registers {}
+set port_clock_pins [dict create]
+foreach register [port_registers] {
+  set pin [get_pins -quiet $register/CLK]
+  if {[llength $pin] == 1 && [is_flop_clock $pin]} {
+    lappend registers $register
+    dict set port_clock_pins [get_full_name $pin] 1
+  }
+}
+
+proc offset {pin} {
+  global mean
+  return [expr {[get_property $pin arrival_max_rise] - $mean}]
+}
+
+proc report_port_clocks {label} {
+  global registers
+  set over 0
+  set worst 0.0
+  foreach register $registers {
+    set value [offset [get_pins $register/CLK]]
+    if {abs($value) > 50.0} {
+      incr over
+    }
+    if {abs($value) > abs($worst)} {
+      set worst $value
+    }
+  }
+  utl::info FLW 1042 [format "%s: %d port registers, %d over 50 ps from the mean, worst %+.1f ps." \
+                        $label [llength $registers] $over $worst]
+}
+report_port_clocks "Without the decision's port register edits"
+report_worst_slack -min
+
+# Leaf nets by clock source, with the mean arrival of their flops, and
+# every buffered clock net by source, with its driver's arrival
+set leaves [dict create]
+set branches [dict create]
+foreach db_net [$block getNets] {
+  if {[$db_net getSigType] != "CLOCK"} {
+    continue
+  }
+  set net [sta::find_net [$db_net getName]]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1 || ![get_property [get_cells -of_objects $driver] is_buffer]} {
+    continue
+  }
+  set source [clock_source $net]
+  dict lappend branches $source [list [get_full_name $net] [get_property $driver arrival_max_rise] \
+                                   [eco_pin_location $driver]]
+  set sinks {}
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    if {[is_flop_clock $load]} {
+      lappend sinks [get_property $load arrival_max_rise]
+    }
+  }
+  if {[llength $sinks] > 0} {
+    set average [expr {[tcl::mathop::+ {*}$sinks] / [llength $sinks]}]
+    dict lappend leaves $source [list [get_full_name $net] $average [eco_pin_location $driver]]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Candidates, each timed
+# ----------------------------------------------------------------------------
+
+# The register's data and output pins must keep hold_keep of hold, or what
+# they had if less, and must not fail setup where they did not.
+proc register_pins {register} {
+  set pins {}
+  foreach pin [get_pins -of_objects [get_cells $register]] {
+    if {[get_property $pin direction] != "input" || ![get_property $pin is_clock]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc pin_slacks {pins} {
+  return [list [eco_least $pins slack_min] [eco_least $pins slack_max]]
+}
+
+proc slacks_allow {before after} {
+  global hold_keep
+  lassign $before hold setup
+  lassign $after hold_after setup_after
+  return [expr {$hold_after >= min($hold, $hold_keep) && $setup_after >= min($setup, 0.0)}]
+}
+
+set tap_count 0
+
+# insert_buffer appends a number to the names that it is given, so a tap
+# is found as the driver of the pin's net.
+proc take_back_tap {cell pin old_net} {
+  set input_net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+  set output_net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+  disconnect_pin $output_net $pin
+  connect_pin [get_nets $old_net] $pin
+  disconnect_pin $input_net [get_pins -of_objects $cell -filter "direction == input"]
+  disconnect_pin $output_net [get_pins -of_objects $cell -filter "direction == output"]
+  delete_instance $cell
+  delete_net $output_net
+  est::estimate_parasitic_net $input_net
+  est::estimate_parasitic_net [get_nets $old_net]
+}
+
+# A candidate adds a load to its clock net, which delays every sink below
+# that net: a leaf buffer on an upper net can move hundreds of registers.
+# The other loads of the net may come at most collateral_limit later, and
+# a port register among them must not pass port_start where it was within.
+set collateral_limit 2.0
+
+# A candidate is a list of edits on the register's clock pin, made in
+# order and taken back in reverse, back to the net that the pin had.
+proc make_candidate {register edits} {
+  set pin [get_pins $register/CLK]
+  foreach edit $edits {
+    if {[lindex $edit 0] == "move_clock_pin"} {
+      eco_move_pin [lindex $edit 1] [lindex $edit 2]
+    } else {
+      {*}[lreplace $edit 6 6 $pin]
+    }
+  }
+  return $edits
+}
+
+proc take_back_candidate {register made old_net} {
+  set pin [get_pins $register/CLK]
+  foreach edit [lreverse $made] {
+    if {[lindex $edit 0] == "insert_buffer"} {
+      set tap [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+      take_back_tap $tap $pin [get_full_name [get_nets -of_objects [get_pins -of_objects $tap -filter "direction == input"]]]
+    }
+  }
+  if {[get_full_name [get_nets -of_objects $pin]] != $old_net} {
+    eco_move_pin [get_full_name $pin] $old_net
+  }
+}
+
+# Returns the offset that a candidate reaches, or "" when that is no
+# nearer the mean than to_beat or the candidate is refused. The slacks,
+# which take the longest to update, are read only for an offset that
+# beats to_beat.
+proc try_candidate {register edits to_beat before} {
+  global rejected
+  set pin [get_pins $register/CLK]
+  set old_net [get_full_name [get_nets -of_objects $pin]]
+  set first [lindex $edits 0]
+  set target [get_nets [lindex $first [expr {[lindex $first 0] == "move_clock_pin" ? 2 : 4}]]]
+  set others [get_pins -of_objects $target -filter "direction == input"]
+  set others_before [lmap other $others {get_property $other arrival_max_rise}]
+
+  set made [make_candidate $register $edits]
+  set reached [offset $pin]
+  set allowed [expr {abs($reached) < abs($to_beat)}]
+  if {$allowed} {
+    foreach other $others arrival $others_before {
+      set arrival_after [get_property $other arrival_max_rise]
+      if {$arrival_after - $arrival > $::collateral_limit
+          || ([dict exists $::port_clock_pins [get_full_name $other]]
+              && abs($arrival_after - $::mean) > max(abs($arrival - $::mean), $::port_start))} {
+        set allowed 0
+        dict incr rejected "later loads"
+        break
+      }
+    }
+  }
+  if {$allowed && ![slacks_allow $before [pin_slacks [register_pins $register]]]} {
+    set allowed 0
+    dict incr rejected "slack"
+  }
+  take_back_candidate $register $made $old_net
+  return [expr {$allowed ? $reached : ""}]
+}
+
+# Leaf nets of the same source, nearest the mean first, counting 1 ps for
+# every 5 um of wire. Upper nets of the same source with a buffer of each
+# master at the register, at the net's driver or halfway, since a weak
+# buffer at the register hangs a long wire on the upper net. A register
+# earlier than the goal also gets one to three BUFx2 in front of its
+# clock pin.
+proc candidates {register} {
+  global leaves branches mean reach_limit leaf_tries tap_tries tap_masters tap_count
+  set pin [get_pins $register/CLK]
+  set net [get_full_name [get_nets -of_objects $pin]]
+  set source [clock_source [get_nets -of_objects $pin]]
+  set location [eco_pin_location $pin]
+  set here [offset $pin]
+  set pin_name [get_full_name $pin]
+  set found {}
+
+  set scored {}
+  if {[dict exists $leaves $source]} {
+    foreach leaf [dict get $leaves $source] {
+      lassign $leaf name average driver
+      set reach [eco_distance $driver $location]
+      if {$name != $net && $reach < $reach_limit} {
+        lappend scored [list $name [expr {abs($average - $mean + 0.2 * $reach)}]]
+      }
+    }
+  }
+  foreach entry [lrange [lsort -real -index 1 $scored] 0 [expr {$leaf_tries - 1}]] {
+    lappend found [list [list move_clock_pin $pin_name [lindex $entry 0]]]
+  }
+
+  set scored {}
+  if {[dict exists $branches $source]} {
+    foreach branch [dict get $branches $source] {
+      lassign $branch name arrival driver
+      set reach [eco_distance $driver $location]
+      if {$name != $net && $reach < $reach_limit} {
+        lappend scored [list $name [expr {abs($arrival + 20.0 + 0.2 * $reach - $mean)}] $driver]
+      }
+    }
+  }
+  foreach entry [lrange [lsort -real -index 1 $scored] 0 [expr {$tap_tries - 1}]] {
+    lassign $entry branch_name score driver
+    set places [list $location $driver [list [expr {([lindex $location 0] + [lindex $driver 0]) / 2.0}] \
+                                           [expr {([lindex $location 1] + [lindex $driver 1]) / 2.0}]]]
+    foreach place $places {
+      foreach master $tap_masters {
+        set name eco_port_tap_$tap_count
+        lappend found [list [list move_clock_pin $pin_name $branch_name] \
+                         [list insert_buffer -buffer_cell $master -net $branch_name -load_pins $pin_name \
+                            -location $place -buffer_name $name -net_name eco_port_tap_net_$tap_count]]
+        incr tap_count
+      }
+    }
+  }
+
+  if {$here < 0} {
+    set chain {}
+    set chain_net $net
+    for {set count 0} {$count < 3} {incr count} {
+      set name eco_port_tap_$tap_count
+      lappend chain [list insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $chain_net -load_pins $pin_name \
+                       -location $location -buffer_name $name -net_name eco_port_tap_net_$tap_count]
+      set chain_net eco_port_tap_net_$tap_count
+      incr tap_count
+      lappend found $chain
+    }
+  }
+  return $found
+}
+
+set chosen {}
+set kept_as_is 0
+foreach register $registers {
+  set pin [get_pins $register/CLK]
+  set here [offset $pin]
+  if {abs($here) <= $port_start} {
+    continue
+  }
+  set best ""
+  set best_offset $here
+  set rejected [dict create]
+  set before [pin_slacks [register_pins $register]]
+  set tried [candidates $register]
+  foreach candidate $tried {
+    set reached [try_candidate $register $candidate $best_offset $before]
+    if {$reached != "" && abs($reached) < abs($best_offset)} {
+      set best $candidate
+      set best_offset $reached
+    }
+  }
+  # Each trial left estimates on the nets that it touched and gave back.
+  restore_extracted "the trials of $register"
+  if {$best == "" || (abs($best_offset) > $port_goal && abs($best_offset) > abs($here) - 5.0)} {
+    puts [format "  %+6.1f ps  %s  left (best %+.1f ps of %d candidates; nearer ones refused: %s)" \
+            $here $register $best_offset [llength $tried] [expr {[dict size $rejected] ? $rejected : "none"}]]
+    incr kept_as_is
+    continue
+  }
+  # A moved clock also moves the hold of paths that the register's own
+  # pins do not end, so the block's least hold must stay as it was or at
+  # hold_keep.
+  set pin_net [get_full_name [get_nets -of_objects $pin]]
+  set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set made [make_candidate $register $best]
+  set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  if {$hold_after < min($hold_before, $hold_keep)} {
+    take_back_candidate $register $made $pin_net
+    puts [format "  %+6.1f ps  %s  left (best %+.1f ps takes the block's hold from %.1f to %.1f ps)" \
+            $here $register $best_offset $hold_before $hold_after]
+    incr kept_as_is
+    continue
+  }
+  lappend chosen {*}$made
+  puts [format "  %+6.1f ps  %s  now %+.1f ps: %s" $here $register [offset $pin] \
+          [join [lmap edit $best {lrange $edit 0 4}] "; "]]
+}
+utl::info FLW 1043 "[llength $chosen] port register edits chosen, $kept_as_is registers over the goal left."
+report_port_clocks "With the chosen edits"
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
+
+set out [open $::env(PORT_EDITS) w]
+foreach edit $kept {
+  puts $out $edit
+}
+puts $out "# Port register clocks (flow/eco_port_clocks.tcl)"
+foreach edit $chosen {
+  puts $out $edit
+}
+close $out
