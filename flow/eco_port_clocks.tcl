@@ -289,6 +289,9 @@ proc try_candidate {register edits to_beat before} {
   set old_net [get_full_name [get_nets -of_objects $pin]]
   set first [lindex $edits 0]
   set target [get_nets [lindex $first [expr {[lindex $first 0] == "move_clock_pin" ? 2 : 4}]]]
+  # The target net's extracted network gives way to an estimate once the
+  # candidate is made, so the loads are read on its estimate before, too.
+  est::estimate_parasitic_net $target
   set others [get_pins -of_objects $target -filter "direction == input"]
   set others_before [lmap other $others {get_property $other arrival_max_rise}]
 
@@ -417,6 +420,8 @@ foreach register $registers {
   # pins do not end, so the block's least hold must stay as it was or at
   # hold_keep.
   set pin_net [get_full_name [get_nets -of_objects $pin]]
+  set first [lindex $best 0]
+  est::estimate_parasitic_net [get_nets [lindex $first [expr {[lindex $first 0] == "move_clock_pin" ? 2 : 4}]]]
   set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
   set made [make_candidate $register $best]
   set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
