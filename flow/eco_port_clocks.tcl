@@ -24,7 +24,7 @@ source $::env(PROJECT_ROOT)/flow/eco_session.tcl
 # Arrivals here carry the late derate, so sign-off's 50 ps reads about 53.
 # Moves of the release of 2369a08 routed up to 5 ps later than estimated.
 # A register over port_start is tried, and aims at port_goal.
-set port_start  45.0
+set port_start  48.0
 set port_goal   40.0
 set hold_keep   10.0
 set reach_limit 120.0
@@ -408,8 +408,6 @@ foreach register $registers {
       set best_offset $reached
     }
   }
-  # Each trial left estimates on the nets that it touched and gave back.
-  restore_extracted "the trials of $register"
   if {$best == "" || (abs($best_offset) > $port_goal && abs($best_offset) > abs($here) - 5.0)} {
     puts [format "  %+6.1f ps  %s  left (best %+.1f ps of %d candidates; nearer ones refused: %s)" \
             $here $register $best_offset [llength $tried] [expr {[dict size $rejected] ? $rejected : "none"}]]
@@ -437,6 +435,8 @@ foreach register $registers {
           [join [lmap edit $best {lrange $edit 0 4}] "; "]]
 }
 utl::info FLW 1043 "[llength $chosen] port register edits chosen, $kept_as_is registers over the goal left."
+# The trials left estimates on the nets that they touched and gave back.
+restore_extracted "the trials"
 report_port_clocks "With the chosen edits"
 report_worst_slack -max
 report_worst_slack -min
