@@ -212,6 +212,20 @@ recover_modes = ( $(call recover_run,$(1),$(2),$(3),func) & func_job=$$!; \
                   [ $$func_status = 0 ] && [ $$capture_status = 0 ] && [ $$shift_status = 0 ] )
 eco_recover   = $(call recover_modes,$(1),$(2),table) && $(call recover_modes,$(1),$(2),choose) && \
                 $(call recover_run,$(1),$(2),merge,func) &&
+# The last pass gives scan inputs under 10 ps of hold in capture or shift
+# delay cells of their own (flow/eco_scan_hold.tcl).
+ECO_SCAN_HOLD_PASSES = third
+# $(1) database stem, $(2) pass name, $(3) phase, $(4) mode
+scan_hold_run = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_scan_hold.tcl \
+                  RUN_LOG_NAME_STEM=scan_hold_$(4)_$(2) MODE_DIR=$(CURDIR)/$(WORK)/mode_libraries \
+                  SCAN_HOLD_PHASE=$(3) SCAN_HOLD_MODE=$(4) SCAN_HOLD_SPEF=$(CURDIR)/$(RESULTS)/5_route.spef \
+                  SCAN_HOLD_EDITS=$(CURDIR)/$(RESULTS)/$(1)_edits.tcl \
+                  SCAN_HOLD_DIR=$(CURDIR)/$(WORK)/objects/asap7/l15_icache/$(VARIANT)/scan_hold_$(2)
+eco_scan_hold = ( $(call scan_hold_run,$(1),$(2),mode,capture) & capture_job=$$!; \
+                  $(call scan_hold_run,$(1),$(2),mode,shift) & shift_job=$$!; \
+                  wait $$capture_job; capture_status=$$?; wait $$shift_job; shift_status=$$?; \
+                  [ $$capture_status = 0 ] && [ $$shift_status = 0 ] ) && \
+                $(call scan_hold_run,$(1),$(2),merge,merge) &&
 # $(1) database stem, $(2) pass name, $(3) pass
 eco_edits     = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=extract_$(2) && \
                 $(call rebalance,5_route.odb,$(1)_edits.tcl,decide_$(2)) \
@@ -220,6 +234,7 @@ eco_edits     = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_S
                 $(if $(filter $(3),$(ECO_AHEAD_PASSES)),$(call eco_ahead,$(1),$(2))) \
                 $(call eco_ports,$(1),$(2)) \
                 $(if $(filter $(3),$(ECO_RECOVER_PASSES)),$(call eco_recover,$(1),$(2))) \
+                $(if $(filter $(3),$(ECO_SCAN_HOLD_PASSES)),$(call eco_scan_hold,$(1),$(2))) \
                 $(call rebalance,5_route.odb,$(1).odb,apply_$(2)) \
                   REBALANCE_EDITS=$(CURDIR)/$(RESULTS)/$(1)_edits.tcl REBALANCE_ROUTED=1
 
@@ -227,7 +242,8 @@ eco_edits     = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_S
 eco_edit_stage  = $(call stage,eco_$(1)_edits,$(STAMPS)/$(3) $(ECO_EDIT_INPUTS) \
                     $(if $(filter $(1),$(ECO_BYPASS_PASSES)),flow/eco_hold_bypass.tcl) \
                     $(if $(filter $(1),$(ECO_AHEAD_PASSES)),flow/eco_hold_ahead.tcl) \
-                    $(if $(filter $(1),$(ECO_RECOVER_PASSES)),flow/eco_hold_recover.tcl),$(RESULTS)/5_4_eco_$(1).odb,\
+                    $(if $(filter $(1),$(ECO_RECOVER_PASSES)),flow/eco_hold_recover.tcl) \
+                    $(if $(filter $(1),$(ECO_SCAN_HOLD_PASSES)),flow/eco_scan_hold.tcl),$(RESULTS)/5_4_eco_$(1).odb,\
                     cp $(RESULTS)/$(2).odb $(RESULTS)/5_route.odb && \
                     cp $(RESULTS)/$(2).sdc $(RESULTS)/5_route.sdc && \
                     $(call eco_edits,5_4_eco_$(1),eco_$(1),$(1)))
