@@ -159,11 +159,19 @@ release of 1e63e2f   1e63e2f (flow     ECO pass 1   as 3e082f6  as 3e082f6  as  
 (``base``)           files of          route, lost  to the      to the      3e082f6  recorded  route
                      3e082f6)          with its     digit       digit                          stage
                                        machine
-release of 2369a08   2369a08, RTL      ECO pass 2   -12.58 ps   -33.69 ps   +4.18 ps not       0 after 23,174 um2 (53%)
-(``base``)           mended            decision,    flow        flow        flow     recorded  route   at global route
-                                       stopped by a extraction  extraction  extr.             stage
-                                       segmentation after pass  after pass  after             and
-                                       fault        1           1           pass 1            pass 1
+release of 2369a08   2369a08, RTL      GDS          -11.5 ps    -0.021 ns   +0.15 ps not       0 after 53.00%
+(``base``)           mended (flow of                sign-off,   sign-off,   sign-off recorded  each    utilization,
+                     e71be1e)                       func SS     func SS                        route   hold cells
+                                                                                                       11.50% of
+                                                                                                       cell area
+new ECO steps        2369a08, ECO      GDS          -24.5 ps    -0.028 ns   +7.1 ps  not       0 after 52.33%
+(``base``)           flow of 6498afc                sign-off,   sign-off,   sign-off recorded  each    utilization,
+                                                    func SS     func SS                        route   hold cells
+                                                                                                       9.09% of
+                                                                                                       cell area
+old RTL again        765f0af           global route -41.23 ps   -1.244 ns   -6.10 ps not       not run hold cells
+(``base``)                                                                           recorded          9.26% of
+                                                                                                       cell area
 ==================== ================= ============ =========== =========== ======== ========= ======= =====================
 
 WNS and TNS marked placed or CTS use placement parasitics, and those marked

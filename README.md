@@ -36,23 +36,26 @@ Instruction Cache Specification, section 10.1). The same commit gives
 check_scan_enable` (commit `aa9f575`) times `scan_en` on the routed block,
 which no sign-off mode does, because each holds it by case analysis.
 
-The release of commit `2369a08` (`make signoff` from an empty build
-folder, in a clone brought to commit `e71be1e` for its ECO passes) is the
-first layout of the mended RTL through sign-off: SIGNOFF FAIL with 25
-checks passed. Setup misses by 11.5 ps in func at SS on 3 endpoints, at
-the AXI4 master's skid entry gate enables from `axi_rvalid`; hold is met
-in every mode and corner (least +0.15 ps); port register skew reads 72.1 ps
-at SS against 50 ps; electrical fails only on a pending row that no longer
-has anything under it. `make check_scan_enable` passes on the extracted
-final block (+438.7 ps), and `make check_final` fails on the hold cell
-share (11.50% against 10%). The release's second ECO pass had first stopped
-with a segmentation fault in OpenROAD, since `repair_timing` switches to
-detailed-route parasitics on a block whose nets all have wires (commit
-`bd605f8` keeps the sizing on placement estimates); its third pass was run
-twice, and the first sign-off read -32.6 ps after the second pass's step
-for `axi_rvalid`'s hold buffer made one branch worse (Run Record: Release
-of the Three-Pass ECO Flow, sections 12 and 13). The layout picture above
-is still that of the release of `765f0af`.
+The latest layout is the release of commit `2369a08`'s RTL with the ECO
+flow of commit `6498afc` (`make signoff` in a copy of that release's build
+folder, so that the three ECO passes ran again from its route stage;
+Run Record: Release of the Three-Pass ECO Flow, sections 14 and 15). Its
+first pass takes out 2,878 hold cells whose hold every mode could spare,
+every pass times its port register clock edits before keeping them, and
+the last pass gives short scan inputs of the test modes a delay cell.
+Sign-off reads SIGNOFF OPEN with 26 checks passed and slack and clocks
+open, both listed in `signoff/pending`. Setup misses by 24.5 ps in func at
+SS on 2 endpoints, the AXI4 master's skid entry gate enables from
+`axi_rvalid` (11.5 ps in the release before); hold is met in every mode
+and corner, the least +7.1 ps (+0.15 ps before); port register skew reads
+76.1 ps at SS with one register over 50 ps, the crossbar's bank 3 reset
+stage (72.1 ps with 8 over before); and clock slew at TT reads 102.9 ps at
+6 pins that the port register step gave a leaf buffer of their own
+(passed before). `make check_final` passes (hold cells 9.09% of cell
+area, against 11.50% in the release before), and `make check_scan_enable`,
+the staggered shift simulation, the four-state reset simulation and
+`make check_floorplan_final` pass. The layout picture above is still that
+of the release of `765f0af`.
 
 The RTL stands at commit `2369a08`. Since the first freeze (commit
 `8ce8862`) it has changed twice: commit `e097528` took the constant bank
@@ -65,8 +68,9 @@ the measured area at 47%, is a die of 300.726 x 152.280 um and a core of
 296.406 x 147.960 um (548 rows).
 
 The block is flat, so no timing across a hierarchy applies. The table
-gives each target against its latest measurement. Rows that name the
-ECO stage run (`eco6`) measure the RTL of `e097528`.
+gives each target against its latest measurement. The release with the
+ECO flow of `6498afc` is the layout of the RTL of `2369a08` described
+above.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -75,47 +79,55 @@ ECO stage run (`eco6`) measure the RTL of `e097528`.
 | Fill rate, all cores in random banks | (follows from the depth) | 98.7 B/cycle | bench `workload` |
 | Mutants | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | `make test`, commit `f1c0ab9` |
 | Coverage | 90% of lines and branches | 99.5% of lines (614 of 617), 98.8% of branches (255 of 258) | `make test`, commit `f1c0ab9` |
-| Instances (synthesis, `RETURN_DEPTH` 2) | about 52,000 | 52,858 | synthesis report, release of `2369a08` |
-| Utilization (cells, taps, macros over core) | 47% at the start | 47.43% at the floorplan, 53.00% routed | `make check_final`, release of `2369a08` |
-| Setup, all modes, SS and FF, extracted, 5% OCV | closed | func SS -11.5 ps (3 endpoints, 21.2 ps in all); func TT and FF, capture and shift met | sign-off, release of `2369a08` (first sign-off of that release, before the third pass ran again: -32.6 ps) |
-| Hold, all modes | closed | met in every mode at SS, TT and FF (least +0.15 ps, capture FF) | sign-off, release of `2369a08` |
+| Instances (synthesis, `RETURN_DEPTH` 2) | about 52,000 (sign-off allows 1.5 times) | 52,850 (sign-off's count) | sign-off size check, release with the ECO flow of `6498afc` |
+| Utilization (cells, taps, macros over core) | 47% at the start | 47.43% at the floorplan, 52.33% routed | `make check_final`, release with the ECO flow of `6498afc` |
+| Setup, all modes, SS and FF, extracted, 5% OCV | closed | func SS -24.5 ps (2 endpoints, 28.1 ps in all); func TT and FF, capture and shift met | sign-off, release with the ECO flow of `6498afc` |
+| Hold, all modes | closed | met in every mode at SS, TT and FF (least +7.1 ps, func and capture FF) | sign-off, release with the ECO flow of `6498afc` |
 | Global-route overflow | none | 175 after 10 rounds, left to the detailed router | `make grt`, clock balance run (the routed repair and ECO stage runs start from it) |
-| Detailed-route violations | none | 0 after the route stage (34 rounds) and after each ECO pass | release of `2369a08` |
-| `scan_en` in shift, pin to every pin it reaches (SS, extracted, 5% OCV) | 1.5 ns less setup and 30 ps | latest arrival 980.0 ps, least slack +438.7 ps, 13,482 pins | `make check_scan_enable`, release of `2369a08` |
-| Port register skew | within 5% of the period (50 ps) | 72.1 ps (func, SS), 8 over; 65.0 ps at TT and 61.1 ps at FF, 5 over | sign-off, release of `2369a08` |
-| Clock slew at TT | at most 60 ps | passes | sign-off, release of `2369a08` |
-| Slew, capacitance | within Liberty and SDC limits | pass | sign-off, release of `2369a08` |
-| Port buffers | a buffer at each port | pass | sign-off, release of `2369a08` |
-| DRC, LVS, placement, grid, macros, routing | pass | pass | sign-off, release of `2369a08` |
-| Equivalence, RTL comparison, structure, gate simulation | pass | pass | sign-off, release of `2369a08` |
-| SLVT share of instances | at most 28% | 15.95% | `make check_final`, release of `2369a08` |
-| Hold cells | under 10% of cell area | 11.50% (FAIL) | `make check_final`, release of `2369a08` |
-| Shift groups (share of 13,284 scan flops) | 25% +/- 2 points, all four banks | 25.27 / 25.43 / 24.71 / 24.59%, all four banks | `make check_floorplan_final`, release of `2369a08` |
-| Scan chains | 32, 8 per group, within one flop | 32 chains of 419-420, 422-423, 410-411 and 408-409 flops by group | `make check_floorplan_final`, release of `2369a08` |
-| Staggered shift simulation | one edge per group in four cycles, every chain intact | passes (0 mismatches in 32 chains) | `make scan-shift`, release of `2369a08` |
-| Four-state reset simulation | no control output unknown | passes | `make reset-four-state`, release of `2369a08` |
-| Static IR drop, shift workload | at most 2.4% at its power | 0.64% VDD, 0.61% VSS at 38.3 mW | sign-off `l15_icache-shift`, ECO stage run |
-| Static IR drop, functional workload | at most 2.4% at its power | 1.85% VDD, 1.81% VSS at 86.2 mW | sign-off, ECO stage run |
-| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode | written | `make views`, ECO stage run |
+| Detailed-route violations | none | 0 after the route stage and after each ECO pass | release with the ECO flow of `6498afc` |
+| `scan_en` in shift, pin to every pin it reaches (SS, extracted, 5% OCV) | 1.5 ns less setup and 30 ps | latest arrival 977.0 ps, least slack +438.0 ps, 13,482 pins | `make check_scan_enable`, release with the ECO flow of `6498afc` |
+| Port register skew | within 5% of the period (50 ps) | 76.1 ps (func, SS), 1 of 3,876 over; 68.9 ps at TT and 64.0 ps at FF | sign-off, release with the ECO flow of `6498afc` |
+| Clock slew at TT | at most 60 ps | 102.9 ps, 6 of 13,288 pins over (FAIL) | sign-off, release with the ECO flow of `6498afc` |
+| Slew, capacitance | within Liberty and SDC limits | pass | sign-off, release with the ECO flow of `6498afc` |
+| Port buffers | a buffer at each port | pass | sign-off, release with the ECO flow of `6498afc` |
+| DRC, LVS, placement, grid, macros, routing | pass | pass | sign-off, release with the ECO flow of `6498afc` |
+| Equivalence, RTL comparison, structure, gate simulation | pass | pass | sign-off, release with the ECO flow of `6498afc` |
+| SLVT share of instances | at most 28% | 16.61% | `make check_final`, release with the ECO flow of `6498afc` |
+| Hold cells | under 10% of cell area | 9.09% (4,978 named by hold repair and 5,033 other delay cells, 985.8 um2) | `make check_final`, release with the ECO flow of `6498afc` |
+| Shift groups (share of 13,284 scan flops) | 25% +/- 2 points, all four banks | 25.27 / 25.43 / 24.71 / 24.59%, all four banks | `make check_floorplan_final`, release with the ECO flow of `6498afc` |
+| Scan chains | 32, 8 per group, within one flop | 32 chains of 419-420, 422-423, 410-411 and 408-409 flops by group | `make check_floorplan_final`, release with the ECO flow of `6498afc` |
+| Staggered shift simulation | one edge per group in four cycles, every chain intact | passes (0 mismatches in 32 chains) | `make scan-shift`, release with the ECO flow of `6498afc` |
+| Four-state reset simulation | no control output unknown | passes | `make reset-four-state`, release with the ECO flow of `6498afc` |
+| Static IR drop, shift workload | at most 2.4% at its power | 0.64% VDD, 0.61% VSS at 38.5 mW | sign-off `l15_icache-shift`, release with the ECO flow of `6498afc` |
+| Static IR drop, functional workload | at most 2.4% at its power | 1.84% VDD, 1.81% VSS at 86.5 mW | sign-off, release with the ECO flow of `6498afc` |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode | written | `make views`, release with the ECO flow of `6498afc` |
 
 ## Open items
 
 The open items are listed in `signoff/pending` with their figures. In short:
 
-- Setup: -11.5 ps at SS in func on 3 endpoints (21.2 ps in all), the
+- Setup: -24.5 ps at SS in func on 2 endpoints (28.1 ps in all), the
   AXI4 master's skid entry gate enables from `axi_rvalid`: the 550 ps
   input delay leaves about 80 ps to the enable of a gate clocked 274 ps
   ahead of the register that the port delays refer to. Sizing, the clock
-  step and two steps on the port's hold buffer have not closed it.
-- Port register skew: 72.1 ps at SS (8 of 3,876 over 50 ps); the ECO
-  passes' port register step did not bring them back.
-- Hold cells: 11.50% of cell area against 10% (`make check_final`), after
-  232 delay cells of the second and third ECO passes.
-- The second ECO pass's bypass step for `axi_rvalid` made skid entry 1's
-  enable 23 ps worse; the third pass's step moved that branch back ahead
-  of the hold buffer. Both steps read one routed block each; neither has
-  a test of its own.
-- Hold is met with +0.15 ps at the least (capture, FF).
+  step and the two steps on the port's hold buffer have not closed it; in
+  this release the third pass's ahead step found no branch to move, and
+  the figure is worse than the release before (-11.5 ps).
+- Port register skew: 76.1 ps at SS, one register over 50 ps, the
+  crossbar's bank 3 reset stage, whose root gate has no leaf net within
+  120 um nearer the mean and whose tap candidates all read further off.
+- Clock slew at TT: 102.9 ps at 6 pins, registers that the port register
+  step gave a leaf buffer of their own. The step times arrival and hold but
+  not slew.
+- The hold cell step reads removals with placement estimates on the
+  joined nets: the second pass read func hold at -32.2 ps after it and put
+  176 delay cells back. Capture and shift hold are checked by the ECO
+  passes only at scan inputs, in the last pass.
+- The new ECO steps (`flow/eco_port_clocks.tcl`, `flow/eco_hold_recover.tcl`,
+  `flow/eco_scan_hold.tcl`) have each run on this release only, and have
+  no test of their own. The bypass and ahead steps still run on one
+  branch of one port each.
+- Hold is met with +7.1 ps at the least (func and capture, FF).
 - DRT-1231 stops the first ECO pass's route at scan enable pins of
   untouched nets, 10 to 46 minutes into an attempt; the stage's loop
   unroutes the pin's net and routes again. The cause read in the router's
@@ -126,9 +138,6 @@ The open items are listed in `signoff/pending` with their figures. In short:
   estimates. The decision now reads their extracted networks back. New
   nets (delay cells, clock buffers, repeaters) and moved pins are still
   estimated.
-- The release of `2369a08` routed the later clock rule of commit
-  `db19074` and the kept networks; its first ECO pass routed 7 ps better
-  than predicted, its second 20 ps worse (the bypass step above).
 - Each detailed route, full or after an ECO pass, takes about 37 GB, so
   routes run one at a time; the route stage took 3.1 hours in the release
   of `765f0af`.
@@ -136,9 +145,10 @@ The open items are listed in `signoff/pending` with their figures. In short:
   delays refer to the register that the clock tree step chose, 14 ps
   before sign-off's reference at SS.
 - The clock steps copy a few small procedures of the port clock step
-  (arrivals, drivers, cell centres) instead of sharing them.
-- The locked size limit is twice the planned instance count
-  (`limits_cells` in `signoff/pending`).
+  (arrivals, drivers, cell centres) instead of sharing them, and
+  `flow/eco_port_clocks.tcl` and `flow/eco_session.tcl` copy the port
+  register search and the session set-up of `flow/hold_rebalance.tcl`,
+  an input of the route stage.
 - Three mutants that survive at the second draw (`--seed 2`, 29 of 30 and 18
   of 20 caught); the specification gives why no port check can catch them.
 - The four bench sequences of the port faults share the twelfth bench
@@ -149,9 +159,6 @@ The open items are listed in `signoff/pending` with their figures. In short:
   grants and beats in flight, which drain during the three or more reset
   edges that the interface now requires; with one-edge pulses the bench
   caught both.
-- `flow/eco_hold_ahead.tcl` repeats the session set-up of
-  `flow/eco_hold_bypass.tcl` and `flow/hold_rebalance.tcl`, which are
-  inputs of stages that the release has run.
 
 ## Tools
 
@@ -208,10 +215,19 @@ their own, stronger drivers and repeaters on slow signal nets. Threshold
 swaps are made after the incremental global route, which would otherwise
 take the wires off their nets. The sizing runs `repair_timing` with
 placement estimates on the resized nets and reads their extracted networks
-back after each round (`flow/eco_parasitics.tcl`). In the second and third
-passes, a failing path from an input port whose port buffer sits behind a
-hold buffer gets the two buffers swapped, with only the loads whose hold
-needs the delay left behind it (`flow/eco_hold_bypass.tcl`).
+back after each round (`flow/eco_parasitics.tcl`). In the second pass, a
+failing path from an input port whose port buffer sits behind a hold
+buffer gets the two buffers swapped, with only the loads whose hold needs
+the delay left behind it (`flow/eco_hold_bypass.tcl`), and in the third a
+failing branch moves ahead of a hold buffer where its hold allows
+(`flow/eco_hold_ahead.tcl`). Every pass then replaces the decision's port
+register edits by clock nets that it tries and times one at a time, each
+refused if it delays the other loads of its net or costs hold
+(`flow/eco_port_clocks.tcl`). The first pass also takes out hold cells
+whose removal func, capture and shift all allow, timed in three sessions
+side by side, until the hold cells come down to 9% of cell area
+(`flow/eco_hold_recover.tcl`). These steps share their session set-up
+(`flow/eco_session.tcl`).
 
 Each own check has a target that runs it on a broken input and passes only
 if the check fails there: `make scan-shift-bad`, `check_chains_bad`,
