@@ -12,7 +12,8 @@ shift clocks.
 
 ![Routed block](doc/images/routed.png)
 
-The picture is the signal routing of the release of `765f0af`, written by
+The picture is the signal routing of the release with the ECO flow of
+`6498afc` (RTL of `2369a08`), written by
 `make pictures PICTURE_DB=6_final.odb PICTURE_WIDTH=1200` from its final database: the crossbar spine runs
 east to west on M6 (blue) over the four data SRAMs, with the drops to the
 north and south bands on M5. `doc/images/congestion.png` is the
@@ -54,8 +55,7 @@ stage (72.1 ps with 8 over before); and clock slew at TT reads 102.9 ps at
 (passed before). `make check_final` passes (hold cells 9.09% of cell
 area, against 11.50% in the release before), and `make check_scan_enable`,
 the staggered shift simulation, the four-state reset simulation and
-`make check_floorplan_final` pass. The layout picture above is still that
-of the release of `765f0af`.
+`make check_floorplan_final` pass.
 
 The RTL stands at commit `2369a08`. Since the first freeze (commit
 `8ce8862`) it has changed twice: commit `e097528` took the constant bank
