@@ -170,16 +170,16 @@ eco_route     = ( for attempt in 1 2 3 4 5 6; do \
                       DETAIL_IN=$(1).odb UNROUTE_FILE=$(CURDIR)/$(RESULTS)/$(1)_unroute.txt || exit 1; \
                   done; exit 1 )
 
-# After the decision and before the edits are applied, the second pass
-# puts an input port's hold buffer behind the port buffer where a failing
-# setup path leaves that buffer (flow/eco_hold_bypass.tcl), and the third
+# After the decision and before the edits are applied, a bypass pass puts
+# an input port's hold buffer behind the port buffer where a failing setup
+# path leaves that buffer (flow/eco_hold_bypass.tcl), and an ahead pass
 # moves the load pin of a failing setup path ahead of a hold buffer where
-# the pin's hold slack allows (flow/eco_hold_ahead.tcl). In the release of
-# 2369a08 the second pass's step left one branch behind the moved hold
-# buffer and made it 23 ps worse, which the third pass's step takes back.
-# The first pass's stage of that release had run when these steps were
-# written, and they stay out of its inputs, so that its result stands.
-ECO_BYPASS_PASSES = second
+# the pin's hold slack allows (flow/eco_hold_ahead.tcl). No pass runs the
+# bypass step: in the releases of 2369a08 and of the ECO flow of 6498afc it
+# ran in the second pass, and each time the skid entry 1 gate enable behind
+# the moved hold buffer on axi_rvalid routed worse (to -23 ps), which the
+# third pass's step took back only once.
+ECO_BYPASS_PASSES =
 ECO_AHEAD_PASSES  = third
 # $(1) database stem, $(2) pass name
 eco_bypass    = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold_bypass.tcl RUN_LOG_NAME_STEM=bypass_$(2) \
@@ -198,6 +198,14 @@ ECO_RECOVER_PASSES = first
 eco_ports     = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_port_clocks.tcl RUN_LOG_NAME_STEM=ports_$(2) \
                   MODE_DIR=$(CURDIR)/$(WORK)/mode_libraries PORT_SPEF=$(CURDIR)/$(RESULTS)/5_route.spef \
                   PORT_EDITS=$(CURDIR)/$(RESULTS)/$(1)_edits.tcl &&
+# The last pass then gives a port register still over 48 ps late a buffer
+# on its leaf buffer's input wire, where that wire is long
+# (flow/eco_leaf_drive.tcl).
+ECO_LEAF_PASSES = third
+# $(1) database stem, $(2) pass name
+eco_leaf      = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_leaf_drive.tcl RUN_LOG_NAME_STEM=leaf_$(2) \
+                  MODE_DIR=$(CURDIR)/$(WORK)/mode_libraries LEAF_SPEF=$(CURDIR)/$(RESULTS)/5_route.spef \
+                  LEAF_EDITS=$(CURDIR)/$(RESULTS)/$(1)_edits.tcl &&
 # $(1) database stem, $(2) pass name, $(3) phase, $(4) mode
 recover_run   = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold_recover.tcl \
                   RUN_LOG_NAME_STEM=recover_$(3)_$(4)_$(2) MODE_DIR=$(CURDIR)/$(WORK)/mode_libraries \
@@ -233,6 +241,7 @@ eco_edits     = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_S
                 $(if $(filter $(3),$(ECO_BYPASS_PASSES)),$(call eco_bypass,$(1),$(2))) \
                 $(if $(filter $(3),$(ECO_AHEAD_PASSES)),$(call eco_ahead,$(1),$(2))) \
                 $(call eco_ports,$(1),$(2)) \
+                $(if $(filter $(3),$(ECO_LEAF_PASSES)),$(call eco_leaf,$(1),$(2))) \
                 $(if $(filter $(3),$(ECO_RECOVER_PASSES)),$(call eco_recover,$(1),$(2))) \
                 $(if $(filter $(3),$(ECO_SCAN_HOLD_PASSES)),$(call eco_scan_hold,$(1),$(2))) \
                 $(call rebalance,5_route.odb,$(1).odb,apply_$(2)) \
@@ -243,6 +252,7 @@ eco_edit_stage  = $(call stage,eco_$(1)_edits,$(STAMPS)/$(3) $(ECO_EDIT_INPUTS) 
                     $(if $(filter $(1),$(ECO_BYPASS_PASSES)),flow/eco_hold_bypass.tcl) \
                     $(if $(filter $(1),$(ECO_AHEAD_PASSES)),flow/eco_hold_ahead.tcl) \
                     $(if $(filter $(1),$(ECO_RECOVER_PASSES)),flow/eco_hold_recover.tcl) \
+                    $(if $(filter $(1),$(ECO_LEAF_PASSES)),flow/eco_leaf_drive.tcl) \
                     $(if $(filter $(1),$(ECO_SCAN_HOLD_PASSES)),flow/eco_scan_hold.tcl),$(RESULTS)/5_4_eco_$(1).odb,\
                     cp $(RESULTS)/$(2).odb $(RESULTS)/5_route.odb && \
                     cp $(RESULTS)/$(2).sdc $(RESULTS)/5_route.sdc && \

@@ -13,7 +13,9 @@
 # clock net in turn with that net estimated. The best candidate is kept
 # when it brings the register within port_goal, or 5 ps nearer the mean,
 # without taking a data pin of the register under hold_keep of hold or
-# under zero of setup. The chosen edits replace the decision's.
+# under zero of setup, or a clock pin's slew over its limit. A buffer that
+# a chosen move leaves without loads is taken out. The chosen edits
+# replace the decision's.
 #
 # Environment: RESULTS_DIR, MODE_DIR, CORNERS, PORT_SPEF (the extracted
 # routed block), PORT_EDITS (the decision's edit file, rewritten).
@@ -34,6 +36,11 @@ set tap_masters {BUFx4_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
 eco_session_load func $::env(PORT_SPEF) port
 set block [ord::get_db_block]
+# The block's own cells, whose names every session of the pass shares
+set block_cells [dict create]
+foreach cell [get_cells *] {
+  dict set block_cells [get_full_name $cell] 1
+}
 set lines [eco_read_edits $::env(PORT_EDITS)]
 
 # ----------------------------------------------------------------------------
@@ -83,9 +90,10 @@ eco_replay $kept is_other_edit
 # Port registers and clock nets
 # ----------------------------------------------------------------------------
 
-# clock_source, is_flop_clock and port_registers as in the decision's port
-# register step; flow/hold_rebalance.tcl is an input of the route stage,
-# so they are not moved into a shared file until that stage runs again.
+# clock_source as in the decision's port register step;
+# flow/hold_rebalance.tcl is an input of the route stage, so it is not
+# moved into a shared file until that stage runs again. is_flop_clock and
+# port_registers are in flow/eco_session.tcl.
 proc clock_source {net} {
   for {set depth 0} {$depth < 30} {incr depth} {
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
@@ -99,37 +107,6 @@ proc clock_source {net} {
     set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
   }
   return ""
-}
-
-proc is_flop_clock {pin} {
-  set cell [get_cells -of_objects $pin]
-  set master [[sta::sta_to_db_inst $cell] getMaster]
-  return [expr {![$master isBlock] && ![string match ICG* [$master getName]]
-                && ![get_property $cell is_buffer] && ![get_property $cell is_inverter]}]
-}
-
-proc port_registers {} {
-  set inputs {}
-  foreach port [all_inputs] {
-    if {[lsearch -exact {clk ring_clk} [get_full_name $port]] < 0} {
-      lappend inputs $port
-    }
-  }
-  set registers {}
-  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
-    if {![$pin is_top_level_port] && [get_name [get_property $path endpoint_clock]] == "clk"} {
-      lappend registers [get_full_name [get_cells -of_objects $pin]]
-    }
-  }
-  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
-                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    set pin [get_property $path startpoint]
-    if {![$pin is_top_level_port] && [get_name [get_property $path startpoint_clock]] == "clk"} {
-      lappend registers [get_full_name [get_cells -of_objects $pin]]
-    }
-  }
-  return [lsort -unique $registers]
 }
 
 set arrivals {}
@@ -252,6 +229,17 @@ proc take_back_tap {cell pin old_net} {
 # a port register among them must not pass port_start where it was within.
 set collateral_limit 2.0
 
+# A candidate must not take a clock pin's slew over the limit where it was
+# within. In the release of 6498afc, the first pass's buffers at an upper
+# net's driver reached their registers over 115 um of wire (102.9 ps at TT
+# at bank 3's lru[45], limit 60), and the third pass moved registers back
+# from the decision's split of those nets (flow/hold_rebalance.tcl) onto
+# them, which left the split's buffers without a load. Slews here are the
+# slow corner's on estimates; flop clock pins count from 58 ps, which the
+# decision's calibration (TT about 6% under SS) puts under 55 ps at TT, and
+# buffer and gate inputs from 290 ps (limit 320). The limits and
+# eco_slew are in flow/eco_session.tcl.
+
 # A candidate is a list of edits on the register's clock pin, made in
 # order and taken back in reverse, back to the net that the pin had.
 proc make_candidate {register edits} {
@@ -295,6 +283,8 @@ proc try_candidate {register edits to_beat before} {
   set others [get_pins -of_objects $target -filter "direction == input"]
   set others_before [lmap other $others {get_property $other arrival_max_rise}]
 
+  set slews_before [lmap other $others {eco_slew $other}]
+
   set made [make_candidate $register $edits]
   set reached [offset $pin]
   set allowed [expr {abs($reached) < abs($to_beat)}]
@@ -306,6 +296,19 @@ proc try_candidate {register edits to_beat before} {
               && abs($arrival_after - $::mean) > max(abs($arrival - $::mean), $::port_start))} {
         set allowed 0
         dict incr rejected "later loads"
+        break
+      }
+    }
+  }
+  if {$allowed && [eco_slew $pin] > $::eco_flop_slew_limit} {
+    set allowed 0
+    dict incr rejected "slew"
+  }
+  if {$allowed} {
+    foreach other $others slew $slews_before {
+      if {[eco_slew $other] > max($slew, [eco_slew_limit $other])} {
+        set allowed 0
+        dict incr rejected "slew"
         break
       }
     }
@@ -373,19 +376,74 @@ proc candidates {register} {
     }
   }
 
+  # insert_buffer numbers the net names that it is given, so each link of
+  # a chain names the register's first net, which it ignores for a single
+  # load pin (RSZ-0069) and takes the pin's net.
   if {$here < 0} {
     set chain {}
-    set chain_net $net
     for {set count 0} {$count < 3} {incr count} {
       set name eco_port_tap_$tap_count
-      lappend chain [list insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $chain_net -load_pins $pin_name \
+      lappend chain [list insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $net -load_pins $pin_name \
                        -location $location -buffer_name $name -net_name eco_port_tap_net_$tap_count]
-      set chain_net eco_port_tap_net_$tap_count
       incr tap_count
       lappend found $chain
     }
   }
   return $found
+}
+
+# A move that took the last load off a buffer's net, such as the
+# decision's split of a clock net, leaves that buffer unloaded: it goes.
+# A buffer of the block goes by a remove_buffers edit. A buffer that an
+# edit of this pass inserted has a name that insert_buffer numbered, which
+# the apply session need not repeat, so that edit is dropped instead,
+# unless another edit names its buffer or net.
+proc take_out_unloaded {net pin_name} {
+  global kept
+  set unloaded [eco_unloaded_buffer $net]
+  if {$unloaded == ""} {
+    return ""
+  }
+  set index -1
+  set length 0
+  foreach edit $kept position [lsearch -all $kept *] {
+    if {[lindex $edit 0] != "insert_buffer"} {
+      continue
+    }
+    set buffer [lindex $edit [expr {[lsearch -exact $edit -buffer_name] + 1}]]
+    set net_name [lindex $edit [expr {[lsearch -exact $edit -net_name] + 1}]]
+    set loads [lindex $edit [expr {[lsearch -exact $edit -load_pins] + 1}]]
+    if {[string match $buffer* $unloaded] && [string match $net_name* $net]
+        && [lsearch -exact [concat {*}$loads] $pin_name] >= 0 && [string length $buffer] > $length} {
+      set index $position
+      set length [string length $buffer]
+    }
+  }
+  if {$index < 0} {
+    set named 0
+    foreach other $kept {
+      if {[string first $unloaded $other] >= 0} {
+        set named 1
+      }
+    }
+    if {[dict exists $::block_cells $unloaded] && !$named} {
+      eco_remove_unloaded_buffer [get_cells $unloaded]
+      lappend ::chosen [list remove_buffers $unloaded]
+      return "$unloaded, left without loads, removed"
+    }
+    return "$unloaded left without loads: no edit inserted it and it is not the block's own"
+  }
+  set edit [lindex $kept $index]
+  set buffer [lindex $edit [expr {[lsearch -exact $edit -buffer_name] + 1}]]
+  set net_name [lindex $edit [expr {[lsearch -exact $edit -net_name] + 1}]]
+  foreach other $kept {
+    if {$other != $edit && ([string first $buffer $other] >= 0 || [string first $net_name $other] >= 0)} {
+      return "$unloaded left without loads: another edit names $buffer or $net_name"
+    }
+  }
+  eco_remove_unloaded_buffer [get_cells $unloaded]
+  set kept [lreplace $kept $index $index]
+  return "$unloaded, left without loads, taken out with the edit that inserted it"
 }
 
 set chosen {}
@@ -431,6 +489,10 @@ foreach register $registers {
     continue
   }
   lappend chosen {*}$made
+  set note [take_out_unloaded $pin_net [get_full_name $pin]]
+  if {$note != ""} {
+    puts "            $note"
+  }
   puts [format "  %+6.1f ps  %s  now %+.1f ps: %s" $here $register [offset $pin] \
           [join [lmap edit $best {lrange $edit 0 4}] "; "]]
 }

@@ -83,6 +83,34 @@ proc eco_move_pin {pin net} {
   est::estimate_parasitic_net $net
 }
 
+# The buffer that drives a net which has lost its last load, or ""
+proc eco_unloaded_buffer {net} {
+  set net [get_nets -quiet $net]
+  if {[llength $net] != 1 || [get_pins -quiet -of_objects $net -filter "direction == input"] != ""
+      || [get_ports -quiet -of_objects $net] != ""} {
+    return ""
+  }
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1 || ![get_property [get_cells -of_objects $driver] is_buffer]} {
+    return ""
+  }
+  return [get_full_name [get_cells -of_objects $driver]]
+}
+
+# A buffer without loads goes with its output net, as the apply session
+# takes it out (flow/hold_rebalance.tcl).
+proc eco_remove_unloaded_buffer {cell} {
+  set input [get_pins -of_objects $cell -filter "direction == input"]
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  set input_net [get_nets -of_objects $input]
+  set output_net [get_nets -of_objects $output]
+  disconnect_pin $input_net $input
+  disconnect_pin $output_net $output
+  delete_instance $cell
+  delete_net $output_net
+  est::estimate_parasitic_net $input_net
+}
+
 # One edit line as the apply session makes it, timed with estimates
 proc eco_replay_edit {edit} {
   switch -- [lindex $edit 0] {
@@ -91,7 +119,12 @@ proc eco_replay_edit {edit} {
       if {[llength $cell] != 1} {
         utl::error FLW 1033 "No cell [lindex $edit 1] to remove."
       }
-      remove_buffers $cell
+      set output_net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      if {[eco_unloaded_buffer $output_net] != ""} {
+        eco_remove_unloaded_buffer $cell
+      } else {
+        remove_buffers $cell
+      }
     }
     insert_buffer {
       {*}[lreplace $edit 6 6 [get_pins [lindex $edit 6]]]
@@ -156,4 +189,56 @@ proc eco_least {pins property} {
     }
   }
   return $least
+}
+
+# ----------------------------------------------------------------------------
+# Port registers and clock pins
+# ----------------------------------------------------------------------------
+
+# A flop's clock pin: not a macro's, a clock gate's or a buffer's
+proc is_flop_clock {pin} {
+  set cell [get_cells -of_objects $pin]
+  set master [[sta::sta_to_db_inst $cell] getMaster]
+  return [expr {![$master isBlock] && ![string match ICG* [$master getName]]
+                && ![get_property $cell is_buffer] && ![get_property $cell is_inverter]}]
+}
+
+proc port_registers {} {
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[lsearch -exact {clk ring_clk} [get_full_name $port]] < 0} {
+      lappend inputs $port
+    }
+  }
+  set registers {}
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {![$pin is_top_level_port] && [get_name [get_property $path endpoint_clock]] == "clk"} {
+      lappend registers [get_full_name [get_cells -of_objects $pin]]
+    }
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [get_property $path startpoint]
+    if {![$pin is_top_level_port] && [get_name [get_property $path startpoint_clock]] == "clk"} {
+      lappend registers [get_full_name [get_cells -of_objects $pin]]
+    }
+  }
+  return [lsort -unique $registers]
+}
+
+# Slew limits of the port register and leaf steps at the slow corner on
+# estimates: flop clock pins 58 ps, which the decision's calibration (TT
+# about 6% under SS, flow/hold_rebalance.tcl) puts under 55 ps at TT
+# (limit 60), and buffer and gate inputs 290 ps (limit 320).
+set eco_flop_slew_limit  58.0
+set eco_other_slew_limit 290.0
+
+proc eco_slew_limit {pin} {
+  return [expr {[is_flop_clock $pin] ? $::eco_flop_slew_limit : $::eco_other_slew_limit}]
+}
+
+proc eco_slew {pin} {
+  set slew [get_property $pin slew_max]
+  return [expr {$slew == "INF" ? 0.0 : $slew}]
 }
