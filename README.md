@@ -38,24 +38,26 @@ check_scan_enable` (commit `aa9f575`) times `scan_en` on the routed block,
 which no sign-off mode does, because each holds it by case analysis.
 
 The latest layout is the release of commit `2369a08`'s RTL with the ECO
-flow of commit `6498afc` (`make signoff` in a copy of that release's build
-folder, so that the three ECO passes ran again from its route stage;
-Run Record: Release of the Three-Pass ECO Flow, sections 14 and 15). Its
-first pass takes out 2,878 hold cells whose hold every mode could spare,
-every pass times its port register clock edits before keeping them, and
-the last pass gives short scan inputs of the test modes a delay cell.
-Sign-off reads SIGNOFF OPEN with 26 checks passed and slack and clocks
-open, both listed in `signoff/pending`. Setup misses by 24.5 ps in func at
-SS on 2 endpoints, the AXI4 master's skid entry gate enables from
-`axi_rvalid` (11.5 ps in the release before); hold is met in every mode
-and corner, the least +7.1 ps (+0.15 ps before); port register skew reads
-76.1 ps at SS with one register over 50 ps, the crossbar's bank 3 reset
-stage (72.1 ps with 8 over before); and clock slew at TT reads 102.9 ps at
-6 pins that the port register step gave a leaf buffer of their own
-(passed before). `make check_final` passes (hold cells 9.09% of cell
-area, against 11.50% in the release before), and `make check_scan_enable`,
-the staggered shift simulation, the four-state reset simulation and
-`make check_floorplan_final` pass.
+flow of commit `4b734e6` (`make signoff` in a copy of the earlier
+release's build folder, so that the three ECO passes ran again from its
+route stage; Run Record: Release of the Three-Pass ECO Flow, sections 14
+to 16). Its first pass takes out 2,878 hold cells whose hold every mode
+could spare, every pass times its port register clock edits before
+keeping them, now with a clock slew test, the last pass drives far leaf
+buffers of late port registers and gives short scan inputs of the test
+modes a delay cell, and no pass runs the bypass step. Sign-off reads
+SIGNOFF OPEN with 27 checks passed and slack and clocks open, both listed
+in `signoff/pending`. Setup misses by 11.0 ps in func at SS on 3
+endpoints, bank 3's data SRAM input `wd_in[199]` and the AXI4 master's
+skid entry gate enables from `axi_rvalid` (24.5 ps on 2 endpoints in the
+release with the ECO flow of `6498afc`); hold is met in every mode and
+corner, the least +7.0 ps (+7.1 ps before); port register skew reads 87.9
+ps at SS with 3 registers over 50 ps, worst bank 3's reset stage (76.1 ps
+with one over before, the crossbar's bank 3 reset stage); clock slew at
+TT passes at 53.7 ps (102.9 ps at 6 pins before). `make check_final`
+passes (hold cells 9.25% of cell area, 9.09% before), and `make
+check_scan_enable`, the staggered shift simulation, the four-state reset
+simulation and `make check_floorplan_final` pass.
 
 The RTL stands at commit `2369a08`. Since the first freeze (commit
 `8ce8862`) it has changed twice: commit `e097528` took the constant bank
@@ -69,7 +71,7 @@ the measured area at 47%, is a die of 300.726 x 152.280 um and a core of
 
 The block is flat, so no timing across a hierarchy applies. The table
 gives each target against its latest measurement. The release with the
-ECO flow of `6498afc` is the layout of the RTL of `2369a08` described
+ECO flow of `4b734e6` is the layout of the RTL of `2369a08` described
 above.
 
 | Target | Limit | Measured | Run |
@@ -79,55 +81,62 @@ above.
 | Fill rate, all cores in random banks | (follows from the depth) | 98.7 B/cycle | bench `workload` |
 | Mutants | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | `make test`, commit `f1c0ab9` |
 | Coverage | 90% of lines and branches | 99.5% of lines (614 of 617), 98.8% of branches (255 of 258) | `make test`, commit `f1c0ab9` |
-| Instances (synthesis, `RETURN_DEPTH` 2) | about 52,000 (sign-off allows 1.5 times) | 52,850 (sign-off's count) | sign-off size check, release with the ECO flow of `6498afc` |
-| Utilization (cells, taps, macros over core) | 47% at the start | 47.43% at the floorplan, 52.33% routed | `make check_final`, release with the ECO flow of `6498afc` |
-| Setup, all modes, SS and FF, extracted, 5% OCV | closed | func SS -24.5 ps (2 endpoints, 28.1 ps in all); func TT and FF, capture and shift met | sign-off, release with the ECO flow of `6498afc` |
-| Hold, all modes | closed | met in every mode at SS, TT and FF (least +7.1 ps, func and capture FF) | sign-off, release with the ECO flow of `6498afc` |
+| Instances (synthesis, `RETURN_DEPTH` 2) | about 52,000 (sign-off allows 1.5 times) | 52,850 (sign-off's count) | sign-off size check, release with the ECO flow of `4b734e6` |
+| Utilization (cells, taps, macros over core) | 47% at the start | 47.43% at the floorplan, 52.38% routed | `make check_final`, release with the ECO flow of `4b734e6` |
+| Setup, all modes, SS and FF, extracted, 5% OCV | closed | func SS -11.0 ps (3 endpoints, 29.3 ps in all); func TT and FF, capture and shift met | sign-off, release with the ECO flow of `4b734e6` |
+| Hold, all modes | closed | met in every mode at SS, TT and FF (least +7.0 ps, func and capture FF) | sign-off, release with the ECO flow of `4b734e6` |
 | Global-route overflow | none | 175 after 10 rounds, left to the detailed router | `make grt`, clock balance run (the routed repair and ECO stage runs start from it) |
-| Detailed-route violations | none | 0 after the route stage and after each ECO pass | release with the ECO flow of `6498afc` |
-| `scan_en` in shift, pin to every pin it reaches (SS, extracted, 5% OCV) | 1.5 ns less setup and 30 ps | latest arrival 977.0 ps, least slack +438.0 ps, 13,482 pins | `make check_scan_enable`, release with the ECO flow of `6498afc` |
-| Port register skew | within 5% of the period (50 ps) | 76.1 ps (func, SS), 1 of 3,876 over; 68.9 ps at TT and 64.0 ps at FF | sign-off, release with the ECO flow of `6498afc` |
-| Clock slew at TT | at most 60 ps | 102.9 ps, 6 of 13,288 pins over (FAIL) | sign-off, release with the ECO flow of `6498afc` |
-| Slew, capacitance | within Liberty and SDC limits | pass | sign-off, release with the ECO flow of `6498afc` |
-| Port buffers | a buffer at each port | pass | sign-off, release with the ECO flow of `6498afc` |
-| DRC, LVS, placement, grid, macros, routing | pass | pass | sign-off, release with the ECO flow of `6498afc` |
-| Equivalence, RTL comparison, structure, gate simulation | pass | pass | sign-off, release with the ECO flow of `6498afc` |
-| SLVT share of instances | at most 28% | 16.61% | `make check_final`, release with the ECO flow of `6498afc` |
-| Hold cells | under 10% of cell area | 9.09% (4,978 named by hold repair and 5,033 other delay cells, 985.8 um2) | `make check_final`, release with the ECO flow of `6498afc` |
-| Shift groups (share of 13,284 scan flops) | 25% +/- 2 points, all four banks | 25.27 / 25.43 / 24.71 / 24.59%, all four banks | `make check_floorplan_final`, release with the ECO flow of `6498afc` |
-| Scan chains | 32, 8 per group, within one flop | 32 chains of 419-420, 422-423, 410-411 and 408-409 flops by group | `make check_floorplan_final`, release with the ECO flow of `6498afc` |
-| Staggered shift simulation | one edge per group in four cycles, every chain intact | passes (0 mismatches in 32 chains) | `make scan-shift`, release with the ECO flow of `6498afc` |
-| Four-state reset simulation | no control output unknown | passes | `make reset-four-state`, release with the ECO flow of `6498afc` |
-| Static IR drop, shift workload | at most 2.4% at its power | 0.64% VDD, 0.61% VSS at 38.5 mW | sign-off `l15_icache-shift`, release with the ECO flow of `6498afc` |
-| Static IR drop, functional workload | at most 2.4% at its power | 1.84% VDD, 1.81% VSS at 86.5 mW | sign-off, release with the ECO flow of `6498afc` |
-| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode | written | `make views`, release with the ECO flow of `6498afc` |
+| Detailed-route violations | none | 0 after the route stage and after each ECO pass | release with the ECO flow of `4b734e6` |
+| `scan_en` in shift, pin to every pin it reaches (SS, extracted, 5% OCV) | 1.5 ns less setup and 30 ps | latest arrival 976.8 ps, least slack +442.8 ps, 13,482 pins | `make check_scan_enable`, release with the ECO flow of `4b734e6` |
+| Port register skew | within 5% of the period (50 ps) | 87.9 ps (func, SS), 3 of 3,876 over; 66.4 ps at TT and 54.4 ps at FF, 1 over each (FAIL) | sign-off, release with the ECO flow of `4b734e6` |
+| Clock slew at TT | at most 60 ps | 53.7 ps | sign-off, release with the ECO flow of `4b734e6` |
+| Slew, capacitance | within Liberty and SDC limits | pass | sign-off, release with the ECO flow of `4b734e6` |
+| Port buffers | a buffer at each port | pass | sign-off, release with the ECO flow of `4b734e6` |
+| DRC, LVS, placement, grid, macros, routing | pass | pass | sign-off, release with the ECO flow of `4b734e6` |
+| Equivalence, RTL comparison, structure, gate simulation | pass | pass | sign-off, release with the ECO flow of `4b734e6` |
+| SLVT share of instances | at most 28% | 16.53% | `make check_final`, release with the ECO flow of `4b734e6` |
+| Hold cells | under 10% of cell area | 9.25% (4,984 named by hold repair and 5,358 other delay cells, 1,004.9 um2) | `make check_final`, release with the ECO flow of `4b734e6` |
+| Shift groups (share of 13,284 scan flops) | 25% +/- 2 points, all four banks | 25.27 / 25.43 / 24.71 / 24.59%, all four banks | `make check_floorplan_final`, release with the ECO flow of `4b734e6` |
+| Scan chains | 32, 8 per group, within one flop | 32 chains of 419-420, 422-423, 410-411 and 408-409 flops by group | `make check_floorplan_final`, release with the ECO flow of `4b734e6` |
+| Staggered shift simulation | one edge per group in four cycles, every chain intact | passes (0 mismatches in 32 chains) | `make scan-shift`, release with the ECO flow of `4b734e6` |
+| Four-state reset simulation | no control output unknown | passes | `make reset-four-state`, release with the ECO flow of `4b734e6` |
+| Static IR drop, shift workload | at most 2.4% at its power | 0.64% VDD, 0.61% VSS at 38.5 mW | sign-off `l15_icache-shift`, release with the ECO flow of `4b734e6` |
+| Static IR drop, functional workload | at most 2.4% at its power | 1.84% VDD, 1.81% VSS at 86.6 mW | sign-off, release with the ECO flow of `4b734e6` |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode | written | `make views`, release with the ECO flow of `4b734e6` |
 
 ## Open items
 
 The open items are listed in `signoff/pending` with their figures. In short:
 
-- Setup: -24.5 ps at SS in func on 2 endpoints (28.1 ps in all), the
-  AXI4 master's skid entry gate enables from `axi_rvalid`: the 550 ps
-  input delay leaves about 80 ps to the enable of a gate clocked 274 ps
-  ahead of the register that the port delays refer to. Sizing, the clock
-  step and the two steps on the port's hold buffer have not closed it; in
-  this release the third pass's ahead step found no branch to move, and
-  the figure is worse than the release before (-11.5 ps).
-- Port register skew: 76.1 ps at SS, one register over 50 ps, the
-  crossbar's bank 3 reset stage, whose root gate has no leaf net within
-  120 um nearer the mean and whose tap candidates all read further off.
-- Clock slew at TT: 102.9 ps at 6 pins, registers that the port register
-  step gave a leaf buffer of their own. The step times arrival and hold but
-  not slew.
+- Setup: -11.0 ps at SS in func on 3 endpoints (29.3 ps in all): bank
+  3's data SRAM input `wd_in[199]` behind five hold cells, and the AXI4
+  master's skid entry gate enables from `axi_rvalid` (-10.8 and -7.5 ps),
+  where the 550 ps input delay leaves about 80 ps to the enable of a gate
+  clocked 274 ps ahead of the register that the port delays refer to.
+  Sizing, the clock step and the two steps on the port's hold buffer have
+  not closed them; the bypass step, which twice made skid entry 1 worse,
+  now runs in no pass (-24.5 ps in the release before).
+- Port register skew: 87.9 ps at SS, 3 registers over 50 ps (one at TT
+  and FF), worst bank 3's reset stage, whose clock pin is on a buffer of
+  the decision's clock net split, then bank 3's back-invalidation request
+  registers 6 and 7. In the third pass the port register step read the
+  block's least hold at -14.0 ps during its trials, against +9.7 ps before
+  them, and refused candidates of +26 and +29 ps for 0.8 ps of it; the
+  trials leave the nets that they touched estimated until the end, which
+  is the likely cause, not yet shown. The crossbar's bank 3 reset stage, the one register
+  over in the release before, is within 50 ps after the leaf drive step.
+  Clock slew at TT passes since the port step's slew test.
 - The hold cell step reads removals with placement estimates on the
   joined nets: the second pass read func hold at -32.2 ps after it and put
   176 delay cells back. Capture and shift hold are checked by the ECO
   passes only at scan inputs, in the last pass.
-- The new ECO steps (`flow/eco_port_clocks.tcl`, `flow/eco_hold_recover.tcl`,
-  `flow/eco_scan_hold.tcl`) have each run on this release only, and have
-  no test of their own. The bypass and ahead steps still run on one
-  branch of one port each.
-- Hold is met with +7.1 ps at the least (func and capture, FF).
+- The ECO steps (`flow/eco_port_clocks.tcl`, `flow/eco_hold_recover.tcl`,
+  `flow/eco_scan_hold.tcl`, `flow/eco_leaf_drive.tcl`) have run on the
+  releases of this RTL only, and have no test of their own. The ahead
+  step still runs on one branch of one port.
+- The second pass put 472 hold cells back (176 in the release before)
+  after reading func hold at -35.5 ps on the first pass's block.
+- Hold is met with +7.0 ps at the least (func and capture, FF).
 - DRT-1231 stops the first ECO pass's route at scan enable pins of
   untouched nets, 10 to 46 minutes into an attempt; the stage's loop
   unroutes the pin's net and routes again. The cause read in the router's
@@ -145,10 +154,10 @@ The open items are listed in `signoff/pending` with their figures. In short:
   delays refer to the register that the clock tree step chose, 14 ps
   before sign-off's reference at SS.
 - The clock steps copy a few small procedures of the port clock step
-  (arrivals, drivers, cell centres) instead of sharing them, and
-  `flow/eco_port_clocks.tcl` and `flow/eco_session.tcl` copy the port
-  register search and the session set-up of `flow/hold_rebalance.tcl`,
-  an input of the route stage.
+  (arrivals, drivers, cell centres) instead of sharing them,
+  `flow/eco_session.tcl` copies the port register search and the session
+  set-up of `flow/hold_rebalance.tcl`, an input of the route stage, and
+  `flow/eco_leaf_drive.tcl` copies the port step's mean and register set-up.
 - Three mutants that survive at the second draw (`--seed 2`, 29 of 30 and 18
   of 20 caught); the specification gives why no port check can catch them.
 - The four bench sequences of the port faults share the twelfth bench
@@ -215,19 +224,28 @@ their own, stronger drivers and repeaters on slow signal nets. Threshold
 swaps are made after the incremental global route, which would otherwise
 take the wires off their nets. The sizing runs `repair_timing` with
 placement estimates on the resized nets and reads their extracted networks
-back after each round (`flow/eco_parasitics.tcl`). In the second pass, a
-failing path from an input port whose port buffer sits behind a hold
-buffer gets the two buffers swapped, with only the loads whose hold needs
-the delay left behind it (`flow/eco_hold_bypass.tcl`), and in the third a
+back after each round (`flow/eco_parasitics.tcl`). In the third pass a
 failing branch moves ahead of a hold buffer where its hold allows
 (`flow/eco_hold_ahead.tcl`). Every pass then replaces the decision's port
 register edits by clock nets that it tries and times one at a time, each
-refused if it delays the other loads of its net or costs hold
-(`flow/eco_port_clocks.tcl`). The first pass also takes out hold cells
+refused if it delays the other loads of its net, costs hold, or takes a
+clock pin over its slew limit; a buffer that a kept move leaves without
+loads is taken out (`flow/eco_port_clocks.tcl`). The third pass then gives
+a port register still over 48 ps late whose leaf buffer stands over 60 um
+from its upper net's driver a buffer on that wire, with delay cells at
+endpoints that this takes under 10 ps of hold
+(`flow/eco_leaf_drive.tcl`). The first pass also takes out hold cells
 whose removal func, capture and shift all allow, timed in three sessions
 side by side, until the hold cells come down to 9% of cell area
-(`flow/eco_hold_recover.tcl`). These steps share their session set-up
-(`flow/eco_session.tcl`).
+(`flow/eco_hold_recover.tcl`), and the third gives scan inputs under 10 ps
+of hold in capture or shift a delay cell (`flow/eco_scan_hold.tcl`). These
+steps share their session set-up (`flow/eco_session.tcl`).
+`flow/eco_hold_bypass.tcl`, which put an input port's hold buffer behind
+its port buffer on a failing setup path, stays in the tree but runs in no
+pass: it ran in the second pass of the releases of `2369a08` and of the
+ECO flow of `6498afc` (its wiring in the `Makefile` at commit `6498afc`),
+and both times the skid entry 1 gate enable behind the moved buffer
+routed worse.
 
 Each own check has a target that runs it on a broken input and passes only
 if the check fails there: `make scan-shift-bad`, `check_chains_bad`,
