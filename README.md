@@ -13,7 +13,7 @@ shift clocks.
 ![Routed block](doc/images/routed.png)
 
 The picture is the signal routing of the release with the ECO flow of
-`6498afc` (RTL of `2369a08`), written by
+`4b734e6` (RTL of `2369a08`), written by
 `make pictures PICTURE_DB=6_final.odb PICTURE_WIDTH=1200` from its final database: the crossbar spine runs
 east to west on M6 (blue) over the four data SRAMs, with the drops to the
 north and south bands on M5. `doc/images/congestion.png` is the
