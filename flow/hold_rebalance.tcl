@@ -1210,11 +1210,14 @@ if {$routed_spef != ""} {
 # The far group of loads of a net that stays over slew_goal gets a
 # repeater, halfway along when the group lies over 100 um off, else at
 # its centre. A near group takes one only when it has eight loads or more
-# (a BUFx10 with 44 loads in the crossbar read 326 ps at FF). A register,
-# clock gate or hold buffer, which the drive step cannot make stronger,
-# gets its repeater beside it, for all its loads: in the release of 765f0af such
-# drivers (SDFHx1, HB4) still drove 61 to 92 um after the last pass put
-# repeaters halfway along, and read up to 345 ps at sign-off.
+# (a BUFx10 with 44 loads in the crossbar read 326 ps at FF). A driver
+# that the drive step cannot make stronger and that is weaker than the
+# repeater (a register, clock gate, hold buffer, macro, or the strongest
+# cell of a family below x6) gets its repeater beside it, for all its
+# loads, however near they lie, because its own drive is what is short:
+# in the release of 765f0af such drivers (SDFHx1, HB4) still drove 61 to
+# 92 um after the last pass put repeaters halfway along, and read up to
+# 345 ps at sign-off.
 if {$routed_spef != ""} {
   set repeaters 0
   foreach driver [get_pins -hierarchical -filter "direction == output"] {
@@ -1233,11 +1236,14 @@ if {$routed_spef != ""} {
     set start [pin_location $driver]
     lassign [far_loads $start $loads] far centre
     set reach [distance $start $centre]
-    if {$reach < 40.0 && [llength $far] < 8} {
+    set driver_master [get_property [get_cells -of_objects $driver] ref_name]
+    set strength [drive_strength $driver_master]
+    set fixed_drive [expr {[regexp {^(HB|SDF|DFF|ICG)} $driver_master] || [[[$db_pin getInst] getMaster] isBlock]
+                           || ([stronger_master $driver_master] == "" && ($strength == "" || $strength < 6.0))}]
+    if {!$fixed_drive && $reach < 40.0 && [llength $far] < 8} {
       continue
     }
-    set driver_master [get_property [get_cells -of_objects $driver] ref_name]
-    if {[regexp {^(HB|SDF|DFF|ICG)} $driver_master]} {
+    if {$fixed_drive} {
       set far [lmap load $loads {lindex $load 0}]
       set centre $start
     } elseif {$reach > 100.0} {
