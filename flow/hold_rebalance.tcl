@@ -1191,6 +1191,9 @@ if {$routed_spef != ""} {
     if {$master == ""} {
       continue
     }
+    utl::info FLW 1082 [format "Slew %.1f ps on %s: %s from %s to %s." $worst \
+                          [get_full_name [get_nets -of_objects $driver]] [$inst getName] \
+                          [[$inst getMaster] getName] $master]
     replace_cell [$inst getName] $master
     lappend edits [list replace_cell [$inst getName] $master]
     incr upsized
@@ -1240,7 +1243,10 @@ if {$routed_spef != ""} {
     set strength [drive_strength $driver_master]
     set fixed_drive [expr {[regexp {^(HB|SDF|DFF|ICG)} $driver_master] || [[[$db_pin getInst] getMaster] isBlock]
                            || ([stronger_master $driver_master] == "" && ($strength == "" || $strength < 6.0))}]
+    set worst [worst_load_slew $net]
     if {!$fixed_drive && $reach < 40.0 && [llength $far] < 8} {
+      utl::info FLW 1080 [format "Slew %.1f ps left on %s (%s, %d loads, far group %.1f um off)." \
+                            $worst [get_full_name $net] $driver_master [llength $loads] $reach]
       continue
     }
     if {$fixed_drive} {
@@ -1255,6 +1261,9 @@ if {$routed_spef != ""} {
       -net_name eco_repeater_net_$repeaters]
     {*}[lreplace $edit 6 6 $far]
     lappend edits $edit
+    utl::info FLW 1081 [format "Slew %.1f ps on %s (%s, %d loads): repeater for %d loads %s." \
+                          $worst [get_full_name $net] $driver_master [llength $loads] [llength $far] \
+                          [expr {$fixed_drive ? "beside the driver" : [format "at %.1f, %.1f um" {*}$centre]}]]
     incr repeaters
   }
   utl::info FLW 995 "$repeaters repeaters on long signal nets."
