@@ -172,6 +172,10 @@ new ECO steps        2369a08, ECO      GDS          -24.5 ps    -0.028 ns   +7.1
 old RTL again        765f0af           global route -41.23 ps   -1.244 ns   -6.10 ps not       not run hold cells
 (``base``)                                                                           recorded          9.26% of
                                                                                                        cell area
+clean build of       8f434d2 (route    ECO pass 1   -22.98 ps   -0.131 ns   +5.74 ps not       0 after not recorded
+8f434d2 (``base``)   stage as          decision     predicted   predicted   pred.    recorded  route
+                     779f061)                       (routed                                    stage
+                                                    -149.53 ps)
 ==================== ================= ============ =========== =========== ======== ========= ======= =====================
 
 WNS and TNS marked placed or CTS use placement parasitics, and those marked
@@ -268,6 +272,14 @@ decision session stopped twice at the same sizing move with a segmentation
 fault in OpenROAD's global router callback (Run Record: Release of the
 Three-Pass ECO Flow, section 12). The row gives the first pass's routed
 result as that session read it.
+
+The clean build of commit 8f434d2 ran ``make signoff`` from an empty
+build folder, after ``make signoff`` from a clean checkout of 779f061 had
+failed sign-off on slew in bank 2. It repeated the release of 2369a08 to
+the global route, routed in 22 rounds where that release took 34, and its
+first ECO pass's decision read the routed block at -149.53 ps (Run
+Record: Release of the Three-Pass ECO Flow, section 17). The row gives
+that decision's prediction; the rest of the build was still running.
 
 The release of commit 765f0af ran ``make signoff`` from an empty build
 folder on a slower machine, through the route stage (no detailed-route

@@ -59,6 +59,22 @@ passes (hold cells 9.25% of cell area, 9.09% before), and `make
 check_scan_enable`, the staggered shift simulation, the four-state reset
 simulation and `make check_floorplan_final` pass.
 
+A clean `make signoff` of commit `779f061`, which holds that flow, reads
+SIGNOFF FAIL on slew at SS, with 7 pins of bank 2 over the 320 ps limit
+in every mode (worst `u_bank_2/_2513_/A1` at 467.1 ps), an item now
+listed in `signoff/pending`; its other figures are not known here. A
+clean build on this machine kind does not repeat the release's layout.
+Its route stage, with the release's commands, routes in 22 rounds where
+the release's took 34 (why has not been found), so the ECO passes start
+from another block. On that route stage's block the two pins hang on a
+hold cell (HB4), and the ECO decision's repeater step left a net over its
+slew goal when its far loads lay within 40 um and numbered under eight,
+even where no stronger driver existed. Since commit `f92d316` such a
+driver gets a repeater beside it. A clean `make signoff` of commit
+`8f434d2` has run through its first ECO pass's decision, which put 12 of
+its 25 repeaters beside such drivers, and has not reached sign-off (Run
+Record: Release of the Three-Pass ECO Flow, section 17).
+
 The RTL stands at commit `2369a08`. Since the first freeze (commit
 `8ce8862`) it has changed twice: commit `e097528` took the constant bank
 bits of each bank's back-invalidation line out of registers, after
@@ -90,7 +106,7 @@ above.
 | `scan_en` in shift, pin to every pin it reaches (SS, extracted, 5% OCV) | 1.5 ns less setup and 30 ps | latest arrival 976.8 ps, least slack +442.8 ps, 13,482 pins | `make check_scan_enable`, release with the ECO flow of `4b734e6` |
 | Port register skew | within 5% of the period (50 ps) | 87.9 ps (func, SS), 3 of 3,876 over; 66.4 ps at TT and 54.4 ps at FF, 1 over each (FAIL) | sign-off, release with the ECO flow of `4b734e6` |
 | Clock slew at TT | at most 60 ps | 53.7 ps | sign-off, release with the ECO flow of `4b734e6` |
-| Slew, capacitance | within Liberty and SDC limits | pass | sign-off, release with the ECO flow of `4b734e6` |
+| Slew, capacitance | within Liberty and SDC limits | pass in the release; 7 pins over at SS in every mode, worst 467.1 ps, from a clean checkout of `779f061` (FAIL) | sign-off, release with the ECO flow of `4b734e6`; `make signoff` of `779f061` from a clean checkout |
 | Port buffers | a buffer at each port | pass | sign-off, release with the ECO flow of `4b734e6` |
 | DRC, LVS, placement, grid, macros, routing | pass | pass | sign-off, release with the ECO flow of `4b734e6` |
 | Equivalence, RTL comparison, structure, gate simulation | pass | pass | sign-off, release with the ECO flow of `4b734e6` |
@@ -108,6 +124,14 @@ above.
 
 The open items are listed in `signoff/pending` with their figures. In short:
 
+- Slew: `make signoff` from a clean checkout of `779f061` reads 7 pins of
+  bank 2 over 320 ps at SS in every mode (worst 467.1 ps at
+  `u_bank_2/_2513_/A1`), behind a hold cell whose near loads the
+  repeater step passed over. The repeater beside such drivers (commit
+  `f92d316`) has not yet been through sign-off. The other figures of the
+  table come from a copy of an earlier build folder, and a clean build on
+  this machine kind does not repeat its route stage, so they stand for
+  that layout only.
 - Setup: -11.0 ps at SS in func on 3 endpoints (29.3 ps in all): bank
   3's data SRAM input `wd_in[199]` behind five hold cells, and the AXI4
   master's skid entry gate enables from `axi_rvalid` (-10.8 and -7.5 ps),
