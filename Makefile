@@ -234,6 +234,15 @@ eco_scan_hold = ( $(call scan_hold_run,$(1),$(2),mode,capture) & capture_job=$$!
                   wait $$capture_job; capture_status=$$?; wait $$shift_job; shift_status=$$?; \
                   [ $$capture_status = 0 ] && [ $$shift_status = 0 ] ) && \
                 $(call scan_hold_run,$(1),$(2),merge,merge) &&
+# The last pass then gives each signal net that its edits change, and
+# whose estimate reads slow, a repeater beside a weak driver
+# (flow/eco_slew.tcl), since no later decision reads that pass's routed
+# block.
+ECO_SLEW_PASSES = third
+# $(1) database stem, $(2) pass name
+eco_slew      = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=slew_$(2) \
+                  MODE_DIR=$(CURDIR)/$(WORK)/mode_libraries SLEW_SPEF=$(CURDIR)/$(RESULTS)/5_route.spef \
+                  SLEW_EDITS=$(CURDIR)/$(RESULTS)/$(1)_edits.tcl &&
 # $(1) database stem, $(2) pass name, $(3) pass
 eco_edits     = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=extract_$(2) && \
                 $(call rebalance,5_route.odb,$(1)_edits.tcl,decide_$(2)) \
@@ -244,6 +253,7 @@ eco_edits     = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_S
                 $(if $(filter $(3),$(ECO_LEAF_PASSES)),$(call eco_leaf,$(1),$(2))) \
                 $(if $(filter $(3),$(ECO_RECOVER_PASSES)),$(call eco_recover,$(1),$(2))) \
                 $(if $(filter $(3),$(ECO_SCAN_HOLD_PASSES)),$(call eco_scan_hold,$(1),$(2))) \
+                $(if $(filter $(3),$(ECO_SLEW_PASSES)),$(call eco_slew,$(1),$(2))) \
                 $(call rebalance,5_route.odb,$(1).odb,apply_$(2)) \
                   REBALANCE_EDITS=$(CURDIR)/$(RESULTS)/$(1)_edits.tcl REBALANCE_ROUTED=1
 
@@ -253,7 +263,8 @@ eco_edit_stage  = $(call stage,eco_$(1)_edits,$(STAMPS)/$(3) $(ECO_EDIT_INPUTS) 
                     $(if $(filter $(1),$(ECO_AHEAD_PASSES)),flow/eco_hold_ahead.tcl) \
                     $(if $(filter $(1),$(ECO_RECOVER_PASSES)),flow/eco_hold_recover.tcl) \
                     $(if $(filter $(1),$(ECO_LEAF_PASSES)),flow/eco_leaf_drive.tcl) \
-                    $(if $(filter $(1),$(ECO_SCAN_HOLD_PASSES)),flow/eco_scan_hold.tcl),$(RESULTS)/5_4_eco_$(1).odb,\
+                    $(if $(filter $(1),$(ECO_SCAN_HOLD_PASSES)),flow/eco_scan_hold.tcl) \
+                    $(if $(filter $(1),$(ECO_SLEW_PASSES)),flow/eco_slew.tcl),$(RESULTS)/5_4_eco_$(1).odb,\
                     cp $(RESULTS)/$(2).odb $(RESULTS)/5_route.odb && \
                     cp $(RESULTS)/$(2).sdc $(RESULTS)/5_route.sdc && \
                     $(call eco_edits,5_4_eco_$(1),eco_$(1),$(1)))
