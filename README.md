@@ -70,10 +70,13 @@ from another block. On that route stage's block the two pins hang on a
 hold cell (HB4), and the ECO decision's repeater step left a net over its
 slew goal when its far loads lay within 40 um and numbered under eight,
 even where no stronger driver existed. Since commit `f92d316` such a
-driver gets a repeater beside it. A clean `make signoff` of commit
-`8f434d2` has run through its first ECO pass's decision, which put 12 of
-its 25 repeaters beside such drivers, and has not reached sign-off (Run
-Record: Release of the Three-Pass ECO Flow, section 17).
+driver gets a repeater beside it, and since commit `431b325` the last ECO
+pass, whose routed block no decision reads, gives each net that it
+changes and whose estimate reads slow a repeater beside a weak driver. A
+clean `make signoff` of commit `8f434d2` has run through its first ECO
+pass's edits, whose decision put 12 of its 25 repeaters beside such
+drivers, and has not reached sign-off (Run Record: Release of the
+Three-Pass ECO Flow, section 17).
 
 The RTL stands at commit `2369a08`. Since the first freeze (commit
 `8ce8862`) it has changed twice: commit `e097528` took the constant bank
@@ -128,7 +131,8 @@ The open items are listed in `signoff/pending` with their figures. In short:
   bank 2 over 320 ps at SS in every mode (worst 467.1 ps at
   `u_bank_2/_2513_/A1`), behind a hold cell whose near loads the
   repeater step passed over. The repeater beside such drivers (commit
-  `f92d316`) has not yet been through sign-off. The other figures of the
+  `f92d316`) and the last pass's slew step (commit `431b325`) have not
+  yet been through sign-off. The other figures of the
   table come from a copy of an earlier build folder, and a clean build on
   this machine kind does not repeat its route stage, so they stand for
   that layout only.
@@ -156,7 +160,10 @@ The open items are listed in `signoff/pending` with their figures. In short:
   passes only at scan inputs, in the last pass.
 - The ECO steps (`flow/eco_port_clocks.tcl`, `flow/eco_hold_recover.tcl`,
   `flow/eco_scan_hold.tcl`, `flow/eco_leaf_drive.tcl`) have run on the
-  releases of this RTL only, and have no test of their own. The ahead
+  releases of this RTL only, and have no test of their own.
+  `flow/eco_slew.tcl` has run once, on the first pass's edits of a clean
+  build, and its 210 ps goal for estimated nets rests on one measured
+  table of six pins. The ahead
   step still runs on one branch of one port.
 - The second pass put 472 hold cells back (176 in the release before)
   after reading func hold at -35.5 ps on the first pass's block.
@@ -262,8 +269,11 @@ endpoints that this takes under 10 ps of hold
 whose removal func, capture and shift all allow, timed in three sessions
 side by side, until the hold cells come down to 9% of cell area
 (`flow/eco_hold_recover.tcl`), and the third gives scan inputs under 10 ps
-of hold in capture or shift a delay cell (`flow/eco_scan_hold.tcl`). These
-steps share their session set-up (`flow/eco_session.tcl`).
+of hold in capture or shift a delay cell (`flow/eco_scan_hold.tcl`).
+Last in the third pass, whose routed block no decision reads, a signal
+net that the pass changes and whose placement estimate reads over 210 ps
+gets a repeater beside a driver weaker than BUFx6f (`flow/eco_slew.tcl`).
+These steps share their session set-up (`flow/eco_session.tcl`).
 `flow/eco_hold_bypass.tcl`, which put an input port's hold buffer behind
 its port buffer on a failing setup path, stays in the tree but runs in no
 pass: it ran in the second pass of the releases of `2369a08` and of the
