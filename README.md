@@ -67,9 +67,10 @@ clean build on this machine kind does not repeat the release's layout.
 Its route stage, with the release's commands, routes in 22 rounds where
 the release's took 34 (why has not been found), so the ECO passes start
 from another block. On that route stage's block the two pins hang on a
-hold cell (HB4), and the ECO decision's repeater step left a net over its
-slew goal when its far loads lay within 40 um and numbered under eight,
-even where no stronger driver existed. Since commit `f92d316` such a
+hold cell (HB4); which later edits slowed them has not been read. The ECO
+decision's repeater step left a net over its slew goal when its far loads
+lay within 40 um and numbered under eight, even where no stronger driver
+existed. Since commit `f92d316` such a
 driver gets a repeater beside it, and since commit `431b325` the last ECO
 pass, whose routed block no decision reads, gives each net that it
 changes and whose estimate reads slow a repeater beside a weak driver. A
@@ -129,13 +130,14 @@ The open items are listed in `signoff/pending` with their figures. In short:
 
 - Slew: `make signoff` from a clean checkout of `779f061` reads 7 pins of
   bank 2 over 320 ps at SS in every mode (worst 467.1 ps at
-  `u_bank_2/_2513_/A1`), behind a hold cell whose near loads the
-  repeater step passed over. The repeater beside such drivers (commit
-  `f92d316`) and the last pass's slew step (commit `431b325`) have not
-  yet been through sign-off. The other figures of the
-  table come from a copy of an earlier build folder, and a clean build on
-  this machine kind does not repeat its route stage, so they stand for
-  that layout only.
+  `u_bank_2/_2513_/A1`, which hangs on a hold cell on the route stage's
+  block). Which edits slowed them is not known, since that run's
+  databases were not read. The repeater beside weak drivers of near loads
+  (commit `f92d316`) and the last pass's slew step (commit `431b325`)
+  have not yet been through sign-off. The other figures of the table come
+  from a copy of an earlier build folder, and a clean build on this
+  machine kind does not repeat its route stage, so they stand for that
+  layout only.
 - Setup: -11.0 ps at SS in func on 3 endpoints (29.3 ps in all): bank
   3's data SRAM input `wd_in[199]` behind five hold cells, and the AXI4
   master's skid entry gate enables from `axi_rvalid` (-10.8 and -7.5 ps),
@@ -163,8 +165,7 @@ The open items are listed in `signoff/pending` with their figures. In short:
   releases of this RTL only, and have no test of their own.
   `flow/eco_slew.tcl` has run once, on the first pass's edits of a clean
   build, and its 210 ps goal for estimated nets rests on one measured
-  table of six pins. The ahead
-  step still runs on one branch of one port.
+  table of six pins. The ahead step still runs on one branch of one port.
 - The second pass put 472 hold cells back (176 in the release before)
   after reading func hold at -35.5 ps on the first pass's block.
 - Hold is met with +7.0 ps at the least (func and capture, FF).
