@@ -4,18 +4,27 @@
 
 # The decision's port register step (flow/hold_rebalance.tcl) picks a leaf
 # net or a leaf buffer for a late register from a formula and writes the
-# edit whatever the block reads after it. In the release of 2369a08 the
-# third pass's four leaf buffers read +131.2 ps at worst after that step,
-# no later pass read them back, and sign-off measured 72.1 ps of port
-# register skew at SS. This session, run after the decision in every pass,
-# replays the decision's other edits, takes out its port register edits,
-# and for every port register still over port_start times each candidate
-# clock net in turn with that net estimated. The best candidate is kept
-# when it brings the register within port_goal, or 5 ps nearer the mean,
-# without taking a data pin of the register under hold_keep of hold or
-# under zero of setup, or a clock pin's slew over its limit. A buffer that
-# a chosen move leaves without loads is taken out. The chosen edits
-# replace the decision's.
+# edit whatever the block reads after it. This session, run after the
+# decision in every pass, replays the decision's other edits, takes out
+# its port register edits, and for every port register still over
+# port_start, latest first, times each candidate in turn: another clock
+# net, a buffer of its own on an upper net, or a stronger master for a
+# buffer of its clock path. The best candidate is kept when it brings the
+# register within port_goal, or 5 ps nearer the mean, without taking a
+# data pin of the register under hold_keep of hold or under zero of setup,
+# a clock pin's slew over its limit, or another port register below the
+# nets that it changes out of port_start; a stronger buffer must also keep
+# the block's slacks. A buffer that a chosen move leaves without loads is
+# taken out. The chosen edits replace the decision's.
+#
+# Offsets are predicted, not read: each port register starts from its
+# offset on the extracted block after the replay, and each chosen edit adds
+# the change that it made, read with the nets that it touches estimated
+# both before and after it. A net that an edit or a trial changes keeps its
+# placement estimate to the end of the session, and the estimate of an
+# upper clock net moves every register below it by a few picoseconds (4 ps
+# at the AXI4 address registers below the read clock's root net), which is
+# the size of the margin that the step works in.
 #
 # Environment: RESULTS_DIR, MODE_DIR, CORNERS, PORT_SPEF (the extracted
 # routed block), PORT_EDITS (the decision's edit file, rewritten).
@@ -29,10 +38,13 @@ source $::env(PROJECT_ROOT)/flow/eco_session.tcl
 set port_start  48.0
 set port_goal   40.0
 set hold_keep   10.0
+set hold_loss   1.0
 set reach_limit 120.0
 set leaf_tries  10
 set tap_tries   4
 set tap_masters {BUFx4_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set upsize_levels 3
+set upsize_masters {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
 eco_session_load func $::env(PORT_SPEF) port
 set block [ord::get_db_block]
@@ -132,12 +144,14 @@ proc offset {pin} {
   return [expr {[get_property $pin arrival_max_rise] - $mean}]
 }
 
-proc report_port_clocks {label} {
+# Port registers over 50 ps from the mean and the worst, with the offset
+# that value_of gives for a register: read on the block, or predicted
+proc report_port_clocks {label {value_of read_offset} {id 1042}} {
   global registers
   set over 0
   set worst 0.0
   foreach register $registers {
-    set value [offset [get_pins $register/CLK]]
+    set value [$value_of $register]
     if {abs($value) > 50.0} {
       incr over
     }
@@ -145,11 +159,72 @@ proc report_port_clocks {label} {
       set worst $value
     }
   }
-  utl::info FLW 1042 [format "%s: %d port registers, %d over 50 ps from the mean, worst %+.1f ps." \
-                        $label [llength $registers] $over $worst]
+  utl::info FLW $id [format "%s: %d port registers, %d over 50 ps from the mean, worst %+.1f ps." \
+                       $label [llength $registers] $over $worst]
+}
+
+proc read_offset {register} {
+  return [offset [get_pins $register/CLK]]
 }
 report_port_clocks "Without the decision's port register edits"
 report_worst_slack -min
+
+# Offsets on the extracted block, and the change that chosen edits add
+set baseline [dict create]
+set shift [dict create]
+foreach register $registers {
+  dict set baseline $register [read_offset $register]
+  dict set shift $register 0.0
+}
+
+proc predicted {register} {
+  return [expr {[dict get $::baseline $register] + [dict get $::shift $register]}]
+}
+
+proc arrival {register} {
+  return [get_property [get_pins $register/CLK] arrival_max_rise]
+}
+
+# Port registers whose clock pins lie below a clock net, through buffers,
+# inverters and the clock pins of clock gates; kept until an edit is chosen
+set below_cache [dict create]
+proc port_registers_below {net} {
+  global below_cache port_clock_pins
+  set name [get_full_name $net]
+  if {[dict exists $below_cache $name]} {
+    return [dict get $below_cache $name]
+  }
+  set found {}
+  set queue [list $net]
+  set seen [dict create $name 1]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue current]
+    foreach load [get_pins -quiet -of_objects $current -filter "direction == input"] {
+      set load_name [get_full_name $load]
+      if {[dict exists $port_clock_pins $load_name]} {
+        lappend found [get_full_name [get_cells -of_objects $load]]
+        continue
+      }
+      set cell [get_cells -of_objects $load]
+      set gate [string match ICG* [get_property $cell ref_name]]
+      if {$gate && [get_property $load lib_pin_name] != "CLK"} {
+        continue
+      }
+      if {$gate || [get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+          set output_net [get_nets -quiet -of_objects $output]
+          if {[llength $output_net] == 1 && $output_net != "NULL"
+              && ![dict exists $seen [get_full_name $output_net]]} {
+            dict set seen [get_full_name $output_net] 1
+            lappend queue $output_net
+          }
+        }
+      }
+    }
+  }
+  dict set below_cache $name $found
+  return $found
+}
 
 # Leaf nets by clock source, with the mean arrival of their flops, and
 # every buffered clock net by source, with its driver's arrival
@@ -226,7 +301,8 @@ proc take_back_tap {cell pin old_net} {
 # A candidate adds a load to its clock net, which delays every sink below
 # that net: a leaf buffer on an upper net can move hundreds of registers.
 # The other loads of the net may come at most collateral_limit later, and
-# a port register among them must not pass port_start where it was within.
+# no port register below the net, or below the net that the register
+# leaves, may pass port_start by the prediction where it was within.
 set collateral_limit 2.0
 
 # A candidate must not take a clock pin's slew over the limit where it was
@@ -244,9 +320,14 @@ set collateral_limit 2.0
 # order and taken back in reverse, back to the net that the pin had.
 proc make_candidate {register edits} {
   set pin [get_pins $register/CLK]
+  set made {}
   foreach edit $edits {
     if {[lindex $edit 0] == "move_clock_pin"} {
       eco_move_pin [lindex $edit 1] [lindex $edit 2]
+    } elseif {[lindex $edit 0] == "replace_cell"} {
+      set cell [get_cells [lindex $edit 1]]
+      set ::replaced_master([lindex $edit 1]) [get_property $cell ref_name]
+      replace_cell [lindex $edit 1] [lindex $edit 2]
     } else {
       {*}[lreplace $edit 6 6 $pin]
     }
@@ -260,6 +341,8 @@ proc take_back_candidate {register made old_net} {
     if {[lindex $edit 0] == "insert_buffer"} {
       set tap [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
       take_back_tap $tap $pin [get_full_name [get_nets -of_objects [get_pins -of_objects $tap -filter "direction == input"]]]
+    } elseif {[lindex $edit 0] == "replace_cell"} {
+      replace_cell [lindex $edit 1] $::replaced_master([lindex $edit 1])
     }
   }
   if {[get_full_name [get_nets -of_objects $pin]] != $old_net} {
@@ -267,35 +350,85 @@ proc take_back_candidate {register made old_net} {
   }
 }
 
-# Returns the offset that a candidate reaches, or "" when that is no
-# nearer the mean than to_beat or the candidate is refused. The slacks,
-# which take the longest to update, are read only for an offset that
-# beats to_beat.
+# The nets that a candidate changes: the net that gains a load (or, for a
+# stronger buffer, its input net, whose other loads see its larger pin)
+# and the net that loses one (or the buffer's output net). Both are
+# estimated before and after the candidate.
+proc candidate_nets {register edits} {
+  set first [lindex $edits 0]
+  if {[lindex $first 0] == "replace_cell"} {
+    set cell [get_cells [lindex $first 1]]
+    return [list [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]] \
+              [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+  }
+  set target [get_nets [lindex $first [expr {[lindex $first 0] == "move_clock_pin" ? 2 : 4}]]]
+  return [list $target [get_nets -of_objects [get_pins $register/CLK]]]
+}
+
+proc block_slacks {} {
+  return [list [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+            [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+}
+
+# A stronger clock buffer moves every register below it, so the block's
+# least hold, its worst setup and its total negative setup slack must hold
+# too, each within block_loss of what it was, or at hold_keep and zero.
+proc block_allows {before after} {
+  lassign $before hold setup total
+  lassign $after hold_after setup_after total_after
+  return [expr {$hold_after >= min($hold - $::hold_loss, $::hold_keep)
+                && $setup_after >= min($setup - $::hold_loss, 0.0)
+                && $total_after >= $total - $::hold_loss}]
+}
+
+# Returns the offset that a candidate reaches and the change that it makes
+# at each port register below the nets that it touches, or "" when that is
+# no nearer the mean than to_beat or the candidate is refused. Both nets
+# are estimated before the candidate is made, so that the change read is
+# the candidate's own. The slacks, which take the longest to update, are
+# read only for an offset that beats to_beat.
 proc try_candidate {register edits to_beat before} {
   global rejected
   set pin [get_pins $register/CLK]
   set old_net [get_full_name [get_nets -of_objects $pin]]
-  set first [lindex $edits 0]
-  set target [get_nets [lindex $first [expr {[lindex $first 0] == "move_clock_pin" ? 2 : 4}]]]
-  # The target net's extracted network gives way to an estimate once the
-  # candidate is made, so the loads are read on its estimate before, too.
+  set resize [expr {[lindex $edits 0 0] == "replace_cell"}]
+  lassign [candidate_nets $register $edits] target losing
   est::estimate_parasitic_net $target
+  est::estimate_parasitic_net $losing
   set others [get_pins -of_objects $target -filter "direction == input"]
   set others_before [lmap other $others {get_property $other arrival_max_rise}]
-
   set slews_before [lmap other $others {eco_slew $other}]
+  set below [lsort -unique [concat [port_registers_below $target] [port_registers_below $losing]]]
+  set below_before [lmap other $below {arrival $other}]
+  set own_before [arrival $register]
+  if {$resize} {
+    set block_before [block_slacks]
+  }
 
   set made [make_candidate $register $edits]
-  set reached [offset $pin]
+  set reached [expr {[predicted $register] + [arrival $register] - $own_before}]
+  set changes [dict create $register [expr {[arrival $register] - $own_before}]]
   set allowed [expr {abs($reached) < abs($to_beat)}]
   if {$allowed} {
     foreach other $others arrival $others_before {
-      set arrival_after [get_property $other arrival_max_rise]
-      if {$arrival_after - $arrival > $::collateral_limit
-          || ([dict exists $::port_clock_pins [get_full_name $other]]
-              && abs($arrival_after - $::mean) > max(abs($arrival - $::mean), $::port_start))} {
+      if {[get_property $other arrival_max_rise] - $arrival > $::collateral_limit} {
         set allowed 0
         dict incr rejected "later loads"
+        break
+      }
+    }
+  }
+  if {$allowed} {
+    foreach other $below arrival $below_before {
+      if {$other == $register} {
+        continue
+      }
+      set change [expr {[arrival $other] - $arrival}]
+      dict set changes $other $change
+      set was [predicted $other]
+      if {abs($was + $change) > max(abs($was), $::port_start)} {
+        set allowed 0
+        dict incr rejected "port registers below"
         break
       }
     }
@@ -317,8 +450,12 @@ proc try_candidate {register edits to_beat before} {
     set allowed 0
     dict incr rejected "slack"
   }
+  if {$allowed && $resize && ![block_allows $block_before [block_slacks]]} {
+    set allowed 0
+    dict incr rejected "block slack"
+  }
   take_back_candidate $register $made $old_net
-  return [expr {$allowed ? $reached : ""}]
+  return [expr {$allowed ? [list $reached $changes] : ""}]
 }
 
 # Leaf nets of the same source, nearest the mean first, counting 1 ps for
@@ -333,7 +470,7 @@ proc candidates {register} {
   set net [get_full_name [get_nets -of_objects $pin]]
   set source [clock_source [get_nets -of_objects $pin]]
   set location [eco_pin_location $pin]
-  set here [offset $pin]
+  set here [predicted $register]
   set pin_name [get_full_name $pin]
   set found {}
 
@@ -374,6 +511,27 @@ proc candidates {register} {
         incr tap_count
       }
     }
+  }
+
+  # Stronger masters for the buffers of the register's clock path, up to
+  # upsize_levels above its pin, which bring every register below earlier
+  set current [get_nets -of_objects $pin]
+  for {set level 0} {$level < $::upsize_levels} {incr level} {
+    set driver [get_pins -quiet -of_objects $current -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    if {![get_property $cell is_buffer]} {
+      break
+    }
+    set rank [lsearch -exact $::upsize_masters [get_property $cell ref_name]]
+    if {$rank >= 0} {
+      foreach stronger [lrange $::upsize_masters [expr {$rank + 1}] end] {
+        lappend found [list [list replace_cell [get_full_name $cell] $stronger]]
+      }
+    }
+    set current [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
   }
 
   # insert_buffer numbers the net names that it is given, so each link of
@@ -448,22 +606,25 @@ proc take_out_unloaded {net pin_name} {
 
 set chosen {}
 set kept_as_is 0
-foreach register $registers {
+set order [lsort -real -decreasing -index 1 [lmap register $registers {list $register [expr {abs([predicted $register])}]}]]
+foreach entry $order {
+  set register [lindex $entry 0]
   set pin [get_pins $register/CLK]
-  set here [offset $pin]
+  set here [predicted $register]
   if {abs($here) <= $port_start} {
     continue
   }
   set best ""
   set best_offset $here
+  set best_changes ""
   set rejected [dict create]
   set before [pin_slacks [register_pins $register]]
   set tried [candidates $register]
   foreach candidate $tried {
-    set reached [try_candidate $register $candidate $best_offset $before]
-    if {$reached != "" && abs($reached) < abs($best_offset)} {
+    set result [try_candidate $register $candidate $best_offset $before]
+    if {$result != "" && abs([lindex $result 0]) < abs($best_offset)} {
       set best $candidate
-      set best_offset $reached
+      lassign $result best_offset best_changes
     }
   }
   if {$best == "" || (abs($best_offset) > $port_goal && abs($best_offset) > abs($here) - 5.0)} {
@@ -473,15 +634,20 @@ foreach register $registers {
     continue
   }
   # A moved clock also moves the hold of paths that the register's own
-  # pins do not end, so the block's least hold must stay as it was or at
-  # hold_keep.
+  # pins do not end, so the block's least hold must not fall by more than
+  # hold_loss where it is under hold_keep: nets that earlier steps of the
+  # pass left estimated can take that reading under hold_keep, and in the
+  # third pass of the release of the ECO flow of 4b734e6 it read -14.0 ps
+  # against +9.7 ps before the trials, so that any loss refused the best
+  # candidates (0.8 ps each).
   set pin_net [get_full_name [get_nets -of_objects $pin]]
-  set first [lindex $best 0]
-  est::estimate_parasitic_net [get_nets [lindex $first [expr {[lindex $first 0] == "move_clock_pin" ? 2 : 4}]]]
+  foreach net [candidate_nets $register $best] {
+    est::estimate_parasitic_net $net
+  }
   set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
   set made [make_candidate $register $best]
   set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  if {$hold_after < min($hold_before, $hold_keep)} {
+  if {$hold_after < min($hold_before - $hold_loss, $hold_keep)} {
     take_back_candidate $register $made $pin_net
     puts [format "  %+6.1f ps  %s  left (best %+.1f ps takes the block's hold from %.1f to %.1f ps)" \
             $here $register $best_offset $hold_before $hold_after]
@@ -489,17 +655,23 @@ foreach register $registers {
     continue
   }
   lappend chosen {*}$made
+  dict for {other change} $best_changes {
+    dict set shift $other [expr {[dict get $shift $other] + $change}]
+  }
+  set below_cache [dict create]
   set note [take_out_unloaded $pin_net [get_full_name $pin]]
   if {$note != ""} {
     puts "            $note"
   }
-  puts [format "  %+6.1f ps  %s  now %+.1f ps: %s" $here $register [offset $pin] \
+  puts [format "  %+6.1f ps  %s  now %+.1f ps: %s" $here $register [predicted $register] \
           [join [lmap edit $best {lrange $edit 0 4}] "; "]]
 }
 utl::info FLW 1043 "[llength $chosen] port register edits chosen, $kept_as_is registers over the goal left."
-# The trials left estimates on the nets that they touched and gave back.
+report_port_clocks "Predicted with the chosen edits" predicted 1044
+# The trials left estimates on the nets that they touched and gave back;
+# the nets that the chosen edits change keep theirs.
 restore_extracted "the trials"
-report_port_clocks "With the chosen edits"
+report_port_clocks "Read with the changed nets estimated"
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
