@@ -198,10 +198,11 @@ ECO_RECOVER_PASSES = first
 eco_ports     = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_port_clocks.tcl RUN_LOG_NAME_STEM=ports_$(2) \
                   MODE_DIR=$(CURDIR)/$(WORK)/mode_libraries PORT_SPEF=$(CURDIR)/$(RESULTS)/5_route.spef \
                   PORT_EDITS=$(CURDIR)/$(RESULTS)/$(1)_edits.tcl &&
-# The last pass then gives a port register still over 48 ps late a buffer
-# on its leaf buffer's input wire, where that wire is long
-# (flow/eco_leaf_drive.tcl).
-ECO_LEAF_PASSES = third
+# Every pass then gives a port register still over 48 ps late a buffer on
+# its leaf buffer's input wire, where that wire is long
+# (flow/eco_leaf_drive.tcl), so that the next pass reads the first two
+# passes' buffers on the routed block.
+ECO_LEAF_PASSES = first second third
 # $(1) database stem, $(2) pass name
 eco_leaf      = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_leaf_drive.tcl RUN_LOG_NAME_STEM=leaf_$(2) \
                   MODE_DIR=$(CURDIR)/$(WORK)/mode_libraries LEAF_SPEF=$(CURDIR)/$(RESULTS)/5_route.spef \

@@ -8,7 +8,7 @@
 # upper net, and that wire and the buffer took 156 ps against about 100
 # for the other leaves; no leaf net of its root gate lies within 120 um
 # nearer the mean, so the port register step (flow/eco_port_clocks.tcl)
-# found no candidate. This session, in the last pass after the port
+# found no candidate. This session, in every pass after the port
 # register step, replays every edit of the pass and gives each port
 # register still over port_start late whose leaf buffer lies over
 # wire_start from its upper net's driver a buffer on that wire. Each
@@ -153,8 +153,9 @@ proc refusal {before after upper_pin_names} {
     if {[lsearch -exact $upper_pin_names $name] >= 0 && $arrival - $arrival_before > $::collateral_limit} {
       return "later loads"
     }
+    set shift [expr {[dict exists $::correction $name] ? [dict get $::correction $name] : 0.0}]
     if {[dict exists $::port_clock_pins $name]
-        && abs($arrival - $::mean) > max(abs($arrival_before - $::mean), $::port_start)} {
+        && abs($arrival + $shift - $::mean) > max(abs($arrival_before + $shift - $::mean), $::port_start)} {
       return "port registers of the leaf"
     }
   }
@@ -321,9 +322,20 @@ foreach register $registers {
   set upper_pin_names [lmap load [get_pins -of_objects $upper_net -filter "direction == input"] {get_full_name $load}]
   set leaf_pin_names [lmap load [get_pins -of_objects $leaf_net -filter "direction == input"] {get_full_name $load}]
 
-  est::estimate_parasitic_net $upper_net
+  # The upper net is estimated before the candidates, and each offset is
+  # the register's reading before that plus the change that a candidate
+  # makes on the estimate, since the estimate of a long upper wire moves
+  # every register below it (flow/eco_port_clocks.tcl). Port registers of
+  # the leaf are judged so too.
   set state_names [concat $leaf_pin_names $upper_pin_names]
+  set extracted [lindex [leaf_state $state_names $leaf_net] 0]
+  est::estimate_parasitic_net $upper_net
   set before [leaf_state $state_names $leaf_net]
+  set correction [dict create]
+  foreach load $extracted estimated [lindex $before 0] {
+    dict set correction [lindex $load 0] [expr {[lindex $load 1] - [lindex $estimated 1]}]
+  }
+  set here_estimated [offset $pin]
   set best ""
   set best_offset $here
   set held ""
@@ -340,7 +352,7 @@ foreach register $registers {
       incr drive_count
       incr tried
       make_drive $edit
-      set reached [offset $pin]
+      set reached [expr {$here + [offset $pin] - $here_estimated}]
       set reason [refusal $before [leaf_state $state_names [get_nets $leaf_name]] \
                     [lsearch -all -inline -not -exact $upper_pin_names $input_name]]
       puts [format "    %s at %.2f: %+.1f ps%s" $master $fraction $reached \
@@ -375,7 +387,7 @@ foreach register $registers {
                     [lsearch -all -inline -not -exact $upper_pin_names $input_name]]
       if {$reason == ""} {
         set best $held
-        set best_offset [offset $pin]
+        set best_offset [expr {$here + [offset $pin] - $here_estimated}]
       } else {
         puts "    with [llength $extra] delay cells still refused: $reason"
         foreach pin_name [lreverse $made_extra] {
@@ -411,7 +423,7 @@ foreach register $registers {
   lappend chosen $best {*}$extra
   incr driven
   puts [format "  %+6.1f ps  %s  now %+.1f ps: %s (wire %.1f um), %d delay cells" $here $register \
-          [offset $pin] [lrange $best 0 8] $wire [llength $extra]]
+          [expr {$here + [offset $pin] - $here_estimated}] [lrange $best 0 8] $wire [llength $extra]]
 }
 utl::info FLW 1071 "$driven leaf buffer input wires given a buffer ([llength $chosen] edits), $left registers over $port_start ps left."
 restore_extracted "the trials"
