@@ -37,47 +37,43 @@ Instruction Cache Specification, section 10.1). The same commit gives
 check_scan_enable` (commit `aa9f575`) times `scan_en` on the routed block,
 which no sign-off mode does, because each holds it by case analysis.
 
-The latest layout is the release of commit `2369a08`'s RTL with the ECO
-flow of commit `4b734e6` (`make signoff` in a copy of the earlier
-release's build folder, so that the three ECO passes ran again from its
-route stage; Run Record: Release of the Three-Pass ECO Flow, sections 14
-to 16). Its first pass takes out 2,878 hold cells whose hold every mode
-could spare, every pass times its port register clock edits before
-keeping them, now with a clock slew test, the last pass drives far leaf
-buffers of late port registers and gives short scan inputs of the test
-modes a delay cell, and no pass runs the bypass step. Sign-off reads
-SIGNOFF OPEN with 27 checks passed and slack and clocks open, both listed
-in `signoff/pending`. Setup misses by 11.0 ps in func at SS on 3
-endpoints, bank 3's data SRAM input `wd_in[199]` and the AXI4 master's
-skid entry gate enables from `axi_rvalid` (24.5 ps on 2 endpoints in the
-release with the ECO flow of `6498afc`); hold is met in every mode and
-corner, the least +7.0 ps (+7.1 ps before); port register skew reads 87.9
-ps at SS with 3 registers over 50 ps, worst bank 3's reset stage (76.1 ps
-with one over before, the crossbar's bank 3 reset stage); clock slew at
-TT passes at 53.7 ps (102.9 ps at 6 pins before). `make check_final`
-passes (hold cells 9.25% of cell area, 9.09% before), and `make
-check_scan_enable`, the staggered shift simulation, the four-state reset
-simulation and `make check_floorplan_final` pass.
+The figures of the table below come from the release of commit
+`2369a08`'s RTL with the ECO flow of commit `4b734e6`, whose three ECO
+passes ran in a copy of an earlier release's build folder (Run Record:
+Release of the Three-Pass ECO Flow, sections 14 to 16). A clean checkout
+does not rebuild that layout: on this machine kind the route stage routes
+in 22 rounds where that release's took 34 (the cause has not been
+found), so the ECO passes start from another block. Sign-off of that
+release reads SIGNOFF OPEN with 27 checks passed and slack and clocks
+open, both listed in `signoff/pending`: setup misses by 11.0 ps in func
+at SS on 3 endpoints (bank 3's data SRAM input `wd_in[199]` and the AXI4
+master's skid entry gate enables from `axi_rvalid`), hold is met in every
+mode and corner (least +7.0 ps), port register skew reads 87.9 ps at SS
+with 3 registers over 50 ps (bank 3's reset stage and `binv_request[6]`
+and `[7]`), and clock slew at TT passes at 53.7 ps. `make check_final`
+(hold cells 9.25% of cell area), `make check_scan_enable`, the staggered
+shift simulation, the four-state reset simulation and `make
+check_floorplan_final` pass on it.
 
 A clean `make signoff` of commit `779f061`, which holds that flow, reads
-SIGNOFF FAIL on slew at SS, with 7 pins of bank 2 over the 320 ps limit
-in every mode (worst `u_bank_2/_2513_/A1` at 467.1 ps), an item now
-listed in `signoff/pending`; its other figures are not known here. A
-clean build on this machine kind does not repeat the release's layout.
-Its route stage, with the release's commands, routes in 22 rounds where
-the release's took 34 (why has not been found), so the ECO passes start
-from another block. On that route stage's block the two pins hang on a
-hold cell (HB4); which later edits slowed them has not been read. The ECO
-decision's repeater step left a net over its slew goal when its far loads
-lay within 40 um and numbered under eight, even where no stronger driver
-existed. Since commit `f92d316` such a
-driver gets a repeater beside it, and since commit `431b325` the last ECO
-pass, whose routed block no decision reads, gives each net that it
-changes and whose estimate reads slow a repeater beside a weak driver. A
-clean `make signoff` of commit `8f434d2` has run through its first ECO
-pass's edits, whose decision put 12 of its 25 repeaters beside such
-drivers, and has not reached sign-off (Run Record: Release of the
-Three-Pass ECO Flow, section 17).
+SIGNOFF FAIL on slew at SS: 7 pins of bank 2 over the 320 ps limit in
+every mode, worst `u_bank_2/_2513_/A1` at 467.1 ps, listed in
+`signoff/pending`. Its other figures are not known here.
+
+The flow of this commit differs from `779f061`'s in the ECO steps only.
+The decision puts a repeater beside a weak driver of slow near loads
+(commit `f92d316`), and the last pass gives each net that it changes and
+whose estimate reads slow a repeater beside a weak driver (commit
+`431b325`). The port register step predicts each register's offset from
+its extracted reading and the change of each edit, refuses an edit that
+takes a port register below the changed nets over its start, and tries
+stronger clock buffers (commit `fffd0dc`), and the leaf drive step runs
+in every pass (commit `a82634c`). The layout of this flow has not been
+through sign-off. `make signoff` of commit `a82634c` is running on from
+the route stage of the clean build of `8f434d2`, whose synthesis to route
+stages have the same inputs and stand as built from an empty build
+folder; its first ECO pass has decided and applied its edits (Run Record:
+Release of the Three-Pass ECO Flow, section 18).
 
 The RTL stands at commit `2369a08`. Since the first freeze (commit
 `8ce8862`) it has changed twice: commit `e097528` took the constant bank
@@ -134,10 +130,7 @@ The open items are listed in `signoff/pending` with their figures. In short:
   block). Which edits slowed them is not known, since that run's
   databases were not read. The repeater beside weak drivers of near loads
   (commit `f92d316`) and the last pass's slew step (commit `431b325`)
-  have not yet been through sign-off. The other figures of the table come
-  from a copy of an earlier build folder, and a clean build on this
-  machine kind does not repeat its route stage, so they stand for that
-  layout only.
+  have not yet been through sign-off.
 - Setup: -11.0 ps at SS in func on 3 endpoints (29.3 ps in all): bank
   3's data SRAM input `wd_in[199]` behind five hold cells, and the AXI4
   master's skid entry gate enables from `axi_rvalid` (-10.8 and -7.5 ps),
@@ -146,15 +139,18 @@ The open items are listed in `signoff/pending` with their figures. In short:
   Sizing, the clock step and the two steps on the port's hold buffer have
   not closed them; the bypass step, which twice made skid entry 1 worse,
   now runs in no pass (-24.5 ps in the release before).
-- Port register skew: 87.9 ps at SS, 3 registers over 50 ps (one at TT
-  and FF), worst bank 3's reset stage, whose clock pin is on a buffer of
-  the decision's clock net split, then bank 3's back-invalidation request
-  registers 6 and 7. In the third pass the port register step read the
-  block's least hold at -14.0 ps during its trials, against +9.7 ps before
-  them, and refused candidates of +26 and +29 ps for 0.8 ps of it; the
-  trials leave the nets that they touched estimated until the end, which
-  is the likely cause, not yet shown. The crossbar's bank 3 reset stage, the one register
-  over in the release before, is within 50 ps after the leaf drive step.
+- Port register skew: 87.9 ps at SS in the table's release, 3 registers
+  over 50 ps (one at TT and FF), worst bank 3's reset stage, then bank
+  3's back-invalidation request registers 6 and 7. On the route stage's
+  block of a clean build, before any ECO pass, 5 port registers read over
+  50 ps (worst +70.1 ps, the crossbar's bank 3 reset stage), all at the
+  east edge, far from the buffers that clock them; the first decision's
+  split of slow clock nets put two of them behind a buffer of their own,
+  and the port register step then read the upper clock nets that its
+  trials touched on their placement estimates, which moved every register
+  below them (6 over before that step, 34 after it). The step now
+  predicts offsets and the leaf drive step runs in every pass (commits
+  `fffd0dc` and `a82634c`); no layout of them has been through sign-off.
   Clock slew at TT passes since the port step's slew test.
 - The hold cell step reads removals with placement estimates on the
   joined nets: the second pass read func hold at -32.2 ps after it and put
@@ -162,7 +158,11 @@ The open items are listed in `signoff/pending` with their figures. In short:
   passes only at scan inputs, in the last pass.
 - The ECO steps (`flow/eco_port_clocks.tcl`, `flow/eco_hold_recover.tcl`,
   `flow/eco_scan_hold.tcl`, `flow/eco_leaf_drive.tcl`) have run on the
-  releases of this RTL only, and have no test of their own.
+  releases of this RTL only, and have no test of their own. The leaf
+  drive step reads the nets that the port register step changed on their
+  estimates, so it reads registers below them late (up to +78.8 ps where
+  the port step predicts them within 50 ps); it refuses candidates on
+  such leaves, but picks its registers by that reading.
   `flow/eco_slew.tcl` has run once, on the first pass's edits of a clean
   build, and its 210 ps goal for estimated nets rests on one measured
   table of six pins. The ahead step still runs on one branch of one port.
@@ -259,11 +259,16 @@ placement estimates on the resized nets and reads their extracted networks
 back after each round (`flow/eco_parasitics.tcl`). In the third pass a
 failing branch moves ahead of a hold buffer where its hold allows
 (`flow/eco_hold_ahead.tcl`). Every pass then replaces the decision's port
-register edits by clock nets that it tries and times one at a time, each
-refused if it delays the other loads of its net, costs hold, or takes a
+register edits by candidates that it tries and times one at a time, latest
+register first: another clock net, a buffer of its own on an upper net,
+or a stronger master for a buffer of its clock path. Offsets are
+predicted from the extracted reading plus the change that each edit
+makes, and a candidate is refused if it delays the other loads of its
+net, takes a port register below the nets that it changes over 48 ps,
+costs hold (and, for a stronger buffer, the block's setup), or takes a
 clock pin over its slew limit; a buffer that a kept move leaves without
-loads is taken out (`flow/eco_port_clocks.tcl`). The third pass then gives
-a port register still over 48 ps late whose leaf buffer stands over 60 um
+loads is taken out (`flow/eco_port_clocks.tcl`). Every pass then gives a
+port register still over 48 ps late whose leaf buffer stands over 60 um
 from its upper net's driver a buffer on that wire, with delay cells at
 endpoints that this takes under 10 ps of hold
 (`flow/eco_leaf_drive.tcl`). The first pass also takes out hold cells
