@@ -279,7 +279,11 @@ failed sign-off on slew in bank 2. It repeated the release of 2369a08 to
 the global route, routed in 22 rounds where that release took 34, and its
 first ECO pass's decision read the routed block at -149.53 ps (Run
 Record: Release of the Three-Pass ECO Flow, section 17). The row gives
-that decision's prediction; the rest of the build was still running.
+that decision's prediction. ``make signoff`` of commit a82634c then ran on
+from its route stage with the new port register and leaf drive steps; its
+first ECO pass routed with no violation, and the second pass's decision
+read that block at -16.93 ps of setup and -36.71 ps of hold in func
+(section 18). It stopped after the second pass's edits.
 
 The release of commit 765f0af ran ``make signoff`` from an empty build
 folder on a slower machine, through the route stage (no detailed-route

@@ -67,13 +67,20 @@ whose estimate reads slow a repeater beside a weak driver (commit
 `431b325`). The port register step predicts each register's offset from
 its extracted reading and the change of each edit, refuses an edit that
 takes a port register below the changed nets over its start, and tries
-stronger clock buffers (commit `fffd0dc`), and the leaf drive step runs
-in every pass (commit `a82634c`). The layout of this flow has not been
-through sign-off. `make signoff` of commit `a82634c` is running on from
-the route stage of the clean build of `8f434d2`, whose synthesis to route
-stages have the same inputs and stand as built from an empty build
-folder; its first ECO pass has decided and applied its edits (Run Record:
-Release of the Three-Pass ECO Flow, section 18).
+stronger clock buffers (commit `fffd0dc`), and the leaf drive step runs in
+every pass (commit `a82634c`). The layout of this flow has not been
+through sign-off. `make signoff` of commit `a82634c` runs on from the
+route stage of the clean build of `8f434d2`, whose synthesis to route
+stages have the same inputs and stand as built from an empty build folder.
+It has routed its first ECO pass with no violation (7,410 s, three
+DRT-1231 stops) and made its second pass's edits (1,911 s), and was
+stopped there to end the working session; it resumes at the second pass's
+detailed route. On the first pass's routed block (setup -16.93 ps and hold
+-36.71 ps in func as the second decision reads it) 6 port registers read
+over 50 ps, worst bank 3's `binv_request[7]` at +57.2 ps with the flow's
+late derate, against 5 and +70.1 ps on the route stage's block; the second
+pass's port register step chose no edit (Run Record: Release of the
+Three-Pass ECO Flow, section 18).
 
 The RTL stands at commit `2369a08`. Since the first freeze (commit
 `8ce8862`) it has changed twice: commit `e097528` took the constant bank
@@ -151,6 +158,11 @@ The open items are listed in `signoff/pending` with their figures. In short:
   below them (6 over before that step, 34 after it). The step now
   predicts offsets and the leaf drive step runs in every pass (commits
   `fffd0dc` and `a82634c`); no layout of them has been through sign-off.
+  In the build that runs them, the first pass's routed block reads 6
+  over 50 ps (worst +57.2 ps, all bank 3 registers of group 0 below the
+  two upper nets that took its taps; the step predicted 3, worst +52.5 ps
+  among them), and the second pass's step, whose block hold reading the
+  trials' estimates move, chose no edit.
   Clock slew at TT passes since the port step's slew test.
 - The hold cell step reads removals with placement estimates on the
   joined nets: the second pass read func hold at -32.2 ps after it and put
